@@ -1,0 +1,18 @@
+// Clock multiplexer
+
+module clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic sel,
+  output logic clk_out
+);
+
+  // kit cell, so that the constraints can name its pins
+  sg13g2_mux2_2 u_cell (
+    .A0(clk0),
+    .A1(clk1),
+    .S (sel),
+    .X (clk_out)
+  );
+
+endmodule
