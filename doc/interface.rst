@@ -295,9 +295,9 @@ Address Name             Reset Fields
                                fail of alignment A, B, C and table A, B, C; [12:10]
                                pop schedule started, ports A, B, C (ro)
 0x607   ID               -     [31:8] 0x7CC001, [7:0] NUM_GROUPS (ro)
-0x608   BIST_ADDR_ALIGN_A 0    [8:0] first failing address (ro); also 0x609
-                               and 0x60A for alignment B and C, 0x60B to 0x60D
-                               for tables A to C
+0x608   BIST_ADDR_A  0         [8:0] first failing address of alignment A (ro);
+                               0x609 and 0x60A for alignment B and C, 0x60B to
+                               0x60D for tables A to C
 0x60E   ALIGNED_TAGS     0     last aligned crossing: [2:0] tag A, [3] A present,
                                [6:4] tag B, [7] B present, [10:8] tag C, [11] C
                                present (ro)

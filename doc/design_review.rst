@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed before design work began, and again later, by
+reviewers who had only the requirements and the plan. Each finding below is
+a concrete case worked through the plan that showed a fault. The fix is in
+the specification (the interface document and the design plan), and the
+last column names the bench run, assertion, check or sign-off item that
+covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A port whose write pointer settles near the edge before a phase-0 pop
+       is popped in one frame or the next at random. Popping only when not
+       empty leaves the port one crossing late for good, and the landing frame
+       changes from one reset to the next.
+     - high
+     - Fixed pop schedule from the first frame boundary after the first word
+       is seen, then every frame. An empty pop gives an empty crossing with
+       the error bit and counts an underrun without moving the schedule.
+       Delays are set after each reset from the aligned tags.
+     - ``latency`` (reset released at each CLK phase), ``drift``
+   * - 2
+     - Ring frames had no chip address, so on a ring of two chips a reply of
+       the first is executed by the second as a request, and a table write
+       reaches every chip.
+     - high
+     - Reply flag and 4-bit hop count. A chip forwards replies and requests
+       whose hop is not 0 (decremented) and executes hop 0.
+     - ``ring`` (second chip modelled on ``RING_DOUT``, hops 0 and 1)
+   * - 3
+     - A DDR output launched from ``CLK`` pairs the ``CLK`` launch at
+       8.317 ns with the ``OUT_CLK`` fall at 12.475 ns and requires -1.34 ns
+       on all 16 bits.
+     - medium
+     - The last output stage runs on the forwarded divided clock, bits 31:16
+       on its rising and 15:0 on its falling edge. No exception is needed.
+     - ``func`` output timing at both corners; every bench run samples both
+       halves against ``OUT_CLK`` edges
+   * - 4
+     - ``RST_N`` alone with an odd frame count made the ``CLK`` half of the
+       ring bridge replay the last frame, and a frame arriving during
+       ``RST_N`` was executed after release.
+     - high
+     - Both halves of the bridge are reset together, each by its own reset
+       or the other's synchronised one. No frame is taken while either is in
+       reset.
+     - ``reset`` (each reset alone in mid-frame, access in the first cycle
+       after release)
+   * - 5
+     - With ``run`` at 1, starting BIST switched ``A_BIST_EN`` at an
+       arbitrary edge, against the datasheet, and March patterns reached the
+       trees.
+     - medium
+     - BIST and table access are refused unless ``run`` is 0. ``BIST_MODE``
+       is synchronised. ``A_BIST_EN`` changes only with the SRAM idle a cycle
+       before and after. Tables are reloaded after BIST.
+     - ``bist`` (refusals while running); assertion on ``A_BIST_EN``
+       changes
+   * - 6
+     - A frame cut by the end of ``RING_RST_N`` was decoded one bit late, so
+       a shifted write could land on another register.
+     - medium
+     - After its reset the receiver waits for 64 idle bits. Frames carry a
+       parity bit, and a frame with bad parity is refused.
+     - ``ring`` (frames started in each of the first bit times after
+       ``RING_RST_N``, a flipped bit)
+   * - 7
+     - Scan mode times the functional crossings as paths of one clock. Each
+       Gray pointer wire into a synchroniser had about 0.1 ns of hold slack at
+       the fast corner, and the flow never repaired it.
+     - medium
+     - The flow's constraints leave ``TEST_MODE`` and ``SCAN_EN`` free, so
+       that tree building and hold repair see these paths. Sign-off modes set
+       them by case analysis.
+     - ``scan`` hold at the fast corner
+   * - 8
+     - SRAMs turned by 90 degrees on the West edge put their Metal4 supply
+       bars parallel to the horizontal Metal5 straps, leaving three SRAMs
+       unconnected.
+     - high
+     - SRAMs keep R0, MX, MY or R180.
+     - floorplan check in CI (macro orientation); sign-off macros and grid
+   * - 9
+     - On a 2,400 um die the 22 pads of 80 um fill each side exactly, leaving
+       no room for the fillers that supply pads need beside them.
+     - high
+     - An I/O filler on each side of every supply pad; the die grows to
+       about 2,420 um.
+     - DRC of the pad ring with the kit's deck
+   * - 10
+     - A port that starts with its word seen one cycle before the pop and
+       then drifts 9 ns later underruns at every pop. With a read pointer
+       that stays at an underrun, the port is then one crossing late for
+       good; with one that moves, every later crossing is empty.
+     - high
+     - Start margin of 3 cycles, which covers 16.6 ns of drift later. At an
+       underrun the read pointer moves on (signed occupancy), so an isolated
+       late word is lost and the next one lands in its own frame. Worst
+       latency 22 cycles.
+     - ``drift``
+   * - 11
+     - A chip reset in the middle of forwarding a frame stops sending at the
+       idle level. The next chip reads the rest as zeros, and about half of
+       the cut points pass a single parity bit, so it executes a truncated
+       write.
+     - high
+     - Every frame ends with a stop bit of 1. A frame without it is neither
+       executed nor forwarded. A transmitter in reset sends only 0.
+     - ``ring`` (truncated frames)
+   * - 12
+     - Scan capture (``TEST_MODE`` 1, ``SCAN_EN`` 0) puts every register on
+       ``CLK`` with its functional input. Paths between the domains that the
+       clock muxes join are timed in no mode, so hold misses between the
+       joined trees would pass sign-off.
+     - medium
+     - A timing mode ``capture`` with ``CLK`` at 40 ns, at both corners,
+       with no exceptions between the joined domains.
+     - ``capture`` mode timing
+   * - 13
+     - ``RST_N`` in the middle of a table write switches ``A_BIST_EN`` and
+       the access controls in an active cycle, against the datasheet, so the
+       SRAM contents are no longer guaranteed. A behavioural SRAM model keeps
+       them and passes.
+     - medium
+     - The tables are undefined after ``RST_N``, and must be loaded again
+       before ``run`` is set.
+     - specification (Tables, Resets); the bench reloads after every
+       ``RST_N``
+   * - 14
+     - A data bit flipped on the way into the first chip of a request with
+       hop 1. Recomputing the parity over the outgoing frame at the hop
+       decrement hides the error, and the second chip writes the wrong value
+       with good status.
+     - medium
+     - A forwarded frame's parity bit is the received one, inverted only
+       when the decrement changes the hop count's parity.
+     - ``ring`` (flipped bit at hop 1 replied as bad parity by the second
+       chip)

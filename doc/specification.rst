@@ -1,0 +1,160 @@
+Trigger concentrator design plan
+================================
+
+The trigger concentrator sits on a calorimeter detector module. Every
+crossing, at 40.08 MHz, it takes three front-end ports of three trigger
+cells each, brings the ports to a common crossing, maps each cell's 7-bit
+float code to a calibrated energy and a group through a table, sums the
+groups, and sends the two largest groups of the crossing out on a 16-pin
+DDR link, with fixed latency. It is one flat chip on IHP SG13G2 with 88
+pads, six SRAMs and about 29,000 standard cells. The top module is
+``tcc_chip`` (pads and core), the core is ``tcc_core``, and the sign-off
+level is ``tcc``.
+
+What you see at the pins and registers is given in the interface
+document. This plan gives the structure behind it, the clocking, the
+budgets and the floorplan, with the sizes and margins derived.
+
+Units
+-----
+
+============================ ======================== ================================================
+Unit                         Module                   Function
+============================ ======================== ================================================
+Port receiver (x3)           ``port_rx``,             DDR capture on both port-clock edges, 8-entry
+                             ``async_fifo``           asynchronous FIFO into ``CLK``, parity check,
+                                                      fixed pop schedule
+Alignment buffer (x3)        ``align_buffer``,        one write and one read per frame, read
+                             ``sram_256x32``          ``delay`` crossings behind the write
+Table lane (x3)              ``table_lane``,          three reads per frame, one per cell, address
+                             ``sram_512x32``          ``{cell, code}``, output registered
+Crossbar                     ``crossbar``             registers the nine energies and groups (171 +
+                                                      36 bits) beside the trees
+Group tree (x NUM_GROUPS)    ``group_tree``           sum of the group's energies and position of its
+                                                      largest cell
+Top-two select               ``top2_select``          the two largest present groups
+Encoder and output           ``float_encode``,        float code of each shifted sum, 32-bit word,
+                             ``output_tx``            DDR output on the forwarded clock
+Ring                         ``ring_link``,           frame link on ``RING_CLK``, bridge, registers,
+                             ``reg_bank``, ``mbist``  table access and March C- memory BIST
+Clocking and test            ``clock_div3``,          ``OUT_CLK`` divider, clock muxes for test
+                             ``clock_mux``,           mode, synchronisers
+                             ``sync_2ff``,
+                             ``reset_sync``
+============================ ======================== ================================================
+
+The datapath uses each SRAM's functional port. Table loads and read-back
+from the ring, and the memory BIST, use the BIST port (selected by
+``A_BIST_EN``), so no multiplexer sits on the functional address path.
+``A_BIST_EN`` comes from a register that changes only with the SRAM idle
+three cycles before and after, which is more than the datasheet's one.
+``A_DLY`` is tied to 1 on every SRAM, as the datasheet recommends.
+
+Clocks and modes
+----------------
+
+======== ============================================ ========== ================================================
+Clock    Source                                       Period     Domain
+======== ============================================ ========== ================================================
+CLK      pad, West                                    8.3167 ns  core, alignment, lanes, trees, encoder,
+                                                      (40 ns in  registers, BIST
+                                                      scan)
+A_CLK    pad, West                                    24.9501 ns DDR capture and FIFO write of port A
+B_CLK    pad, South                                   24.9501 ns as A_CLK, port B
+C_CLK    pad, North                                   24.9501 ns as A_CLK, port C
+RING_CLK pad, North                                   100 ns     ring link and transmitter
+OUT_CLK  ``CLK`` divided by 3, 50% duty, edges 1, 4,  24.951 ns  DDR output stage, forwarded on the ``OUT_CLK``
+         7 of ``CLK``                                            pad
+======== ============================================ ========== ================================================
+
+The port clocks come from the same machine clock as ``CLK`` but with an
+unknown, drifting phase, so each is asynchronous to ``CLK`` and to the
+others, and so is ``RING_CLK``. Every crossing between domains is a
+two-flop synchroniser, a Gray-coded FIFO pointer or a toggle handshake with
+held data. ``OUT_CLK`` is generated from the frame counter, so output
+frames are locked to core frames. Its divider is a rising-edge and a
+falling-edge flop joined by an OR gate, and the generated clock is defined
+on that gate.
+
+======= ============================================ ==========================================
+Mode    Pins                                         Clocks timed
+======= ============================================ ==========================================
+func    ``TEST_MODE`` 0, ``SCAN_EN`` 0,              all, at the periods above
+        ``BIST_MODE`` 0
+bist    ``BIST_MODE`` 1, ``TEST_MODE`` 0,            as func; the BIST engine runs on ``CLK``
+        ``SCAN_EN`` 0
+scan    ``TEST_MODE`` 1, ``SCAN_EN`` 1               ``CLK`` at 40 ns, every register on ``CLK``
+capture ``TEST_MODE`` 1, ``SCAN_EN`` 0               ``CLK`` at 40 ns, every register on ``CLK``,
+                                                     no exception between the joined domains
+======= ============================================ ==========================================
+
+In test mode the clock muxes put every register on ``CLK``, and every
+reset synchroniser passes ``RST_N`` straight through. ``BIST_MODE`` enters
+the core through a synchroniser. Every register is scanned except the
+first stage of each synchroniser. The flow's own constraints leave
+``TEST_MODE`` and ``SCAN_EN`` free, so that clock tree building and hold
+repair see the paths that the clock muxes join; the sign-off modes set them
+by case analysis.
+
+Resets
+------
+
+``RST_N`` is released through a reset synchroniser in each domain that it
+clears: ``CLK``, the three port clocks and ``RING_CLK``. A port's soft
+reset joins ``RST_N`` ahead of that port's two synchronisers, one on each
+side of its FIFO. The ring bridge has a ``CLK`` half and a ``RING_CLK``
+half, and both are reset by ``RST_N`` and ``RING_RST_N`` together, each
+through its own synchroniser, so neither half can hold a request that the
+other has forgotten. Configuration and status registers are reset by
+``RST_N`` only. The minimum reset lengths are in the interface document.
+
+Pipeline and latency
+--------------------
+
+The core runs in frames of three ``CLK`` cycles, counted from reset by the
+frame counter as phases 0, 1 and 2. Cycle P below is the phase-0 cycle of
+a crossing's pop.
+
+======================================================================= ======
+Step                                                                    Cycles
+======================================================================= ======
+Second half captured and the word written into the FIFO, at the next    1.5
+port-clock edge (12.47 ns)
+Write pointer through the synchroniser: up to one cycle to its first    3
+edge, then two stages
+Start margin of 3 cycles and the wait for a frame boundary              5
+Alignment write at the pop, read in the next cycle, read data           2
+registered
+Lane reads of cells 0, 1 and 2 in the next three cycles, and cell 2's   4
+read data registered straight into the crossbar register
+Group trees                                                             2
+Top-two select                                                          2
+Float encode into the word register                                     1
+Word register to the next ``OUT_CLK`` rising edge                       1
+That edge to the pin, through the divider and the pad                   0.5
+Total                                                                   22
+======================================================================= ======
+
+The limit is 24 cycles. The two cycles left cover a transport register,
+should the floorplan ask for one between the lanes and the trees. The
+start margin of 3 cycles is what lets a port drift 16.6 ns later after it
+starts without losing a crossing: the word is seen 3 to 5 cycles before
+its pop, and the synchroniser can resolve one cycle either way.
+
+The throughput is one crossing a frame at every stage. Each lane SRAM does
+exactly three reads a frame, and each alignment SRAM one write and one
+read, so the pipeline never stalls, whatever ``NUM_GROUPS`` is.
+
+Size and area
+-------------
+
+``NUM_GROUPS`` sets the size. It is 8, chosen after the first synthesis as
+the value whose cell count comes nearest 29,000 (see the run records).
+
+At an average of 17 um2 a cell with scan, 29,000 cells take about
+0.49 mm2. At the starting utilization of 46%, the logic needs 1.07 mm2 of
+rows. The six SRAMs take 3 x 49,489 + 3 x 79,720 = 387,626 um2, and a 20 um
+halo round each adds about 0.15 mm2, so the L-shaped region needs about
+1.61 mm2. The keep-out takes 0.6 x 0.6 = 36% of the core, so the core is
+about 2.52 mm2, or 1,590 um square, rounded to 1,600 um. The floorplan
+document derives the die from the pad ring and places the units.
