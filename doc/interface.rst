@@ -108,6 +108,8 @@ overrun     more than 8 words written   an empty word with the slip flag; the
 
 Because the read pointer moves on at an underrun, a word that arrives late
 once is lost, and the next crossing of that port is taken in its right frame.
+A port that drifts later than the allowance underruns at every pop from then
+on, which its underrun counter shows. Its soft reset starts it again.
 A word whose parity fails is kept in the pipeline as an empty word with the
 parity flag, and the port's parity counter counts. Parity and slip counters
 count at every pop, whether ``run`` is set or not.
@@ -210,9 +212,10 @@ One crossing is accepted and one result sent every frame, whatever the
 number of groups. The latency from the port-clock edge that launches a
 crossing's second half, on the latest of the three ports, to the ``OUT_CLK``
 rising edge that launches its result is at most 24 CLK cycles with every
-delay at its minimum. The design allows 22 at most: 1.5 cycles to the FIFO
-write, 3 through the pointer synchroniser, 5 for the schedule margin and the
-wait for a frame boundary, 12 through the pipeline and 0.5 to the pin.
+delay at its minimum. The design allows 23 at most: 1.5 cycles to the FIFO
+write, 3 through the pointer synchroniser, 6 for the start margin, the wait
+for a frame boundary and the pop, 12 through the pipeline and 0.5 to the
+pin.
 
 Register ring
 -------------
@@ -298,7 +301,8 @@ Address Name             Reset Fields
 0x608   BIST_ADDR_A  0         [8:0] first failing address of alignment A (ro);
                                0x609 and 0x60A for alignment B and C, 0x60B to
                                0x60D for tables A to C
-0x60E   ALIGNED_TAGS     0     last aligned crossing: [2:0] tag A, [3] A present,
+0x60E   ALIGNED_TAGS     0     last crossing aligned while running, tag 0 where the
+                               word is not present: [2:0] tag A, [3] A present,
                                [6:4] tag B, [7] B present, [10:8] tag C, [11] C
                                present (ro)
 0x610   PARITY_ERRORS_A  0     [15:0] count; 0x611 and 0x612 for B and C
@@ -314,7 +318,8 @@ cycle, the clear wins and that event is not counted.
 
 A write to ``CONTROL`` is refused as a whole when it sets ``bist_start``
 while ``run`` is 1, while ``BIST_MODE`` is 0 or while the BIST is busy, and
-when it sets ``run`` while the BIST is busy. Requests reach the registers one
+when it sets ``run`` while the BIST is busy, or sets ``run`` and
+``bist_start`` together. Requests reach the registers one
 at a time in the order in which the chip receives them, so of two writes to
 one register the later one stands.
 

@@ -22,7 +22,13 @@ module reset_sync (
     end
   end
 
-  // scan controls every reset from the reset pin
-  assign rst_n = test_mode ? test_rst_n : stage2;
+  // A kit mux keeps the bypass one cell, so that in use the raw reset
+  // reaches nothing but this synchroniser.
+  sg13g2_mux2_2 u_bypass (
+    .A0(stage2),
+    .A1(test_rst_n),
+    .S (test_mode),
+    .X (rst_n)
+  );
 
 endmodule

@@ -3,7 +3,7 @@
 package tcc_pkg;
 
   // sizing parameter, 6 to 10 allowed
-  localparam int NUM_GROUPS = 8;
+  localparam int NUM_GROUPS = 10;
 
   localparam int CODE_BITS = 7;
   localparam int TAG_BITS = 3;
@@ -13,10 +13,8 @@ package tcc_pkg;
   localparam int GROUP_BITS = 4;
   localparam int SUM_BITS = 23;
   localparam int CELLS = 9;
-  localparam int POSITION_BITS = 4;
   localparam int LOCATION_BITS = 7;
 
-  localparam logic [3:0] NO_GROUP = 4'd15;
   localparam logic [6:0] NO_LOCATION = 7'd127;
   localparam logic [31:0] IDLE_WORD = 32'h001F_C07F;
   localparam logic [23:0] CHIP_ID = 24'h7CC001;

@@ -1,0 +1,76 @@
+// Crossing register beside the group trees
+
+module crossbar
+  import tcc_pkg::*;
+(
+  input  logic                                          clk,
+  input  logic                                          rst_n,
+  input  logic [1:0]                                    phase,
+  input  logic                                          run_active,
+  input  logic [2:0][TAG_BITS-1:0]                      aligned_tag,
+  input  logic [2:0]                                    aligned_present,
+  input  logic [2:0]                                    aligned_flagged,
+  input  logic [CELLS-1:0][ENERGY_BITS+GROUP_BITS-1:0]  lane_cells,
+  output logic [CELLS-1:0][ENERGY_BITS-1:0]             energy,
+  output logic [CELLS-1:0][GROUP_BITS-1:0]              group,
+  output logic [2:0]                                    port_present,
+  output logic [TAG_BITS-1:0]                           crossing_tag,
+  output logic                                          crossing_error,
+  output logic                                          tag_mismatch
+);
+
+  logic                 run_before;
+  logic                 live;
+  logic                 mismatch;
+  logic [2:0]           frame_present;
+  logic [TAG_BITS-1:0]  frame_tag;
+  logic                 frame_error;
+
+  // Both the alignment read and the three lane reads must have run, so the
+  // crossing lives only if run was active in this frame and the one before.
+  assign live = run_active && run_before;
+
+  // compare the tags of present words
+  assign mismatch = (aligned_present[0] && aligned_present[1] && aligned_tag[0] != aligned_tag[1])
+                 || (aligned_present[0] && aligned_present[2] && aligned_tag[0] != aligned_tag[2])
+                 || (aligned_present[1] && aligned_present[2] && aligned_tag[1] != aligned_tag[2]);
+
+  // take the crossing flags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_before <= 1'b0;
+      frame_present <= '0;
+      frame_tag <= '0;
+      frame_error <= 1'b0;
+      tag_mismatch <= 1'b0;
+    end else begin
+      tag_mismatch <= phase == 2'd2 && run_before && mismatch;
+      if (phase == 2'd2) begin
+        run_before <= run_active;
+        frame_present <= aligned_present & {3{live}};
+        frame_tag <= aligned_tag[0] & {TAG_BITS{live}};
+        frame_error <= live && (|aligned_flagged || mismatch);
+      end
+    end
+  end
+
+  // register the nine cells
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy <= '0;
+      group <= '0;
+      port_present <= '0;
+      crossing_tag <= '0;
+      crossing_error <= 1'b0;
+    end else if (phase == 2'd0) begin
+      for (int position = 0; position < CELLS; position++) begin
+        energy[position] <= lane_cells[position][ENERGY_BITS-1:0];
+        group[position] <= lane_cells[position][ENERGY_BITS+GROUP_BITS-1:ENERGY_BITS];
+      end
+      port_present <= frame_present;
+      crossing_tag <= frame_tag;
+      crossing_error <= frame_error;
+    end
+  end
+
+endmodule

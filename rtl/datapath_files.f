@@ -1,0 +1,17 @@
+rtl/tcc_pkg.sv
+rtl/sync_2ff.sv
+rtl/clock_mux.sv
+rtl/clock_div3.sv
+rtl/sram_256x32.sv
+rtl/sram_512x32.sv
+rtl/async_fifo.sv
+rtl/port_rx.sv
+rtl/align_buffer.sv
+rtl/table_lane.sv
+rtl/crossbar.sv
+rtl/energy_rank.sv
+rtl/group_tree.sv
+rtl/top2_select.sv
+rtl/float_encode.sv
+rtl/output_tx.sv
+rtl/datapath.sv
