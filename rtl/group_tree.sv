@@ -18,6 +18,10 @@ module group_tree
 
   localparam logic [GROUP_BITS-1:0] GROUP_NUMBER = GROUP_BITS'(GROUP);
 
+  // The final add is split across the two stages at this bit, so that
+  // neither stage holds a carry chain of all 23 bits.
+  localparam int LOW_BITS = 8;
+
   logic [CELLS-1:0]                member;
   logic [CELLS-1:0][SUM_BITS-1:0]  masked;
   logic [2:0][SUM_BITS-1:0]        first_sum;
@@ -26,10 +30,15 @@ module group_tree
   logic [1:0][SUM_BITS-1:0]        second_carry;
   logic [SUM_BITS-1:0]             third_sum;
   logic [SUM_BITS-1:0]             third_carry;
-  logic [2:0][SUM_BITS-1:0]        partial;
-  logic [CELLS-1:0]                member_held;
   logic [SUM_BITS-1:0]             final_sum;
   logic [SUM_BITS-1:0]             final_carry;
+  logic [LOW_BITS:0]               low_next;
+  logic [LOW_BITS-1:0]             low_sum;
+  logic                            low_carry;
+  logic [SUM_BITS-1:LOW_BITS]      high_sum;
+  logic [SUM_BITS-1:LOW_BITS]      high_carry;
+  logic [SUM_BITS-1:LOW_BITS]      high_total;
+  logic [CELLS-1:0]                member_held;
   logic [CELLS-1:0]                largest;
   logic [LOCATION_BITS-1:0]        largest_location;
 
@@ -59,7 +68,7 @@ module group_tree
     end
   end
 
-  // reduce nine energies to three vectors
+  // reduce nine energies to two vectors
   always_comb begin
     for (int triple = 0; triple < 3; triple++) begin
       first_sum[triple] = carry_save_sum(masked[3 * triple], masked[3 * triple + 1], masked[3 * triple + 2]);
@@ -71,24 +80,32 @@ module group_tree
     second_carry[1] = carry_save_carry(first_carry[0], first_carry[1], first_carry[2]);
     third_sum = carry_save_sum(second_sum[0], second_carry[0], second_sum[1]);
     third_carry = carry_save_carry(second_sum[0], second_carry[0], second_sum[1]);
+    final_sum = carry_save_sum(third_sum, third_carry, second_carry[1]);
+    final_carry = carry_save_carry(third_sum, third_carry, second_carry[1]);
   end
+
+  // add the low bits in the first stage
+  assign low_next = {1'b0, final_sum[LOW_BITS-1:0]} + {1'b0, final_carry[LOW_BITS-1:0]};
 
   // register the first stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      partial <= '0;
+      low_sum <= '0;
+      low_carry <= 1'b0;
+      high_sum <= '0;
+      high_carry <= '0;
       member_held <= '0;
     end else begin
-      partial[0] <= third_sum;
-      partial[1] <= third_carry;
-      partial[2] <= second_carry[1];
+      low_sum <= low_next[LOW_BITS-1:0];
+      low_carry <= low_next[LOW_BITS];
+      high_sum <= final_sum[SUM_BITS-1:LOW_BITS];
+      high_carry <= final_carry[SUM_BITS-1:LOW_BITS];
       member_held <= member;
     end
   end
 
-  // add the last three vectors
-  assign final_sum = carry_save_sum(partial[0], partial[1], partial[2]);
-  assign final_carry = carry_save_carry(partial[0], partial[1], partial[2]);
+  // add the high bits with the low carry
+  assign high_total = high_sum + high_carry + (SUM_BITS - LOW_BITS)'(low_carry);
 
   // The pairwise order of the cells is shared by all trees, so a tree
   // only masks it with its own members to find the largest.
@@ -107,7 +124,7 @@ module group_tree
       present <= 1'b0;
       location <= '0;
     end else begin
-      sum <= final_sum + final_carry;
+      sum <= {high_total, low_sum};
       present <= |member_held;
       location <= largest_location;
     end
