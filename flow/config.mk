@@ -1,0 +1,73 @@
+# Flow settings of tcc_chip
+
+flow_dir := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+export DESIGN_NAME     = tcc_chip
+export DESIGN_NICKNAME = tcc
+export PLATFORM        = ihp-sg13g2
+
+# Kit views
+sram_dir    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+io_dir      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io
+sram_macros := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+
+# Pad views are listed here, so the platform must not add its own copies
+export LOAD_ADDITIONAL_FILES = 0
+
+export ADDITIONAL_LEFS = $(io_dir)/lef/sg13g2_io.lef \
+                         $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+                         $(foreach m,$(sram_macros),$(sram_dir)/lef/$(m).lef)
+
+export ADDITIONAL_GDS = $(io_dir)/gds/sg13g2_io.gds \
+                        $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+                        $(foreach m,$(sram_macros),$(sram_dir)/gds/$(m).gds)
+
+# Corners
+export CORNERS = slow fast
+
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(io_dir)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                        $(foreach m,$(sram_macros),$(sram_dir)/lib/$(m)_slow_1p08V_125C.lib)
+
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(io_dir)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                        $(foreach m,$(sram_macros),$(sram_dir)/lib/$(m)_fast_1p32V_m55C.lib)
+
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Input pads would otherwise be taken as buffers
+export DONT_USE_CELLS = sg13g2_IOPad*
+export DONT_BUFFER_PORTS = 1
+
+# Floorplan
+# The core area is set from the netlist by the pre-floorplan hook.
+export DIE_AREA = 0 0 2420 2420
+export PRE_FLOORPLAN_TCL = $(flow_dir)/core_area.tcl
+
+export MAKE_TRACKS   = $(flow_dir)/tracks.tcl
+export FASTROUTE_TCL = $(flow_dir)/fastroute.tcl
+export FOOTPRINT_TCL = $(flow_dir)/pads.tcl
+
+export MACRO_PLACE_HALO    = 20 20
+export MACRO_PLACEMENT_TCL = $(flow_dir)/floorplan.tcl
+export PDN_TCL             = $(flow_dir)/pdn.tcl
+export POST_PDN_TCL        = $(flow_dir)/pad_links.tcl
+
+# Scan: flops swapped before the grid is built, chains stitched by location
+export POST_FLOORPLAN_TCL    = $(flow_dir)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(flow_dir)/scan_stitch.tcl
+
+# Place
+export PLACE_DENSITY_LB_ADDON = 0.2
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Scan stitching after the first placement needs timing-driven placement off here
+export GPL_TIMING_DRIVEN = 0
+
+# Route
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Power analysis
+export PWR_NETS_VOLTAGES = VDD 1.08
+export GND_NETS_VOLTAGES = VSS 0.0

@@ -1,0 +1,56 @@
+# Core area
+
+# Size the square core so that the standard cells of the netlist fill 46% of
+# the L that the keep-out, the SRAMs and their halos leave. The die stays as
+# the pad ring fixes it.
+set utilization 0.46
+set keepout_fraction 0.6
+
+# SRAMs, halos, lane channel and the rows cut beside the keep-out, as the
+# floorplan lays them out (um2)
+set macro_area 501000
+
+# Below 1,470 um the SRAMs on the south edge leave less than 40 um of rows
+# between their halos, too little for the grid straps. Above 1,600 um the
+# core comes within 25 um of the core ring.
+set side_min 1470
+set side_max 1600
+
+set cell_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if { [$master isCore] } {
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] \
+      * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+}
+
+set l_share [expr {1.0 - $keepout_fraction * $keepout_fraction}]
+set side [expr {sqrt(($cell_area / $utilization + $macro_area) / $l_share)}]
+set wanted $side
+set side [expr {min(max($side, $side_min), $side_max)}]
+
+# Centre the core on the site and row grid
+set site NULL
+foreach lib [[ord::get_db] getLibs] {
+  if { [$lib findSite $::env(PLACE_SITE)] ne "NULL" } {
+    set site [$lib findSite $::env(PLACE_SITE)]
+  }
+}
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
+
+set sites [expr {int(ceil($side / $site_width))}]
+set rows [expr {int(ceil($side / $row_height))}]
+set core_x0 [expr {floor(($die_x1 - $sites * $site_width) / 2.0 / $site_width) * $site_width}]
+set core_y0 [expr {floor(($die_y1 - $rows * $row_height) / 2.0 / $row_height) * $row_height}]
+set core_x1 [expr {$core_x0 + $sites * $site_width}]
+set core_y1 [expr {$core_y0 + $rows * $row_height}]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_x0 $core_y0 $core_x1 $core_y1]
+
+puts [format "core: %.0f um2 of cells ask for a %.0f um core, made %d sites by %d rows at (%.2f %.2f)" \
+  $cell_area $wanted $sites $rows $core_x0 $core_y0]
+if { $wanted < $side_min || $wanted > $side_max } {
+  puts [format "core: the side is held at %.0f um, so the planned utilization is not met" $side]
+}
