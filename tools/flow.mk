@@ -22,7 +22,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefil
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-floorplan flow-place
+.PHONY: flow-floorplan flow-place flow-place-timing
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	@mkdir -p $(@D)
@@ -34,12 +34,17 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	@find $(@D) -name '[1-6]_*' ! -name '1_2_yosys.v' -delete
 	cp -p $< $@
 
-# The stock flow does not follow its settings and hooks, so a change to any
-# of them removes the layout stages
-$(FLOW_RESULTS)/settings.stamp: flow/config.mk $(wildcard flow/*.tcl)
+# The stock flow does not follow its settings and hooks, so a change in the
+# content of any of them removes the layout stages
+FLOW_SETTINGS = flow/config.mk $(filter-out flow/place_timing.tcl flow/image.tcl flow/write_def.tcl flow/write_netlist.tcl,$(wildcard flow/*.tcl))
+
+$(FLOW_RESULTS)/settings.stamp: flow-settings-checked
 	@mkdir -p $(@D)
-	@find $(@D) -name '[2-6]_*' -delete
-	@touch $@
+	@sha256sum $(FLOW_SETTINGS) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; find $(@D) -name '[2-6]_*' -delete; echo "flow: settings changed"; fi
+
+.PHONY: flow-settings-checked
+flow-settings-checked:
 
 flow-floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_RESULTS)/settings.stamp
 	@echo "flow: floorplan, pad ring and power grid, logs in $(FLOW_LOGS)"
@@ -49,9 +54,19 @@ flow-floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW
 
 flow-place: flow-floorplan
 	@echo "flow: global placement, logs in $(FLOW_LOGS)"
-	@$(FLOW_MAKE) $(FLOW_RESULTS)/3_3_place_gp.odb > $(FLOW_WORK)/place.log 2>&1 \
+	@$(FLOW_MAKE) $(FLOW_RESULTS)/3_6_place_repair_timing.odb > $(FLOW_WORK)/place.log 2>&1 \
 	  || { tail -n 30 $(FLOW_WORK)/place.log; exit 1; }
 	@grep -h -E 'GPL-(0019|1003|1004|1019)|Design area' $(FLOW_LOGS)/3_3_place_gp.log
+
+# Slow-corner timing of the placed chip in the functional mode
+TIMING_LIBS = $(shell $(FLOW_MAKE) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
+
+flow-place-timing: flow-place
+	@TIMING_LIBS="$(TIMING_LIBS)" TIMING_DB=$(FLOW_RESULTS)/3_6_place_repair_timing.odb \
+	  TIMING_SDC=constraints/tcc_func.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  $(OPENROAD_EXE) -threads $(FLOW_THREADS) -exit flow/place_timing.tcl > $(FLOW_WORK)/place_timing.log 2>&1 \
+	  || { tail -n 30 $(FLOW_WORK)/place_timing.log; exit 1; }
+	@grep -E '^(place timing:|place check:|worst slack|tns)' $(FLOW_WORK)/place_timing.log
 
 $(FLOW_LEFS): flow/config.mk
 	@mkdir -p $(@D)

@@ -61,7 +61,14 @@ read_rtl -top tcc_chip -ignore_assertions $sources
 # Constrain as the flow does, with the test pins free
 read_sdc -read_dir /opt/signoff $root/constraints/tcc_flow.sdc
 
-synthesize -effort high -stages $out/stages
+# Build for a core clock 1 ns shorter than the real one. The layout's wires
+# and the scan flops' longer setup cost about that much, and gatesyn sizes
+# its adders and compares to the clock that it sees.
+set synthesis_margin 1.0
+set_clock_uncertainty -setup [expr {0.25 + $synthesis_margin}] [get_clocks CLK]
+
+# Speed pays at no area: balanced left the tree adders as ripple chains that miss the clock
+synthesize -effort high -goal speed -stages $out/stages
 
 # Write the netlist and reports
 write_netlist $out/tcc_chip.v
