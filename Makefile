@@ -1,0 +1,79 @@
+# Trigger concentrator chip
+
+.DEFAULT_GOAL := place
+
+# Synthesis
+ifneq ($(wildcard tools/synth.mk),)
+include tools/synth.mk
+else
+build/synth/tcc_chip.v build/synth/tcc_chip.sdc:
+	@echo "synthesis: tools/synth.mk is missing, so $@ cannot be made"
+	@exit 1
+endif
+
+# Floorplan, power grid and placement
+include tools/flow.mk
+
+# Equivalence of the placed netlist
+include tools/equiv.mk
+
+.PHONY: floorplan place images
+
+floorplan: flow-floorplan
+
+place: flow-place
+
+# Pictures
+IMAGE_DIR ?= runs
+IMAGE_WIDTH = 800
+
+images: flow-place $(IMAGE_DIR)/tcc_floorplan.png $(IMAGE_DIR)/tcc_place.png
+
+$(IMAGE_DIR)/tcc_floorplan.png: $(FLOW_WORK)/2_floorplan.def
+$(IMAGE_DIR)/tcc_place.png: $(FLOW_WORK)/3_3_place_gp.def
+
+$(IMAGE_DIR)/tcc_%.png: $(FLOW_LEFS)
+	@mkdir -p $(@D)
+	IMAGE_LEFS=$(FLOW_LEFS) IMAGE_DEF=$(filter %.def,$^) IMAGE_PNG=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(FLOW_THREADS) -exit flow/image.tcl \
+	  > $(FLOW_WORK)/image_$*.log 2>&1 || { tail -n 20 $(FLOW_WORK)/image_$*.log; exit 1; }
+	@echo "images: wrote $@"
+
+# Floorplan and scan targets of the placed chip
+PLACED_DEF = $(FLOW_WORK)/3_6_place_repair_timing.def
+CHECK_ENV = CHECK_LEFS="$$(cat $(FLOW_LEFS))" CHECK_CHAINS=$(FLOW_RESULTS)/scan_chains.json \
+  CHECK_CONFIG=flow/config.mk CHECK_UTIL_MIN=0.40 CHECK_UTIL_MAX=0.52
+
+.PHONY: check-floorplan check-floorplan-cases
+
+check-floorplan: flow-place $(PLACED_DEF) $(FLOW_LEFS)
+	@$(CHECK_ENV) CHECK_DEF=$(PLACED_DEF) openroad -exit scripts/check_floorplan.tcl \
+	  > $(FLOW_WORK)/check_floorplan.log 2>&1; status=$$?; \
+	  grep '^floorplan check:\|^FLOORPLAN' $(FLOW_WORK)/check_floorplan.log; exit $$status
+
+check-floorplan-cases: flow-place $(PLACED_DEF) $(FLOW_LEFS)
+	@$(CHECK_ENV) tests/floorplan/run_cases.sh $(PLACED_DEF) $(FLOW_WORK)/floorplan_cases
+
+# Scan chain cases and the shift simulation
+.PHONY: check-scan-cases check-scan
+
+check-scan-cases:
+	tests/scan/run_cases.sh
+
+# Sign-off
+SIGNOFF_CONFIG = signoff/tcc.toml
+SIGNOFF_OUT = build/signoff
+
+.PHONY: signoff-function signoff-early
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+signoff-early: flow-place $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+
+# Continuous integration: function, the flow through placement with its
+# checks, equivalence of the placed netlist, and the early sign-off
+.PHONY: ci
+
+ci: signoff-function flow-place-timing equiv-place signoff-early check-floorplan check-floorplan-cases check-scan-cases

@@ -1,0 +1,217 @@
+#!/usr/bin/env python3
+"""Scan shift test"""
+
+import argparse
+import json
+import math
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+REPO = Path(__file__).resolve().parents[2]
+RESULTS = REPO / "build/flow/results/ihp-sg13g2/tcc/base"
+PDK = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
+CHAINS = 16
+FIRST_STAGE = re.compile(r"(^|[./])stage1([\[_.$]|$)")
+SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq?_\d+$")
+BUFFER = re.compile(r"^sg13g2_(buf|inv|dlygate\w*)_\d+$")
+
+
+def expected_ports(index):
+    scan_in = f"A_DATA[{index}]" if index < 13 else f"B_DATA[{index - 13}]"
+    return scan_in, f"OUT_DATA[{index}]"
+
+
+def latency(edges):
+    # half-cycle count from the first capture to the last, then to the next sample
+    time = 1 if edges[0] == "r" else 2
+    for previous, edge in zip(edges, edges[1:]):
+        time += 2 if edge == previous else 1
+    return math.ceil(time / 2)
+
+
+def parse_netlist(path):
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", "", Path(path).read_text(), flags=re.S)
+    cells = {}
+    pattern = re.compile(r"(\w+)\s+(\\\S+|\w+)\s*\((\s*\..*?)\)\s*;", re.S)
+    for master, name, body in pattern.findall(text):
+        pins = {}
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)", body):
+            pins[pin] = net.strip().lstrip("\\")
+        cells[name.lstrip("\\")] = (master, pins)
+    return cells
+
+
+def check_structure(cells, chains, fanout_limit):
+    problems = []
+    scan_flops = {name for name, (master, _) in cells.items() if SCAN_FLOP.match(master)}
+    listed = []
+    for chain in chains:
+        listed.extend(chain["registers"])
+    missing = [name for name in listed if name not in scan_flops]
+    unlisted = scan_flops - set(listed)
+    duplicated = len(listed) - len(set(listed))
+    print(f"netlist: {len(cells)} cells, {len(scan_flops)} scan flops, {len(listed)} in the chain list")
+    if missing:
+        problems.append(f"{len(missing)} listed registers are no scan flop of the netlist, such as {missing[0]}")
+    if unlisted:
+        problems.append(f"{len(unlisted)} scan flops are in no chain, such as {sorted(unlisted)[0]}")
+    if duplicated:
+        problems.append(f"{duplicated} registers are listed twice")
+    for chain in chains:
+        if FIRST_STAGE.search(chain["registers"][-1]):
+            problems.append(f"chain {chain['index']} ends on a synchroniser first stage")
+    scanned_first = sorted(name for name in scan_flops if FIRST_STAGE.search(name))
+    if scanned_first:
+        print(f"note: {len(scanned_first)} scan flops are named like a first stage, such as {scanned_first[0]}")
+
+    # follow the enable from its port through pads and buffers
+    loads = {}
+    for name, (master, pins) in cells.items():
+        for pin, net in pins.items():
+            loads.setdefault(net, []).append((name, master, pin))
+    nets = [("SCAN_EN", False)]
+    seen = set()
+    worst = 0
+    enable_pins = 0
+    inverted_pins = 0
+    while nets:
+        net, inverted = nets.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        fanout = 0
+        for name, master, pin in loads.get(net, []):
+            pins = cells[name][1]
+            if master.startswith("sg13g2_IOPad") and pin == "pad":
+                nets.append((pins.get("p2c", ""), inverted))
+            elif BUFFER.match(master) and pin == "A":
+                output = "Y" if "Y" in pins else "X"
+                nets.append((pins[output], inverted != (output == "Y")))
+                fanout += 1
+            elif pin not in ("X", "Y", "Q", "Q_N", "p2c"):
+                fanout += 1
+                enable_pins += pin == "SCE" and not inverted
+                inverted_pins += pin == "SCE" and inverted
+        worst = max(worst, fanout)
+    print(f"scan enable: {len(seen)} nets, {enable_pins} SCE pins, largest fanout {worst}")
+    if inverted_pins:
+        problems.append(f"{inverted_pins} scan flops get the enable inverted")
+    if enable_pins != len(scan_flops):
+        problems.append(f"the enable reaches {enable_pins} of {len(scan_flops)} scan flops")
+    if fanout_limit and worst > fanout_limit:
+        problems.append(f"an enable net drives {worst} pins, over the limit of {fanout_limit}")
+    return problems
+
+
+def model_files(cells, build):
+    # flops need a Q delay, or a clock behind a buffer takes the new value
+    source = PDK / "sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+    text = source.read_text()
+    text = text.replace("buf (Q, int_fwire_IQ);", "buf #0.1 (Q, int_fwire_IQ);")
+    text = text.replace("buf (Q_N, int_fwire_IQN);", "buf #0.1 (Q_N, int_fwire_IQN);")
+    cell_copy = build / "sg13g2_stdcell_q_delay.v"
+    cell_copy.write_text(text)
+    files = [cell_copy, PDK / "sg13g2_stdcell/verilog/sg13g2_udp.v"]
+    masters = {master for master, _ in cells.values()}
+    if any(master.startswith("sg13g2_IOPad") or master.startswith("sg13g2_Corner") for master in masters):
+        files.append(PDK / "sg13g2_io/verilog/sg13g2_io.v")
+    memories = sorted(master for master in masters if master.startswith("RM_IHPSG13_"))
+    for memory in memories:
+        files.append(PDK / f"sg13g2_sram/verilog/{memory}.v")
+    if memories:
+        files.append(PDK / "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
+
+    # the platform's bond pads are drawn only
+    bond_pads = sorted(master for master in masters if master.startswith("bondpad_"))
+    if bond_pads:
+        stubs = build / "bond_pads.v"
+        stubs.write_text("".join(f"module {master} (input pad);\nendmodule\n" for master in bond_pads))
+        files.append(stubs)
+    return files
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", default=str(RESULTS / "6_final.v"))
+    parser.add_argument("--chains", default=str(RESULTS / "scan_chains.json"))
+    parser.add_argument("--build", default=str(REPO / "build/scan/shift"))
+    parser.add_argument("--fanout-limit", type=int, default=8, help="0 skips the enable fanout check")
+    parser.add_argument("--extra-cycles", type=int, default=256)
+    args = parser.parse_args()
+
+    args.netlist = str(Path(args.netlist).resolve())
+    args.chains = str(Path(args.chains).resolve())
+    build = Path(args.build).resolve()
+    build.mkdir(parents=True, exist_ok=True)
+    for path in (args.netlist, args.chains):
+        if not Path(path).is_file():
+            print(f"missing {path}")
+            print("FAIL")
+            return 1
+
+    # check the chain list against the pins
+    print(f"chain list: {args.chains}")
+    chains = json.loads(Path(args.chains).read_text())["chains"]
+    problems = []
+    if sorted(chain["index"] for chain in chains) != list(range(CHAINS)):
+        problems.append(f"the chain list holds {len(chains)} chains, not 0 to {CHAINS - 1}")
+    latencies = [0] * CHAINS
+    for chain in chains:
+        index = chain["index"]
+        scan_in, scan_out = expected_ports(index)
+        if (chain["scan_in"], chain["scan_out"]) != (scan_in, scan_out):
+            problems.append(f"chain {index} runs from {chain['scan_in']} to {chain['scan_out']}")
+        if len(chain["registers"]) != chain["length"] or len(chain["edges"]) != chain["length"]:
+            problems.append(f"chain {index}: length {chain['length']} disagrees with its lists")
+        if "fr" in chain["edges"]:
+            problems.append(f"chain {index} has a rising-edge flop behind a falling-edge one")
+        if 0 <= index < CHAINS and chain["length"] > 0:
+            latencies[index] = latency(chain["edges"])
+    lengths = [chain["length"] for chain in chains]
+    if lengths and max(lengths) - min(lengths) > 1:
+        problems.append(f"chain lengths run from {min(lengths)} to {max(lengths)}")
+    print(f"chains: {len(chains)}, lengths {min(lengths, default=0)} to {max(lengths, default=0)}")
+
+    print(f"netlist: {args.netlist}")
+    cells = parse_netlist(args.netlist)
+    problems += check_structure(cells, chains, args.fanout_limit)
+    for problem in problems:
+        print(f"error: {problem}")
+    if problems or min(latencies) < 1:
+        print("FAIL")
+        return 1
+
+    # compile and run the testbench
+    (build / "latency.mem").write_text("".join(f"{value:x}\n" for value in latencies))
+    cycles = 2 * max(latencies) + args.extra_cycles
+    command = ["iverilog", "-g2012", "-o", str(build / "shift.vvp"), "-s", "scan_shift_tb",
+               str(Path(__file__).with_name("scan_shift_tb.v")), args.netlist]
+    command += [str(path) for path in model_files(cells, build)]
+    print("compiling the netlist with the kit's cell models")
+    compiled = subprocess.run(command, cwd=build, capture_output=True, text=True)
+    if compiled.returncode != 0:
+        print(compiled.stdout + compiled.stderr)
+        print("FAIL")
+        return 1
+    print(f"shifting {cycles} cycles")
+    run = subprocess.Popen(["vvp", "-n", str(build / "shift.vvp"), f"+cycles={cycles}"],
+                           cwd=build, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    verdict = None
+    for line in run.stdout:
+        line = line.rstrip()
+        print(line, flush=True)
+        if line in ("PASS", "FAIL"):
+            verdict = line
+    if run.wait() != 0 or verdict != "PASS":
+        if verdict is None:
+            print("the testbench ended without a verdict")
+            print("FAIL")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
