@@ -15,5 +15,4 @@ source $constraints/tcc_board.tcl
 source $constraints/tcc_ports.tcl
 source $constraints/tcc_crossings.tcl
 source $constraints/tcc_resets.tcl
-source $constraints/tcc_scan_inputs.tcl
 source $constraints/tcc_margins.tcl

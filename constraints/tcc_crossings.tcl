@@ -25,3 +25,19 @@ set_false_path -hold -from [get_clocks RING_CLK] -to [get_clocks CLK]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks CLK] -to [get_clocks RING_CLK]
 # Core to ring: no hold relation between unrelated clocks
 set_false_path -hold -from [get_clocks CLK] -to [get_clocks RING_CLK]
+
+# Scan links between clocks that no functional path joins
+# The chains join registers of every clock, and the kit's scan flops check
+# their scan inputs whatever SCAN_EN is. These links are bounded as crossings,
+# so that no pair of unrelated clocks is left without a bound.
+set scan_only_clocks {A_CLK B_CLK C_CLK RING_CLK OUT_CLK}
+foreach launch $scan_only_clocks {
+  foreach capture $scan_only_clocks {
+    if { $launch ne $capture } {
+      # Scan link: bounded in place of the period
+      set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+      # Scan link: no hold relation between unrelated clocks
+      set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+  }
+}

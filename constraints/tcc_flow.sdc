@@ -20,19 +20,6 @@ set_false_path -from [get_ports {A_DATA* B_DATA* C_DATA* RING_DIN}] -to [get_clo
 # Ring output: as above
 set_false_path -from [get_clocks CLK] -to [get_ports RING_DOUT]
 
-# The scan chains also link registers of clocks that no functional path joins.
-# In scan mode all of them run on CLK, which the muxes pass here too, so the
-# links between the functional clocks themselves exist in no mode.
-set unjoined_clocks {A_CLK B_CLK C_CLK RING_CLK OUT_CLK}
-foreach launch $unjoined_clocks {
-  foreach capture $unjoined_clocks {
-    if { $launch ne $capture } {
-      # Scan links only, as above
-      set_false_path -from [get_clocks $launch] -to [get_clocks $capture]
-    }
-  }
-}
-
 # Time the scan enable from the core clock
 set_input_delay -clock CLK -max 2.0 [get_ports SCAN_EN]
 set_input_delay -clock CLK -min 0.0 [get_ports SCAN_EN]
