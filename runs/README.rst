@@ -1,0 +1,26 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. Timing is at the slow
+corner (1.08 V, 125 C) in the functional mode, with ideal clocks up to
+placement, from ``make flow-place-timing``. Area is the standard-cell area
+that global placement reports, scan flops and repair buffers included.
+
+=========== ================================ ========= ========= ======== ========= ==== ============ ========
+Run         Change                           Stage     WNS (ns)  TNS (ns) Hold (ns) DRC  Overflow     Cells
+=========== ================================ ========= ========= ======== ========= ==== ============ ========
+place_1     first full-size netlist,         3_5       -1.764    n/r      n/r       n/r  GPL 0.0997   22,349
+            NUM_GROUPS 10
+place_2     3-operand final add in the trees 3_5       -2.174    n/r      n/r       n/r  GPL 0.0997   22,396
+place_3     add split across both tree       3_5       -6.909    -25.242  -0.042    n/r  GPL 0.0990   n/r
+            stages, synthesis for speed
+            with a 1 ns margin
+place_4     post-place timing repair         3_6       +0.422    0.000    +0.084    n/r  GPL 0.0990   n/r
+place_5     scan links bounded as crossings  3_6       +0.151    0.000    +0.084    n/r  GPL 0.0990   22,621
+=========== ================================ ========= ========= ======== ========= ==== ============ ========
+
+Cells are the logic cells of the synthesised netlist (buffers, ties, pads
+and SRAMs left out). n/r: not reported by that run. DRC and routing
+overflow need a routed layout, which none of these runs has.
+
+The records of the runs are in ``place.rst``.
