@@ -76,4 +76,20 @@ signoff-early: flow-place $(PLACED_DEF)
 # checks, equivalence of the placed netlist, and the early sign-off
 .PHONY: ci
 
-ci: signoff-function flow-place-timing equiv-place signoff-early check-floorplan check-floorplan-cases check-scan-cases
+ci: signoff-function flow-place-timing equiv-place signoff-early check-floorplan check-floorplan-cases check-scan-cases check-tm2-cases
+
+# TopMetal2 spacing of wide lines, on the final GDS, and its own cases
+TM2_GDS ?= $(FLOW_RESULTS)/6_final.gds
+
+.PHONY: check-tm2 check-tm2-cases
+
+check-tm2:
+	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(TM2_GDS) --report build/tm2_markers.txt
+
+check-tm2-cases:
+	@mkdir -p build/tm2
+	$(PYTHON_EXE) tests/cases/tm2_spacing/generate.py build/tm2
+	@if $(PYTHON_EXE) scripts/check_tm2_spacing.py build/tm2/tm2_close.gds; then \
+	  echo "tm2 cases: FAIL the close pair passed"; exit 1; fi
+	$(PYTHON_EXE) scripts/check_tm2_spacing.py build/tm2/tm2_apart.gds
+	@echo "tm2 cases: PASS"
