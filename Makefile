@@ -39,6 +39,26 @@ $(IMAGE_DIR)/tcc_%.png: $(FLOW_LEFS)
 	  > $(FLOW_WORK)/image_$*.log 2>&1 || { tail -n 20 $(FLOW_WORK)/image_$*.log; exit 1; }
 	@echo "images: wrote $@"
 
+# Clock tree, routing and the sealed, filled GDS
+CHIP_GDS = $(FLOW_WORK)/tcc_chip.gds
+DIE_SIZE = $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA *= *//p' flow/config.mk))
+GDS_PYTHON = $(or $(PYTHON_EXE),python3)
+
+.PHONY: cts route gds
+
+cts: flow-cts
+
+route: flow-route
+
+gds: flow-final $(CHIP_GDS)
+
+# The stock flow merges its GDS again on every call, so the sealed copy
+# follows the final database instead
+$(CHIP_GDS): $(FLOW_RESULTS)/6_final.odb flow/seal_and_fill.py flow/config.mk
+	$(GDS_PYTHON) flow/seal_and_fill.py $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/seal_and_fill/$(@F) \
+	  --width $(word 1,$(DIE_SIZE)) --height $(word 2,$(DIE_SIZE)) --work $(FLOW_WORK)/seal_and_fill
+	@mv -f $(FLOW_WORK)/seal_and_fill/$(@F) $@
+
 # Floorplan and scan targets of the placed chip
 PLACED_DEF = $(FLOW_WORK)/3_6_place_repair_timing.def
 CHECK_ENV = CHECK_LEFS="$$(cat $(FLOW_LEFS))" CHECK_CHAINS=$(FLOW_RESULTS)/scan_chains.json \

@@ -13,6 +13,11 @@ source $constraints/tcc_crossings.tcl
 # In test mode OUT_DATA carries scan data, and the output registers run on CLK. The scan
 # modes time those paths against CLK, so none of them is checked against the forwarded clock.
 set_false_path -from [get_clocks CLK] -to [get_clocks OUT_CLK_PORT]
+# The port and ring registers reach OUT_DATA only through the scan-out muxes, which carry
+# scan data in test mode, where these registers run on CLK as above
+foreach clock {A_CLK B_CLK C_CLK RING_CLK} {
+  set_false_path -from [get_clocks $clock] -to [get_clocks OUT_CLK_PORT]
+}
 
 # Likewise the port and ring pins carry tester data in test mode, where their registers run
 # on CLK. Their functional budgets hold against their own clocks only.

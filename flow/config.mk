@@ -58,7 +58,10 @@ export POST_FLOORPLAN_TCL    = $(flow_dir)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(flow_dir)/scan_stitch.tcl
 
 # Place
-export PLACE_DENSITY_LB_ADDON = 0.2
+# The crossbar at the elbow fans 207 bits out to ten trees. With a target
+# density 0.2 above the least, global route overflowed there (113% on 15
+# gcell edges), so the cells are spread more.
+export PLACE_DENSITY_LB_ADDON = 0.1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Scan stitching after the first placement needs timing-driven placement off here
@@ -71,3 +74,29 @@ export MAX_ROUTING_LAYER = Metal5
 # Power analysis
 export PWR_NETS_VOLTAGES = VDD 1.08
 export GND_NETS_VOLTAGES = VSS 0.0
+
+# Clock tree
+# The library's fanout limit of 8 binds the tree's leaves and its root alike.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+
+# Repair after the tree runs in the hook, on the constraints read again, so that the port
+# budgets see the built tree. The flow has dropped SDC_FILE by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(flow_dir)/cts_repair.tcl
+export CTS_REPAIR_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
+
+# Hold into the SRAMs needs a margin at the fast corner. Port inputs read about 0.12 ns
+# less hold slack on the extracted layout than at global route, hence the extra 0.05.
+export HOLD_SLACK_MARGIN = 0.15
+
+# Global route
+# The routing capacity is set again before the route, and the stock antenna
+# repair, which keeps no margin, gives way to the hook's.
+export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/route_layers.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(flow_dir)/route_antennas.tcl
+
+# Detailed route
+# Decap cells break the kit's Metal1 spacing, so the rows get fill cells alone.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
