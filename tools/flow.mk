@@ -36,7 +36,8 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 
 # The stock flow does not follow its settings and hooks, so a change in the
 # content of any of them removes the layout stages
-FLOW_SETTINGS = flow/config.mk $(filter-out flow/place_timing.tcl flow/image.tcl flow/write_def.tcl flow/write_netlist.tcl,$(wildcard flow/*.tcl))
+FLOW_STAGE_HOOKS = flow/cts_repair.tcl flow/cts_balance.tcl flow/route_layers.tcl flow/route_antennas.tcl
+FLOW_SETTINGS = flow/config.mk $(filter-out flow/place_timing.tcl flow/route_timing.tcl flow/image.tcl flow/write_def.tcl flow/write_netlist.tcl $(FLOW_STAGE_HOOKS),$(wildcard flow/*.tcl))
 
 $(FLOW_RESULTS)/settings.stamp: flow-settings-checked
 	@mkdir -p $(@D)
@@ -76,3 +77,78 @@ $(FLOW_LEFS): flow/config.mk
 $(FLOW_WORK)/%.def: $(FLOW_RESULTS)/%.odb
 	DEF_SOURCE=$< DEF_OUTPUT=$@ $(OPENROAD_EXE) -threads $(FLOW_THREADS) -exit flow/write_def.tcl \
 	  > $(FLOW_WORK)/$*.def.log 2>&1 || { tail -n 20 $(FLOW_WORK)/$*.def.log; exit 1; }
+
+# Clock tree, routing and the final layout
+# The hooks of these stages are stamped apart, so a change to one of them
+# removes the stages from the clock tree on and keeps the placement.
+FLOW_ROUTE_THREADS = 8
+
+$(FLOW_RESULTS)/stage_hooks.stamp: flow-settings-checked
+	@mkdir -p $(@D)
+	@sha256sum $(FLOW_STAGE_HOOKS) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; find $(@D) -name '[4-6]_*' -delete; echo "flow: stage hooks changed"; fi
+
+.PHONY: flow-cts flow-grt flow-route flow-final
+
+flow-cts: flow-place $(FLOW_RESULTS)/stage_hooks.stamp
+	@echo "flow: clock tree and repair, logs in $(FLOW_LOGS)"
+	@$(FLOW_MAKE) $(FLOW_RESULTS)/4_cts.odb > $(FLOW_WORK)/cts.log 2>&1 \
+	  || { tail -n 30 $(FLOW_WORK)/cts.log; exit 1; }
+	@grep -h -E '^(cts:|tns|wns|worst slack)' $(FLOW_LOGS)/4_1_cts.log
+
+flow-grt: flow-cts
+	@echo "flow: global route and antenna repair, logs in $(FLOW_LOGS)"
+	@$(FLOW_MAKE) $(FLOW_RESULTS)/5_1_grt.odb > $(FLOW_WORK)/grt.log 2>&1 \
+	  || { tail -n 30 $(FLOW_WORK)/grt.log; exit 1; }
+	@grep -h -E 'GRT-9010' $(FLOW_LOGS)/5_1_grt.log | tail -n 1
+	@grep -h -E 'GRT-9011|GRT-001[25]' $(FLOW_LOGS)/5_1_grt.log
+
+# The detailed router runs on more threads than the other stages
+flow-route: flow-grt
+	@echo "flow: detailed route and fill cells, logs in $(FLOW_LOGS)"
+	@$(FLOW_MAKE) NUM_CORES=$(FLOW_ROUTE_THREADS) $(FLOW_RESULTS)/5_route.odb > $(FLOW_WORK)/route.log 2>&1 \
+	  || { tail -n 30 $(FLOW_WORK)/route.log; exit 1; }
+	@grep -h -E 'DRT-0199' $(FLOW_LOGS)/5_2_route.log | tail -n 1
+	@grep -h -E 'GRT-001[25]|^Total wire length =|^Total number of vias' $(FLOW_LOGS)/5_2_route.log
+	@grep -h -E 'DPL-0001' $(FLOW_LOGS)/5_3_fillcell.log
+
+flow-final: flow-route
+	@echo "flow: final report and GDS, logs in $(FLOW_LOGS)"
+	@$(FLOW_MAKE) $(FLOW_RESULTS)/6_final.gds > $(FLOW_WORK)/final.log 2>&1 \
+	  || { tail -n 30 $(FLOW_WORK)/final.log; exit 1; }
+	@ls -l $(FLOW_RESULTS)/6_final.gds
+
+# Timing of a later stage, one corner a session
+# Every stage is timed with propagated clocks: the tree on wires estimated
+# from the placement and global route on its guides, both in the router, and
+# the final layout on wires that OpenROAD's own extraction reads from its DEF.
+# The router's extraction counts the pad and bond pad pin shapes as 1.6 pF of
+# wire on each pad net, which no wire there has.
+TIMING_FAST_LIBS = $(shell $(FLOW_MAKE) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')
+TIMING_CORNERS = slow fast
+TIMING_MODES = func
+
+# A session that fails its checks still prints them, and the target fails at the end
+define stage_timing
+	@failed=0; for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+	  if [ $$corner = slow ]; then libs="$(TIMING_LIBS)"; else libs="$(TIMING_FAST_LIBS)"; fi; \
+	  log=$(FLOW_WORK)/$(1)_timing_$${mode}_$$corner.log; \
+	  TIMING_LIBS="$$libs" TIMING_CORNER=$$corner TIMING_STAGE=$(1) TIMING_SDC=constraints/tcc_$$mode.sdc \
+	  TIMING_DB=$(FLOW_RESULTS)/$(2).odb TIMING_GUIDES=$(FLOW_RESULTS)/route.guide \
+	  TIMING_DEF=$(3) TIMING_LEFS="$$(cat $(FLOW_LEFS))" TIMING_SPEF=$(FLOW_WORK)/$(2)_$$corner.spef \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  $(4) -threads $(FLOW_THREADS) -exit flow/route_timing.tcl > $$log 2>&1 || failed=1; \
+	  grep -E '^$(1) (timing|check):' $$log || { tail -n 30 $$log; failed=1; }; \
+	done; done; exit $$failed
+endef
+
+.PHONY: flow-cts-timing flow-grt-timing flow-route-timing
+
+flow-cts-timing: flow-cts $(FLOW_LEFS)
+	$(call stage_timing,cts,4_cts,,$(OPENROAD_EXE))
+
+flow-grt-timing: flow-grt $(FLOW_LEFS)
+	$(call stage_timing,grt,5_1_grt,,$(OPENROAD_EXE))
+
+flow-route-timing: flow-final $(FLOW_WORK)/6_final.def $(FLOW_LEFS)
+	$(call stage_timing,route,6_final,$(FLOW_WORK)/6_final.def,openroad)
