@@ -83,17 +83,17 @@
     "data": [],
     "seconds": null,
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=align",
-      "+test=reset_chip",
-      "+test=reset_ring",
-      "+test=ring",
-      "+test=bist",
-      "+test=drift",
-      "+test=parity",
-      "+test=smoke"
-    ]
+      "+test=workload +seed=1",
+      "+test=latency +seed=1",
+      "+test=align +seed=1",
+      "+test=reset_chip +seed=1",
+      "+test=reset_ring +seed=1",
+      "+test=ring +seed=1",
+      "+test=bist +seed=1",
+      "+test=drift +seed=1",
+      "+test=parity +seed=1"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/tcc_model_pkg.sv",

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/tcc_chip.v"
-def = "build/flow/results/ihp-sg13g2/tcc_chip/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/tcc_chip/base/6_final.gds"
+def = "build/flow/6_final.def"
+gds = "build/flow/tcc_chip.gds"
 
 # Kit views, with the pad ring's beside the cells
 [platform]
@@ -180,4 +180,6 @@ reason = "an outside pin, held still in test mode; case analysis fixes it in the
 
 # Activity for power from the sustained workload run
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
