@@ -17,10 +17,20 @@ place_3     add split across both tree       3_5       -6.909    -25.242  -0.042
             with a 1 ns margin
 place_4     post-place timing repair         3_6       +0.422    0.000    +0.084    n/r  GPL 0.0990   n/r
 place_5     scan links bounded as crossings  3_6       +0.151    0.000    +0.084    n/r  GPL 0.0990   22,621
+route_1     clock tree to sealed GDS, from   final     +0.263    0.000    +0.023    0    18 edges     22,621
+            place_5                                                       (fast)       (grt)
+place_6     elbow spread (density 0.1 above  3_6       +0.370    0.000    +0.086    n/r  n/r          22,621
+            the least), port and ring
+            clocks cut from OUT_CLK_PORT in
+            the flow
 =========== ================================ ========= ========= ======== ========= ==== ============ ========
 
 Cells are the logic cells of the synthesised netlist (buffers, ties, pads
 and SRAMs left out). n/r: not reported by that run. DRC and routing
 overflow need a routed layout, which none of these runs has.
 
-The records of the runs are in ``place.rst``.
+The records of the runs are in ``place.rst`` and ``route_1.rst``. The
+route_1 row times the functional mode with OpenROAD's extraction of the
+final DEF; its scan and capture modes missed setup by 2.45 ns, which
+place_6 addresses. place_6 is the placement of the CI run on a clean
+checkout of commit 66a7e8e and later.
