@@ -17,8 +17,9 @@ place_3     add split across both tree       3_5       -6.909    -25.242  -0.042
             with a 1 ns margin
 place_4     post-place timing repair         3_6       +0.422    0.000    +0.084    n/r  GPL 0.0990   n/r
 place_5     scan links bounded as crossings  3_6       +0.151    0.000    +0.084    n/r  GPL 0.0990   22,621
-route_1     clock tree to sealed GDS, from   final     +0.263    0.000    +0.023    0    18 edges     22,621
-            place_5                                                       (fast)       (grt)
+route_1     clock tree to sealed GDS, from   final     +0.263    0.000    +0.023    0    GRT 15 edges 22,621
+            place_5; hold at the fast
+            corner
 place_6     elbow spread (density 0.1 above  3_6       +0.370    0.000    +0.086    n/r  n/r          22,621
             the least), port and ring
             clocks cut from OUT_CLK_PORT in
