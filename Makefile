@@ -113,3 +113,19 @@ check-tm2-cases:
 	  echo "tm2 cases: FAIL the close pair passed"; exit 1; fi
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py build/tm2/tm2_apart.gds
 	@echo "tm2 cases: PASS"
+
+# Signal and clock wires on Metal1 to Metal5, on the final DEF, and its own case
+SIGNAL_DEF ?= $(FLOW_WORK)/6_final.def
+
+.PHONY: check-signal-layers check-signal-layers-case
+
+check-signal-layers: $(SIGNAL_DEF)
+	python3 scripts/check_signal_layers.py $(SIGNAL_DEF)
+
+check-signal-layers-case: $(SIGNAL_DEF)
+	@mkdir -p build/layers
+	@awk '/^NETS /{f=1} f && /ROUTED Metal5/ && !done {sub(/ROUTED Metal5/,"ROUTED TopMetal2"); done=1} {print}' \
+	  $(SIGNAL_DEF) > build/layers/raised.def
+	@if python3 scripts/check_signal_layers.py build/layers/raised.def; then \
+	  echo "signal layers case: FAIL a wire raised to TopMetal2 passed"; exit 1; fi
+	@echo "signal layers case: PASS"
