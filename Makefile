@@ -80,6 +80,10 @@ check-floorplan-cases: flow-place $(PLACED_DEF) $(FLOW_LEFS)
 check-scan-cases:
 	tests/scan/run_cases.sh
 
+check-scan: flow-final
+	python3 tests/scan/run_shift.py --netlist $(FLOW_RESULTS)/6_final.v \
+	  --chains $(FLOW_RESULTS)/scan_chains.json --build build/scan/final
+
 # Sign-off
 SIGNOFF_CONFIG = signoff/tcc.toml
 SIGNOFF_OUT = build/signoff
