@@ -79,10 +79,10 @@ module async_fifo
   assign read_data = storage[read_binary[INDEX_BITS-1:0]];
 
   // check the Gray code and the pointer distance
-  write_gray_code : assert property (@(posedge write_clk)
+  write_gray_code : assert property (@(posedge write_clk) disable iff (!write_rst_n)
     write_gray == (write_binary ^ (write_binary >> 1)));
 
-  read_lead_limit : assert property (@(posedge read_clk)
+  read_lead_limit : assert property (@(posedge read_clk) disable iff (!read_rst_n)
     occupancy >= -5'sd2);
 
 endmodule
