@@ -1,0 +1,81 @@
+# Unknown-value test of the final netlist on Poppy
+
+$(if $(FLOW_RESULTS),,$(error tools/xprop.mk needs tools/flow.mk included before it))
+
+XPROP_DIR ?= build/xprop
+XPROP_SEED ?= 1
+XPROP_CYCLES ?= 600
+XPROP_THREADS = 4
+XPROP_BENCH = tests/xprop/tcc_xprop_tb.sv
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+XPROP_NETLIST ?= $(FINAL_NETLIST)
+
+XPROP_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+XPROP_MODELS = \
+  $(XPROP_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(XPROP_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(XPROP_KIT)/sg13g2_io/verilog/sg13g2_io.v \
+  $(XPROP_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(XPROP_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  $(XPROP_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+
+# Poppy simulates in four states, so every flop and SRAM word starts at x.
+# -nospecify removes the cells' zero-delay paths and timing checks, and
+# FUNCTIONAL selects the SRAM models' behavioural core without its delayed nets.
+# The netlist has no timescale of its own.
+XPROP_OPTIONS = -DFUNCTIONAL -nospecify --timescale 1ns/10ps
+
+# Rebuild the netlist only when it is missing or older than the final database,
+# because flow-final also merges the GDS again
+$(FINAL_NETLIST): $(wildcard $(FLOW_RESULTS)/6_final.odb)
+	@echo "xprop: $@ is missing or older than 6_final.odb, running the final stage"
+	@$(MAKE) --no-print-directory flow-final
+	@test -f $@ && ! test $(FLOW_RESULTS)/6_final.odb -nt $@ \
+	  || { echo "xprop: the final stage left $@ missing or older than 6_final.odb"; exit 1; }
+
+# Run one netlist and compare the verdict with the expected one
+# $(1) case name, $(2) netlist, $(3) PASS or FAIL. A planted case counts as
+# caught only with a nonzero exit, the bench's own XPROP FAIL line and at least
+# one failure after the release, so a compile error or crash never passes it.
+define xprop_run
+	@mkdir -p $(XPROP_DIR)
+	@printf '%s\n' $(XPROP_OPTIONS) $(XPROP_BENCH) $(XPROP_MODELS) $(2) > $(XPROP_DIR)/$(1).f
+	@echo "xprop $(1): $(2), seed $(XPROP_SEED), $(XPROP_CYCLES) CLK cycles, expecting $(3)"
+	@rm -f $(XPROP_DIR)/$(1).status; start=$$(date +%s.%N); \
+	{ poppy sim -f $(XPROP_DIR)/$(1).f --top tcc_xprop_tb --seed $(XPROP_SEED) --threads $(XPROP_THREADS) \
+	    +cycles=$(XPROP_CYCLES); echo $$? > $(XPROP_DIR)/$(1).status; } 2>&1 \
+	  | tee $(XPROP_DIR)/$(1).log | grep -E '^(xprop|XPROP)|XPROP FAIL' ; \
+	status=$$(cat $(XPROP_DIR)/$(1).status); \
+	seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
+	passed=0; grep -qx 'XPROP PASS' $(XPROP_DIR)/$(1).log && passed=1; \
+	failed=0; grep -q 'XPROP FAIL' $(XPROP_DIR)/$(1).log && failed=1; \
+	late=0; grep -qE '^xprop: failures: [0-9]+ during reset, [1-9][0-9]* after the release' \
+	  $(XPROP_DIR)/$(1).log && late=1; \
+	if [ "$(3)" = PASS ] && [ $$status -eq 0 ] && [ $$passed -eq 1 ] && [ $$failed -eq 0 ]; then \
+	  echo "xprop $(1): PASS in $$seconds s"; \
+	elif [ "$(3)" = FAIL ] && [ $$status -ne 0 ] && [ $$failed -eq 1 ] && [ $$late -eq 1 ]; then \
+	  echo "xprop $(1): failed as expected (exit $$status) in $$seconds s"; \
+	else \
+	  echo "xprop $(1): expected $(3), got exit $$status after $$seconds s, log in $(XPROP_DIR)/$(1).log"; \
+	  tail -n 20 $(XPROP_DIR)/$(1).log; \
+	  exit 1; \
+	fi
+endef
+
+.PHONY: xprop-final xprop-cases
+
+xprop-final: $(XPROP_NETLIST)
+	$(call xprop_run,final,$(XPROP_NETLIST),PASS)
+
+# Planted copies: a floating reset on the OUT_CLK divider, and x on the inputs
+# of the RING_DOUT and OUT_DATA[0] drivers
+xprop-cases: $(XPROP_NETLIST)
+	@python3 tests/xprop/plant_x.py --kind reset $(XPROP_NETLIST) $(XPROP_DIR)/planted_reset.v
+	$(call xprop_run,planted_reset,$(XPROP_DIR)/planted_reset.v,FAIL)
+	@python3 tests/xprop/plant_x.py --kind driver --pad u_pad_ring_dout $(XPROP_NETLIST) \
+	  $(XPROP_DIR)/planted_ring_dout.v
+	$(call xprop_run,planted_ring_dout,$(XPROP_DIR)/planted_ring_dout.v,FAIL)
+	@python3 tests/xprop/plant_x.py --kind driver --pad u_pad_out_data_0 $(XPROP_NETLIST) \
+	  $(XPROP_DIR)/planted_out_data.v
+	$(call xprop_run,planted_out_data,$(XPROP_DIR)/planted_out_data.v,FAIL)
+	@echo "xprop cases: PASS, every planted netlist failed"
