@@ -17,6 +17,9 @@ include tools/flow.mk
 # Equivalence of the placed netlist
 include tools/equiv.mk
 
+# Unknown values at the outputs of the final netlist
+include tools/xprop.mk
+
 .PHONY: floorplan place images
 
 floorplan: flow-floorplan
