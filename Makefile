@@ -94,7 +94,7 @@ SIGNOFF_OUT = build/signoff
 .PHONY: signoff-function signoff-early
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 signoff-early: flow-place $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
@@ -136,3 +136,38 @@ check-signal-layers-case: $(SIGNAL_DEF)
 	@if python3 scripts/check_signal_layers.py build/layers/raised.def; then \
 	  echo "signal layers case: FAIL a wire raised to TopMetal2 passed"; exit 1; fi
 	@echo "signal layers case: PASS"
+
+# Power grid current density and scaled drop
+SIGNOFF_FULL ?= build/signoff/full
+GRID_DEF ?= $(FLOW_WORK)/6_final.def
+GRID_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+GRID_PAD_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+GRID_WORK = build/grid
+GRID_MAPS ?= $(GRID_WORK)/maps
+GRID_PYTHON = $(or $(PYTHON_EXE),python3)
+GRID_NETS = --net VDD=1.08 --net VSS=0
+GRID_SCALE = 1.25
+GRID_LIMITS = --supply 1.08 --scale $(GRID_SCALE) --share 0.70 --drop-pct 2
+
+.PHONY: check-grid check-grid-cases
+
+check-grid:
+	@for file in $(GRID_DEF) $(FLOW_LEFS) $(SIGNOFF_FULL)/ir/VDD.current.csv $(SIGNOFF_FULL)/ir/VSS.current.csv \
+	  $(SIGNOFF_FULL)/ir/VDD.voltage.csv $(SIGNOFF_FULL)/ir/VSS.voltage.csv; do \
+	  test -s $$file || { echo "grid check: FAIL $$file is missing"; exit 1; }; done
+	@mkdir -p $(GRID_WORK)
+	GRID_DEF=$(GRID_DEF) GRID_WIRES=$(GRID_WORK)/supply_wires.txt GRID_LEFS="$$(cat $(FLOW_LEFS))" \
+	  openroad -no_splash -threads 4 -exit scripts/dump_supply_wires.tcl > $(GRID_WORK)/dump.log 2>&1 \
+	  || { tail -n 20 $(GRID_WORK)/dump.log; exit 1; }
+	@grep '^supply dump' $(GRID_WORK)/dump.log
+	@status=0; \
+	  $(GRID_PYTHON) scripts/check_grid_current.py --wires $(GRID_WORK)/supply_wires.txt --ir $(SIGNOFF_FULL)/ir \
+	    --tech-lef $(GRID_TECH_LEF) $(GRID_NETS) $(GRID_LIMITS) --report $(SIGNOFF_FULL)/report.json \
+	    --results $(GRID_WORK) || status=1; \
+	  $(GRID_PYTHON) scripts/grid_maps.py --ir $(SIGNOFF_FULL)/ir --results $(GRID_WORK) $(GRID_NETS) \
+	    --scale $(GRID_SCALE) --out $(GRID_MAPS) || status=1; \
+	  exit $$status
+
+check-grid-cases:
+	PYTHON_EXE=$(GRID_PYTHON) GRID_TECH_LEF=$(GRID_TECH_LEF) GRID_PAD_LEF=$(GRID_PAD_LEF) \
+	  tests/cases/grid_current/run_cases.sh build/grid_cases

@@ -65,11 +65,11 @@ Upper               1,600 um A larger core would come within 25 um of the
                              core ring, which lies 10 to 65 um inside the pads.
 =================== ======== =================================================
 
-The first synthesized netlist (``NUM_GROUPS`` = 8, 20,920 cells) has
-310,413 um2 of cells, which asks for a 1,355 um core. The core is therefore
-held at the lower bound and the utilization is 36%, not 46%
-(317,184 um2 of cells in 880,964 um2 of rows after the floorplan stage's
-own repair). About 405,000 um2 of cells would fill 46% of this core.
+The netlist of the first full pass (``NUM_GROUPS`` = 10, 22,621 logic
+cells) has 350,219 um2 of cells before scan, which asks for a 1,404 um
+core. The core is therefore held at the lower bound. Scan flops and the
+placement repair then fill 47.0% of the 880,964 um2 of rows, near the
+starting utilization of 46% (floorplan check, run place_6).
 
 =========================== ========================================
 Item                        Value

@@ -145,7 +145,7 @@ Bits   Field   Meaning
 31:23  spare   stored and read back, unused
 ====== ======= ===========================================================
 
-NUM_GROUPS is 8 in this chip; register ``ID`` gives it.
+NUM_GROUPS is 10 in this chip; register ``ID`` gives it.
 
 The tables are undefined after power-up and after ``RST_N``, because a reset
 in the middle of a table access can leave the SRAM contents damaged. Load

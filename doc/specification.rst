@@ -148,13 +148,40 @@ read, so the pipeline never stalls, whatever ``NUM_GROUPS`` is.
 Size and area
 -------------
 
-``NUM_GROUPS`` sets the size. It is 8, chosen after the first synthesis as
-the value whose cell count comes nearest 29,000 (see the run records).
+``NUM_GROUPS`` sets the size, and 6 to 10 are allowed. The first synthesis
+counted these logic cells (buffers, ties, pads and SRAMs left out), at the
+slow corner, before scan:
 
-At an average of 17 um2 a cell with scan, 29,000 cells take about
-0.49 mm2. At the starting utilization of 46%, the logic needs 1.07 mm2 of
-rows. The six SRAMs take 3 x 49,489 + 3 x 79,720 = 387,626 um2, and a 20 um
-halo round each adds about 0.15 mm2, so the L-shaped region needs about
-1.61 mm2. The keep-out takes 0.6 x 0.6 = 36% of the core, so the core is
-about 2.52 mm2, or 1,590 um square, rounded to 1,600 um. The floorplan
-document derives the die from the pad ring and places the units.
+========== ===========
+NUM_GROUPS Logic cells
+========== ===========
+6          16,255
+7          17,756
+8          18,982
+9          20,534
+10         21,743
+========== ===========
+
+Ten groups come nearest the planned 29,000 cells, so ``NUM_GROUPS`` is 10.
+The trees come out smaller than planned because the nine cells' pairwise
+order is computed once and shared by all trees. The netlist of the first
+full pass has 22,621 logic cells.
+
+The plan's derivation for 29,000 cells gave a 1,600 um core: at 17 um2 a
+cell with scan the logic takes about 0.49 mm2, which at the starting
+utilization of 46% needs 1.07 mm2 of rows; the six SRAMs take 3 x 49,489 +
+3 x 79,720 = 387,626 um2 and their 20 um halos about 0.15 mm2, so the L
+needs about 1.61 mm2, and the keep-out takes 36% of the core. With the real
+netlist the floorplan sizes the core from the cell area instead, and holds
+it at its lower bound of 1,470 um, the least that fits the three SRAMs of
+the south edge with rows between them. The rows of the L are then 47% full
+after scan and placement repair. The floorplan document gives the
+derivation.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d6f59e2, after the first pass from RTL to a
+sealed GDS and a full sign-off run (run signoff_1 in the run records). A
+later change of the RTL needs a reason from a report, a review or a failing
+test, and its commit names that reason.
