@@ -24,13 +24,18 @@ place_6     elbow spread (density 0.1 above  3_6       +0.370    0.000    +0.086
             the least), port and ring
             clocks cut from OUT_CLK_PORT in
             the flow
+signoff_1   full sign-off of the sealed GDS  final     +0.409    n/r      -0.018    33   GRT 18 edges 22,621
+            of place_6's flow; hold at the
+            fast corner; scan -0.247
 =========== ================================ ========= ========= ======== ========= ==== ============ ========
 
 Cells are the logic cells of the synthesised netlist (buffers, ties, pads
 and SRAMs left out). n/r: not reported by that run. DRC and routing
 overflow need a routed layout, which none of these runs has.
 
-The records of the runs are in ``place.rst`` and ``route_1.rst``. The
+The records of the runs are in ``place.rst``, ``route_1.rst`` and
+``signoff_1.rst``. The signoff_1 row gives sign-off's own extraction and
+the kit's DRC. The
 route_1 row times the functional mode with OpenROAD's extraction of the
 final DEF; its scan and capture modes missed setup by 2.45 ns, which
 place_6 addresses. place_6 is the placement of the CI run on a clean
