@@ -106,7 +106,7 @@ signoff-early: flow-place $(PLACED_DEF)
 ci: signoff-function flow-place-timing equiv-place signoff-early check-floorplan check-floorplan-cases check-scan-cases check-tm2-cases
 
 # TopMetal2 spacing of wide lines, on the final GDS, and its own cases
-TM2_GDS ?= $(FLOW_RESULTS)/6_final.gds
+TM2_GDS ?= $(FLOW_WORK)/tcc_chip.gds
 
 .PHONY: check-tm2 check-tm2-cases
 
@@ -171,3 +171,13 @@ check-grid:
 check-grid-cases:
 	PYTHON_EXE=$(GRID_PYTHON) GRID_TECH_LEF=$(GRID_TECH_LEF) GRID_PAD_LEF=$(GRID_PAD_LEF) \
 	  tests/cases/grid_current/run_cases.sh build/grid_cases
+
+# Full sign-off: the chip to its sealed GDS, the sign-off command, and the
+# project's own checks of what the command does not measure
+.PHONY: signoff signoff-own
+
+signoff: gds $(FLOW_WORK)/6_final.def
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+	$(MAKE) signoff-own
+
+signoff-own: check-tm2 check-signal-layers check-signal-layers-case check-scan xprop-final xprop-cases
