@@ -103,7 +103,7 @@ signoff-early: flow-place $(PLACED_DEF)
 # checks, equivalence of the placed netlist, and the early sign-off
 .PHONY: ci
 
-ci: signoff-function flow-place-timing equiv-place signoff-early check-floorplan check-floorplan-cases check-scan-cases check-tm2-cases
+ci: signoff-function flow-place-timing equiv-place signoff-early check-floorplan check-floorplan-cases check-scan-cases check-tm2-cases check-grid-cases
 
 # TopMetal2 spacing of wide lines, on the final GDS, and its own cases
 TM2_GDS ?= $(FLOW_WORK)/tcc_chip.gds
@@ -180,4 +180,4 @@ signoff: gds $(FLOW_WORK)/6_final.def
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
 	$(MAKE) signoff-own
 
-signoff-own: check-tm2 check-signal-layers check-signal-layers-case check-scan xprop-final xprop-cases
+signoff-own: check-tm2 check-signal-layers check-signal-layers-case check-scan xprop-final xprop-cases check-grid check-grid-cases

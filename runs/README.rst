@@ -34,7 +34,8 @@ and SRAMs left out). n/r: not reported by that run. DRC and routing
 overflow need a routed layout, which none of these runs has.
 
 The records of the runs are in ``place.rst``, ``route_1.rst`` and
-``signoff_1.rst``. The signoff_1 row gives sign-off's own extraction and
+``signoff_1.rst``; ``grid_1.rst`` holds the grid's current and drop on
+signoff_1's tables. The signoff_1 row gives sign-off's own extraction and
 the kit's DRC. The
 route_1 row times the functional mode with OpenROAD's extraction of the
 final DEF; its scan and capture modes missed setup by 2.45 ns, which
