@@ -35,9 +35,9 @@ subtree starts at its test mux.
 After the tree, the hook ``flow/cts_repair.tcl`` reads the flow constraints
 again, so that the port budgets are timed against the built tree, and then
 repairs setup and hold at the slow and the fast corner. The hold margin is
-0.15 ns, because the SRAM inputs need margin at the fast corner and the
-port inputs read about 0.12 ns less hold slack on the extracted layout than
-at global route.
+0.15 ns, because the SRAM inputs need margin at the fast corner. A path
+whose wire the detailed router makes faster than its global route can still
+miss hold on the extracted layout, and the repair after routing mends it.
 
 Port registers on both edges
 ----------------------------
@@ -55,16 +55,26 @@ divider.
 The sign-off limit for the registers on port paths is 2% of the period or
 300 ps from their mean, at every corner. The tree builder balances one edge
 only, so the repair hook puts delay cells in front of the rising-edge port
-registers, one chain on each leaf net that feeds them, before timing repair:
+registers, one chain on each leaf net that feeds them, before timing repair.
+The leaf net counts are those of run route_2.
 
-============================================== ================================================== =========
-Registers                                      Cells in front, in order                           Leaf nets
-============================================== ================================================== =========
-``u_core.u_datapath.u_port_a.u_fifo.storage*`` ``sg13g2_dlygate4sd1_1``, ``sg13g2_buf_1``         30
-``u_core.u_datapath.u_port_b.u_fifo.storage*`` ``sg13g2_dlygate4sd1_1``, ``sg13g2_buf_1``         30
-``u_core.u_datapath.u_port_c.u_fifo.storage*`` ``sg13g2_dlygate4sd1_1``, ``sg13g2_buf_1``         28
-``u_core.u_datapath.u_output.rise_half*``      ``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd2_1`` 3
-============================================== ================================================== =========
+============================================== ============================================ =========
+Registers                                      Cells in front, in order                     Leaf nets
+============================================== ============================================ =========
+``u_core.u_datapath.u_port_a.u_fifo.storage*`` ``sg13g2_dlygate4sd2_1``, ``sg13g2_buf_4``   30
+``u_core.u_datapath.u_port_b.u_fifo.storage*`` ``sg13g2_dlygate4sd2_1``, ``sg13g2_buf_4``   29
+``u_core.u_datapath.u_port_c.u_fifo.storage*`` ``sg13g2_dlygate4sd2_1``, ``sg13g2_buf_4``   30
+``u_core.u_datapath.u_output.rise_half*``      ``sg13g2_dlygate4sd3_1``,                    3
+                                               ``sg13g2_dlygate4sd2_1``, ``sg13g2_buf_4``
+============================================== ============================================ =========
+
+The last cell of each chain drives the registers of a whole leaf, up to
+eight clock pins, so it is a buffer of the size that the tree uses at its
+leaves. The clock-pin slew at the typical corner must stay within the
+specification's 150 ps. With ``sg13g2_buf_1`` last in the port chains and a
+delay cell last in the output chain, the slew there reached 166 ps in run
+signoff_1. The slower delay cell in front of the port chains' buffer keeps
+their delay about as it was.
 
 The storage registers also capture from the FIFO's own write pointer, which
 stays on the undelayed leaves, so these paths gain setup and lose hold. The
@@ -74,7 +84,7 @@ Latency of the port registers
 -----------------------------
 
 The table gives the clock latency of the registers on port paths in run
-route_1, from ``make flow-route-timing`` on the final layout in the
+route_2, from ``make flow-route-timing`` on the final layout in the
 functional mode, with wires extracted by OpenROAD from the layout's DEF.
 The spread is the largest distance of one register's latency from the mean
 of its clock's port registers.
@@ -82,15 +92,53 @@ of its clock's port registers.
 ============ =============== ================ =============== ================ ==========
 Clock        Slow range (ns) Slow spread (ns) Fast range (ns) Fast spread (ns) Limit (ns)
 ============ =============== ================ =============== ================ ==========
-``A_CLK``    1.41 to 1.73    0.27             0.61 to 0.74    0.10             0.50
-``B_CLK``    1.50 to 1.78    0.18             0.65 to 0.77    0.07             0.50
-``C_CLK``    1.98 to 2.23    0.15             0.86 to 0.96    0.06             0.50
-``RING_CLK`` 1.38 to 1.38    0.01             0.60 to 0.61    0.00             2.00
-``OUT_CLK``  4.09 to 4.65    0.28             1.80 to 1.97    0.08             0.50
+``A_CLK``    1.50 to 1.77    0.22             0.63 to 0.74    0.09             0.50
+``B_CLK``    1.52 to 1.83    0.26             0.63 to 0.75    0.10             0.50
+``C_CLK``    1.48 to 1.78    0.23             0.63 to 0.74    0.09             0.50
+``RING_CLK`` 1.50 to 1.52    0.01             0.63 to 0.64    0.01             2.00
+``OUT_CLK``  4.64 to 4.70    0.03             1.92 to 1.98    0.03             0.50
 ============ =============== ================ =============== ================ ==========
 
 The forwarded clock at the ``OUT_CLK`` pin follows the same divider as the
 output registers, and the output budget is met at both corners.
+
+Repair after routing
+--------------------
+
+The detailed router chooses a wire's layers by its timing and may leave the
+layers of its global route. The ``RING_DIN`` pad net, 1.2 mm from the pad to
+the first hold delay cell, has its long run on Metal2 in the global route,
+where the estimate gives it about 0.2 ns of wire delay and a slow edge into
+the delay cell. The router lays that run on Metal4, where the extracted
+wire takes 0.03 ns, so on the layout of run signoff_1 those paths lost
+0.24 ns of hold slack between global route and the extracted layout. The
+scan outputs, in turn, are timed only in the test modes, since the flow
+constraints time ``OUT_DATA`` against the forwarded clock, and their long
+wires from the ports' falling-edge registers to the east pads are left on
+small drivers.
+
+``make gds`` therefore repairs the routed layout once more, through
+``make flow-eco``, in two passes on OpenROAD's extraction of the routed DEF.
+Each pass reads one corner, as sign-off does, with the nominal rules'
+capacitance times 1.12 at the slow corner and 0.88 at the fast one, which
+are sign-off's corners.
+
+====== ============ ====== ====== =======
+Pass   Constraints  Corner Repair Margin
+====== ============ ====== ====== =======
+scan   scan mode    slow   setup  1.0 ns
+hold   functional   fast   hold   0.05 ns
+====== ============ ====== ====== =======
+
+The passes read the same extraction rules and corner scaling as sign-off,
+so the hold margin can be small, and the repair aims past it. In run
+route_2 the scan outputs ended with 1.16 ns of setup slack and the
+functional mode with 0.12 ns of hold slack at sign-off.
+
+A resized cell keeps the wires of its nets, and only the nets of new cells
+are routed again, so that no long wire moves beside a functional path. The
+second pass writes the fill stage's database, which the final report and
+the GDS read.
 
 Checking the tree
 -----------------
@@ -103,3 +151,6 @@ port registers of every clock with their spread against the limit, the
 slew, capacitance and fanout limits, and the scan enable's buffer tree.
 The output pads' own pins are counted apart in the slew and capacitance
 lines, since the 5 pF board load lies beyond their Liberty limits.
+The final layout is timed with the capacitance of each corner scaled as in
+the repair after routing. None of these targets times the typical corner, so
+the clock-pin slew limit there is checked by sign-off alone.

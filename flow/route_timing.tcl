@@ -33,11 +33,14 @@ switch $stage {
     set wires "global routes"
   }
   default {
+    # Scale the nominal rules' capacitance as the sign-off corners do
+    set scale [dict get {slow 1.12 fast 0.88} $corner]
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    adjust_rc -cc_factor $scale -gndc_factor $scale
     write_spef $::env(TIMING_SPEF)
     read_spef $::env(TIMING_SPEF)
-    set wires "extracted wires"
+    set wires "extracted wires, capacitance times $scale"
   }
 }
 
