@@ -37,7 +37,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 # The stock flow does not follow its settings and hooks, so a change in the
 # content of any of them removes the layout stages
 FLOW_STAGE_HOOKS = flow/cts_repair.tcl flow/cts_balance.tcl flow/route_layers.tcl flow/route_antennas.tcl
-FLOW_SETTINGS = flow/config.mk $(filter-out flow/place_timing.tcl flow/route_timing.tcl flow/image.tcl flow/write_def.tcl flow/write_netlist.tcl $(FLOW_STAGE_HOOKS),$(wildcard flow/*.tcl))
+FLOW_SETTINGS = flow/config.mk $(filter-out flow/place_timing.tcl flow/route_timing.tcl flow/image.tcl flow/write_def.tcl flow/write_netlist.tcl $(FLOW_STAGE_HOOKS) $(ECO_SCRIPTS),$(wildcard flow/*.tcl))
 
 $(FLOW_RESULTS)/settings.stamp: flow-settings-checked
 	@mkdir -p $(@D)
@@ -106,13 +106,69 @@ flow-grt: flow-cts
 # The detailed router runs on more threads than the other stages
 flow-route: flow-grt
 	@echo "flow: detailed route and fill cells, logs in $(FLOW_LOGS)"
-	@$(FLOW_MAKE) NUM_CORES=$(FLOW_ROUTE_THREADS) $(FLOW_RESULTS)/5_route.odb > $(FLOW_WORK)/route.log 2>&1 \
+	@$(FLOW_MAKE) NUM_CORES=$(FLOW_ROUTE_THREADS) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
+	  > $(FLOW_WORK)/route.log 2>&1 \
 	  || { tail -n 30 $(FLOW_WORK)/route.log; exit 1; }
 	@grep -h -E 'DRT-0199' $(FLOW_LOGS)/5_2_route.log | tail -n 1
 	@grep -h -E 'GRT-001[25]|^Total wire length =|^Total number of vias' $(FLOW_LOGS)/5_2_route.log
 	@grep -h -E 'DPL-0001' $(FLOW_LOGS)/5_3_fillcell.log
 
-flow-final: flow-route
+# Timing repair on the routed layout
+# The detailed router and its antenna repair move long nets to other layers,
+# so the repairs on estimated wires can leave paths short on the extracted
+# layout. Two passes repair those on OpenROAD's extraction of the routed DEF,
+# scaled to the sign-off corners: setup of the scan outputs in the scan mode
+# at the slow corner, then hold in the functional mode at the fast corner.
+# The second pass writes the fill stage's database, which the final report
+# and the GDS read. Each pass runs in the stock flow's environment, whose run
+# target tees the log, so success is told by the database it writes.
+ECO_DIR = $(FLOW_WORK)/eco
+ECO_SCRIPTS = flow/eco_extract.tcl flow/eco_timing.tcl
+ECO_SCAN_MARGIN = 1.0
+ECO_HOLD_MARGIN = 0.05
+
+$(ECO_DIR)/%_slow.spef $(ECO_DIR)/%_fast.spef: $(FLOW_WORK)/%.def flow/eco_extract.tcl $(FLOW_LEFS)
+	@mkdir -p $(@D)
+	@ECO_LEFS="$$(cat $(FLOW_LEFS))" ECO_DEF=$< ECO_CORNERS="slow fast" ECO_SPEF_PREFIX=$(ECO_DIR)/$* \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  openroad -threads $(FLOW_THREADS) -exit flow/eco_extract.tcl > $(ECO_DIR)/$*_extract.log 2>&1 \
+	  || { tail -n 20 $(ECO_DIR)/$*_extract.log; exit 1; }
+	@grep -h '^eco extract:' $(ECO_DIR)/$*_extract.log
+
+$(FLOW_RESULTS)/5_4_eco_scan.odb: $(FLOW_RESULTS)/5_route.odb $(ECO_DIR)/5_route_slow.spef flow/eco_timing.tcl
+	@rm -f $@
+	@ECO_NAME=scan ECO_INPUT=$< ECO_OUTPUT=$@ ECO_SDC=$(CURDIR)/constraints/tcc_scan.sdc \
+	  ECO_CORNER=slow ECO_REPAIR=setup ECO_MARGIN=$(ECO_SCAN_MARGIN) \
+	  ECO_SPEF_PREFIX=$(ECO_DIR)/5_route ECO_REPORT_DIR=$(ECO_DIR) \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_scan \
+	  > $(ECO_DIR)/scan.log 2>&1
+	@test -f $@ || { tail -n 30 $(ECO_DIR)/scan.log; exit 1; }
+	@grep -h -E '^eco scan:|RSZ-00(51|32)' $(ECO_DIR)/scan.log
+
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_4_eco_scan.odb $(ECO_DIR)/5_4_eco_scan_fast.spef flow/eco_timing.tcl \
+  $(FLOW_RESULTS)/5_route.sdc
+	@rm -f $@
+	@ECO_NAME=hold ECO_INPUT=$< ECO_OUTPUT=$@ ECO_SDC=$(CURDIR)/constraints/tcc_func.sdc \
+	  ECO_CORNER=fast ECO_REPAIR=hold ECO_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SPEF_PREFIX=$(ECO_DIR)/5_4_eco_scan ECO_REPORT_DIR=$(ECO_DIR) \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_1_eco_hold \
+	  > $(ECO_DIR)/hold.log 2>&1
+	@test -f $@ || { tail -n 30 $(ECO_DIR)/hold.log; exit 1; }
+	@grep -h -E '^eco hold:|RSZ-00(51|32)' $(ECO_DIR)/hold.log
+
+.SECONDARY: $(FLOW_WORK)/5_route.def $(FLOW_WORK)/5_4_eco_scan.def
+
+.PHONY: flow-eco
+
+flow-eco: flow-route $(FLOW_LEFS)
+	@echo "flow: timing repair on the extracted routed layout, logs in $(ECO_DIR)"
+	@$(MAKE) -s --no-print-directory $(FLOW_RESULTS)/6_1_fill.odb
+
+# The stock flow would copy 5_route.odb over the repaired database if it took
+# that for older than its inputs, so that is checked first
+flow-final: flow-eco
+	@$(FLOW_MAKE) -q $(FLOW_RESULTS)/6_1_fill.odb \
+	  || { echo "flow: the stock flow would replace the repaired 6_1_fill.odb"; exit 1; }
 	@echo "flow: final report and GDS, logs in $(FLOW_LOGS)"
 	@$(FLOW_MAKE) $(FLOW_RESULTS)/6_final.gds > $(FLOW_WORK)/final.log 2>&1 \
 	  || { tail -n 30 $(FLOW_WORK)/final.log; exit 1; }
