@@ -27,6 +27,10 @@ place_6     elbow spread (density 0.1 above  3_6       +0.370    0.000    +0.086
 signoff_1   full sign-off of the sealed GDS  final     +0.409    n/r      -0.018    33   GRT 18 edges 22,621
             of place_6's flow; hold at the
             fast corner; scan -0.247
+route_2     strong ends on the balance       final     +0.291    n/r      +0.122    n/r  n/r          22,621
+            chains, repair on the routed
+            layout; sign-off slack, clocks
+            and electrical only
 =========== ================================ ========= ========= ======== ========= ==== ============ ========
 
 Cells are the logic cells of the synthesised netlist (buffers, ties, pads
@@ -34,7 +38,7 @@ and SRAMs left out). n/r: not reported by that run. DRC and routing
 overflow need a routed layout, which none of these runs has.
 
 The records of the runs are in ``place.rst``, ``route_1.rst`` and
-``signoff_1.rst``; ``grid_1.rst`` holds the grid's current and drop on
+``signoff_1.rst``, ``route_2.rst``; ``grid_1.rst`` holds the grid's current and drop on
 signoff_1's tables. The signoff_1 row gives sign-off's own extraction and
 the kit's DRC. The
 route_1 row times the functional mode with OpenROAD's extraction of the
