@@ -209,3 +209,16 @@ Open and unchecked
   message.
 - The typical corner is timed by sign-off only. The flow's own stage
   timing covers the slow and fast corners.
+
+Second partial run
+------------------
+
+A second sign-off run on the same layout, with ``--only
+routing,antenna,lvs,equiv,rtl,structure,crossings,gatesim,placement,macros,grid,power,ir``,
+passed every item but one: structure, placement, antenna, grid, equiv,
+crossings, macros, rtl, gatesim (18 of 18), power, ir and lvs (22 of 22)
+pass, and routing fails only its top-layer item, which counts the bond-pad
+ports on TopMetal2 (a ``tool:`` row). It gave 53.83 mW of power, against
+28.76 mW in signoff_1 on the previous layout; the cause of the difference
+was not looked into, and the grid's current check (grid_1) rests on
+signoff_1's tables. DRC was not run on this layout.
