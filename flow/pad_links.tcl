@@ -10,6 +10,10 @@ set pad_margin [ord::microns_to_dbu 8]
 set hop_gap [ord::microns_to_dbu 4]
 set min_link [ord::microns_to_dbu 10]
 
+# Metal over 30 um wide needs slits (Slt.c), so a wider link is drawn as
+# parallel fingers with the TM2.bR clearance between them
+set max_finger [ord::microns_to_dbu 28]
+
 # Map depth from the die edge and position along the side to a die box
 proc side_box { side d0 d1 t0 t1 } {
   set die [[ord::get_db_block] getDieArea]
@@ -206,29 +210,42 @@ foreach inst [$block getInsts] {
   }
   lassign $best t0 t1
 
+  # Split the span into fingers
+  set count [expr {int(ceil(double($t1 - $t0 + $clearance) / ($max_finger + $clearance)))}]
+  set step [ord::microns_to_dbu 0.01]
+  set finger [expr {(($t1 - $t0 - ($count - 1) * $clearance) / $count / $step) * $step}]
+  set fingers {}
+  for { set index 0 } { $index < $count } { incr index } {
+    set f0 [expr {$t0 + $index * ($finger + $clearance)}]
+    lappend fingers [list $f0 [expr {$f0 + $finger}]]
+  }
+
   # Draw the link
   set swire [odb::dbSWire_create $net ROUTED]
-  foreach segment $segments {
-    lassign $segment layer d0 d1
-    lassign [side_box $side $d0 $d1 $t0 $t1] x0 y0 x1 y1
-    odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 STRIPE
-  }
   set cuts 0
   set index 0
-  foreach via $vias {
-    lassign $via d0 d1
-    lassign [side_box $side $d0 $d1 $t0 $t1] x0 y0 x1 y1
-    incr cuts [add_top_via $swire "pad_link_[$inst getName]_$index" $x0 $y0 $x1 $y1]
-    incr index
+  foreach span $fingers {
+    lassign $span f0 f1
+    foreach segment $segments {
+      lassign $segment layer d0 d1
+      lassign [side_box $side $d0 $d1 $f0 $f1] x0 y0 x1 y1
+      odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 STRIPE
+    }
+    foreach via $vias {
+      lassign $via d0 d1
+      lassign [side_box $side $d0 $d1 $f0 $f1] x0 y0 x1 y1
+      incr cuts [add_top_via $swire "pad_link_[$inst getName]_$index" $x0 $y0 $x1 $y1]
+      incr index
+    }
   }
   incr link_count
 
   # Report the feed point, the middle of the link where it meets the pin
   set layer [lindex $segments 0 0]
   lassign [side_box $side $pin_d0 $pin_d1 $t0 $t1] x0 y0 x1 y1
-  puts [format "pad links: %-16s %s side %s, %.1f um wide, %d segments, %d TopVia2 cuts, feed %s %.2f %.2f" \
-    [$inst getName] $net_name $side [ord::dbu_to_microns [expr {$t1 - $t0}]] \
-    [llength $segments] $cuts $layer \
+  puts [format "pad links: %-16s %s side %s, %.1f um wide in %d x %.2f um, %d segments, %d TopVia2 cuts, feed %s %.2f %.2f" \
+    [$inst getName] $net_name $side [ord::dbu_to_microns [expr {$t1 - $t0}]] $count \
+    [ord::dbu_to_microns $finger] [llength $segments] $cuts $layer \
     [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]]
 }
 puts "pad links: $link_count core supply pads joined"
