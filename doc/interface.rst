@@ -380,6 +380,9 @@ Test mode
 
 With ``TEST_MODE`` at 1, every register runs on ``CLK``, asynchronous resets
 follow ``RST_N`` directly, and ``OUT_DATA[i]`` carries scan output ``i``.
+``OUT_CLK`` then carries ``CLK`` itself, with the divider bypassed, and it
+toggles while ``RST_N`` is low too. The reset values of ``OUT_CLK`` and
+``OUT_DATA`` above hold only with ``TEST_MODE`` at 0.
 With ``SCAN_EN`` at 1 as well, the chains shift from ``A_DATA[12:0]`` (chains
 0 to 12) and ``B_DATA[2:0]`` (chains 13 to 15) on each rising edge of
 ``CLK``. The chains and their lengths are given in the scan document.
