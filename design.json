@@ -77,6 +77,7 @@
       "tb/tcc_ring_chip_model.sv",
       "tb/tcc_output_monitor.sv",
       "tb/tcc_pin_assertions.sv",
+      "tb/tcc_sram_fault.sv",
       "tb/tcc_tb.sv"
     ],
     "inc": [],
@@ -91,7 +92,9 @@
       "+test=ring +seed=1",
       "+test=bist +seed=1",
       "+test=drift +seed=1",
-      "+test=parity +seed=1"
+      "+test=parity +seed=1",
+      "+test=ranking +seed=1",
+      "+test=test_mode +seed=1"
     ],
     "timescale": "1ns/1ps"
   },
