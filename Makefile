@@ -30,10 +30,11 @@ place: flow-place
 IMAGE_DIR ?= runs
 IMAGE_WIDTH = 800
 
-images: flow-place $(IMAGE_DIR)/tcc_floorplan.png $(IMAGE_DIR)/tcc_place.png
+images: flow-place $(IMAGE_DIR)/tcc_floorplan.png $(IMAGE_DIR)/tcc_place.png $(IMAGE_DIR)/tcc_route.png
 
 $(IMAGE_DIR)/tcc_floorplan.png: $(FLOW_WORK)/2_floorplan.def
 $(IMAGE_DIR)/tcc_place.png: $(FLOW_WORK)/3_6_place_repair_timing.def
+$(IMAGE_DIR)/tcc_route.png: $(FLOW_WORK)/6_final.def
 
 $(IMAGE_DIR)/tcc_%.png: $(FLOW_LEFS)
 	@mkdir -p $(@D)
