@@ -13,7 +13,10 @@ Metal4 supply bars (``VDD!``, ``VDDARRAY!`` and ``VSS!``), joined up to the
 TopMetal1 straps.
 
 The grid is designed for 50 mW, 1.25 times the 40 mW estimate of the peak
-workload, at 1.08 V.
+workload in the core, at 1.08 V. Sign-off measured 32.7 mW in the core at
+the peak (53.8 mW with the pads, run signoff_2), so the grid carries
+40.9 mW at 1.25 times the peak, inside its design point. Its drop and
+current at that power are recorded in the runs folder (grid_2).
 
 Structure
 ---------
@@ -37,7 +40,8 @@ SRAM straps          Metal5     4 um     every 20 um for each net, 10 um apart, 
                                          each SRAM, with Via4 to the Metal4 bars and
                                          TopVia1 to the TopMetal1 straps
 Pad links            TopMetal1  24 to    one for each core supply pad, from the pad's
-                     TopMetal2  64 um    inner supply pin to its ring
+                     TopMetal2  64 um    inner supply pin to its ring, in fingers of
+                                         at most 28 um, 5 um apart
 ==================== ========== ======== ============================================
 
 A VDD pad's inner pin is on TopMetal2 and a VSS pad's on TopMetal1, and the
@@ -46,7 +50,10 @@ connection joins only the VDD pads on West and East, and every signal pad's
 supply pin as well, so a post-grid hook draws the twelve links instead. A
 link runs straight to its ring and, where it would cross the other ring on
 the same layer, changes to the other top layer for the crossing. It keeps
-5 um from every strap of either net on its layers. The rail stacks are held
+5 um from every strap of either net on its layers. Metal wider than 30 um
+needs slits (the kit's Slt.c rules), so a link is drawn as two or three
+parallel fingers of at most 28 um with 5 um between them, and each finger
+has its own via arrays. The rail stacks are held
 to 4 cuts across, so that each strap blocks only about 1.5 um of the
 Metal2 to Metal5 tracks under it.
 
