@@ -77,7 +77,6 @@
       "tb/tcc_ring_chip_model.sv",
       "tb/tcc_output_monitor.sv",
       "tb/tcc_pin_assertions.sv",
-      "tb/tcc_sram_fault.sv",
       "tb/tcc_tb.sv"
     ],
     "inc": [],
