@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Seal ring and metal fill
+# Seal ring and fill
 
 import argparse
 import os
@@ -43,13 +43,93 @@ run_klayout("sealring", ["-r", str(scripts / "sealring.py"),
                          "-rd", f"width={args.width}", "-rd", f"height={args.height}",
                          "-rd", f"input={args.input}", "-rd", f"output={sealed}"])
 
-# Fill the metals inside the seal ring
-# The kit's Activ and GatPoly fill had not ended after half an hour on a die of
-# this size, so it is left out here and those two layers stay unfilled.
-run_klayout("filler", ["-r", str(scripts / "filler.py"), "-rd", f"output_file={args.output}",
-                       "-rd", "no_activ", str(sealed)])
+# Fill Activ and GatPoly inside the seal ring
+# The kit's own Activ and GatPoly fill had not ended after half an hour on a
+# die of this size, so one tile is stepped over the free area here instead.
+started = time.time()
+print("seal and fill: front-end fill", flush=True)
+layout = db.Layout()
+layout.read(str(sealed))
+if len(layout.top_cells()) != 1:
+    sys.exit(f"seal and fill: FAIL {len(layout.top_cells())} top cells in {sealed}")
+top = layout.top_cells()[0]
 
-# Check the result opens, with the seal ring at the die edge and fill on each metal
+
+def um(value):
+    return round(value / layout.dbu)
+
+
+# Clearance of the fill to drawn front-end layers (AFil.c, c1, d, e, i and GFil.d, e, f)
+clearances = {(1, 0): 1.1, (5, 0): 1.1, (6, 0): 1.1, (7, 21): 1.1, (14, 0): 1.1, (26, 0): 1.1,
+              (28, 0): 1.1, (31, 0): 1.1, (32, 0): 1.1, (46, 21): 1.5, (1, 23): 0.0, (5, 23): 0.0}
+routing = {8, 10, 19, 29, 30, 49, 50, 66, 67, 125, 126, 133, 134}
+cell_clearances = {}
+
+
+# Give each cell the widest clearance its layers need, or none for a routing via
+# Any front-end shape may reach the outline, so no cell gets less than 1.1 um.
+def cell_clearance(cell):
+    if cell.cell_index() not in cell_clearances:
+        layers = [layout.get_info(index) for index in layout.layer_indexes()
+                  if not cell.bbox(index).empty()]
+        clearance = None
+        if any(info.layer not in routing for info in layers):
+            clearance = max([1.1] + [clearances.get((info.layer, info.datatype), 0.0)
+                                     for info in layers])
+        cell_clearances[cell.cell_index()] = clearance
+    return cell_clearances[cell.cell_index()]
+
+
+# Collect cell outlines and the EdgeSeal ring
+outlines = {}
+edge_seal = db.Region()
+for instance in top.each_inst():
+    cell = instance.cell
+    if cell.name.lower().startswith("sealring"):
+        edge_seal.insert(db.Region(cell.begin_shapes_rec(layout.layer(39, 0)))
+                         .transformed(instance.cplx_trans))
+        continue
+    clearance = cell_clearance(cell)
+    if clearance is not None:
+        outlines.setdefault(clearance, db.Region()).insert(instance.bbox())
+if edge_seal.is_empty():
+    sys.exit("seal and fill: FAIL no EdgeSeal shapes in the seal ring")
+keepout = db.Region()
+for clearance, boxes in outlines.items():
+    keepout += boxes.sized(um(clearance))
+for (number, datatype), clearance in clearances.items():
+    index = layout.find_layer(number, datatype)
+    if index is not None:
+        keepout += db.Region(top.shapes(index)).sized(um(clearance))
+
+# Keep the fill as far inside the EdgeSeal ring as drawn Activ (Seal.b, 4.9 um)
+free = edge_seal.merged().holes().sized(um(-4.9)) - keepout
+print(f"seal and fill: {sum(len(boxes) for boxes in outlines.values())} cell outlines, "
+      f"free area {free.area() * layout.dbu ** 2 / 1e6:.3f} mm2", flush=True)
+
+# Step the tile over the free area on a 5 um grid
+# The empty keep-out of the core is part of the free area and takes the same plain
+# tiles, since density fill is all that may go there.
+# Activ 3.6 um square, spaced 1.4 um (AFil.a, a1, b). GatPoly 4.1 x 2.8 um across it,
+# with 0.25 um end caps (GFil.j) and spaced 0.9 um (GFil.a, b, c).
+tile = layout.create_cell("frontend_fill")
+tile.shapes(layout.layer(1, 22)).insert(db.DBox(0.7, 0.7, 4.3, 4.3))
+tile.shapes(layout.layer(5, 22)).insert(db.DBox(0.45, 1.1, 4.55, 3.9))
+pitch = um(5.0)
+top.fill_region(free, tile.cell_index(), db.Box(0, 0, pitch, pitch), db.Vector(pitch, 0),
+                db.Vector(0, pitch), db.Point(0, 0), None, db.Vector(), None)
+tiles = sum(instance.cell_inst.size() for instance in top.each_inst()
+            if instance.cell_index == tile.cell_index())
+frontend = work / "frontend.gds"
+layout.write(str(frontend))
+print(f"seal and fill: front-end fill placed {tiles} tiles, took {time.time() - started:.0f} s",
+      flush=True)
+
+# Fill the metals inside the seal ring
+run_klayout("filler", ["-r", str(scripts / "filler.py"), "-rd", f"output_file={args.output}",
+                       "-rd", "no_activ", str(frontend)])
+
+# Check the result opens, with the seal ring at the die edge and fill on each layer
 layout = db.Layout()
 layout.read(args.output)
 tops = layout.top_cells()
@@ -65,11 +145,11 @@ if abs(seal_box.width() - die.width()) > 1.0 or abs(seal_box.height() - die.heig
     sys.exit(f"seal and fill: FAIL seal ring {seal_box} does not span the die {die}")
 print(f"seal and fill: PASS {top.name} opens, seal ring cell {seal_cells[0].name} spans {seal_box}")
 
-# Count the fill shapes by layer (datatype 22 on the kit's metals)
-metals = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
-          "TopMetal1": 126, "TopMetal2": 134}
+# Count the fill shapes by layer (datatype 22 on the kit's layers)
+fills = {"Activ": 1, "GatPoly": 5, "Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50,
+         "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
 empty = []
-for name, number in metals.items():
+for name, number in fills.items():
     index = layout.find_layer(number, 22)
     count = 0
     if index is not None:
@@ -79,4 +159,58 @@ for name, number in metals.items():
         empty.append(name)
 if empty:
     sys.exit(f"seal and fill: FAIL no fill on {' '.join(empty)}")
+
+
+class TileAreas(db.TileOutputReceiver):
+    def __init__(self):
+        self.areas = {}
+
+    def put(self, column, row, box, area, dbu, clip):
+        self.areas[(column, row)] = area * dbu * dbu
+
+
+# Measure Activ and GatPoly density on a 20 um grid of the die
+# Windows of 800 um step by 400 um and end flush with the top and right edges,
+# as the kit's density rules count them, so the die must be a multiple of the grid.
+grid = 20
+if args.width % grid or args.height % grid:
+    sys.exit(f"seal and fill: FAIL die {args.width} x {args.height} um "
+             f"is off the {grid} um density grid")
+columns = round(args.width / grid)
+rows = round(args.height / grid)
+span = 800 // grid
+
+
+def window_starts(count):
+    starts = list(range(0, count - span + 1, 400 // grid))
+    if starts[-1] != count - span:
+        starts.append(count - span)
+    return starts
+
+
+# Report the densities that the fill reached; the kit's deck judges them
+densities = {"Activ": [(1, 0), (1, 20), (1, 22)], "GatPoly": [(5, 0), (5, 22)]}
+for name, layers in densities.items():
+    processor = db.TilingProcessor()
+    inputs = []
+    for number, datatype in layers:
+        if layout.find_layer(number, datatype) is not None:
+            processor.input(f"layer{number}_{datatype}", layout, top.cell_index(),
+                            db.LayerInfo(number, datatype))
+            inputs.append(f"layer{number}_{datatype}")
+    receiver = TileAreas()
+    processor.output("area", receiver)
+    processor.tile_origin(0, 0)
+    processor.tile_size(grid, grid)
+    processor.tiles(columns, rows)
+    processor.threads = 4
+    processor.queue(f"_output(area, (({' + '.join(inputs)}) & _tile).area)")
+    processor.execute(f"{name} density")
+    overall = sum(receiver.areas.values()) / (args.width * args.height)
+    windows = [sum(receiver.areas.get((column, row), 0.0)
+                   for column in range(left, left + span) for row in range(bottom, bottom + span))
+               / (800.0 * 800.0)
+               for left in window_starts(columns) for bottom in window_starts(rows)]
+    print(f"seal and fill: {name} density {100 * overall:.1f}%, 800 um windows "
+          f"{100 * min(windows):.1f}% to {100 * max(windows):.1f}%")
 print(f"seal and fill: wrote {args.output}")
