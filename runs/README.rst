@@ -36,6 +36,8 @@ route_3     pad links as fingers of at most  final     +0.317    0.000    +0.123
             and electrical only
 signoff_2   full sign-off of route_3's       final     +0.317    0.000    +0.123    27   GRT 21 edges 22,621
             sealed GDS; no front-end fill
+signoff_3   front-end fill in the GDS; full  final     +0.317    0.000    +0.123    0    GRT 21 edges 22,621
+            sign-off with --record
 =========== ================================ ========= ========= ======== ========= ==== ============ ========
 
 Cells are the logic cells of the synthesised netlist (buffers, ties, pads
@@ -43,10 +45,12 @@ and SRAMs left out). n/r: not reported by that run. DRC and routing
 overflow need a routed layout, which none of these runs has.
 
 The records of the runs are in ``place.rst``, ``route_1.rst``,
-``signoff_1.rst``, ``route_2.rst`` and ``signoff_2.rst`` (route_3 and
-signoff_2). ``grid_1.rst`` holds the grid's current and drop on signoff_1's
+``signoff_1.rst``, ``route_2.rst``, ``signoff_2.rst`` (route_3 and
+signoff_2) and ``signoff_3.rst``. ``signoff.csv`` holds signoff_3's
+figures, written by the sign-off command's ``--record`` option; later
+full runs are compared with it. ``grid_1.rst`` holds the grid's current and drop on signoff_1's
 tables, and ``grid_2.rst`` the same on signoff_2's, at the measured peak
-power. The signoff_1 and signoff_2 rows gives sign-off's own extraction and
+power. The signoff rows gives sign-off's own extraction and
 the kit's DRC. The
 route_1 row times the functional mode with OpenROAD's extraction of the
 final DEF; its scan and capture modes missed setup by 2.45 ns, which
