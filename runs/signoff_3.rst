@@ -86,6 +86,16 @@ expected.
 Not checked
 -----------
 
+A separate run of the kit's own DRC script (``run_drc.py --mp=4
+--density_thr=1``) on a GDS of the same fill step over route_2's layout
+took 2 h 8 min and passed every fill and density rule. Besides the slit
+markers of that older layout, it reported rules that sign-off's deck does
+not count: the recommended pad rules Pad.fR (1,008, as many as sign-off reports and
+leaves uncounted where a bond pad meets its I/O cell), Pad.d1R (196)
+and Pad.kR (576), and metal1_pin_Offgrid (3,072). The same counts of
+Pad.fR and metal1_pin_Offgrid were seen without the fill. These markers
+were not analysed further.
+
 The kit's stricter antenna deck, which the sign-off notes suggest for
 hardened blocks, was not run, since the chip has none. The SRAMs' power
 and the drop inside them rest on their slow-corner Liberty and are
