@@ -38,6 +38,8 @@ signoff_2   full sign-off of route_3's       final     +0.317    0.000    +0.123
             sealed GDS; no front-end fill
 signoff_3   front-end fill in the GDS; full  final     +0.317    0.000    +0.123    0    GRT 21 edges 22,621
             sign-off with --record
+signoff_4   full sign-off after the rows     final     +0.317    0.000    +0.123    0    GRT 21 edges 22,621
+            were removed: SIGNOFF OPEN
 =========== ================================ ========= ========= ======== ========= ==== ============ ========
 
 Cells are the logic cells of the synthesised netlist (buffers, ties, pads
@@ -46,7 +48,7 @@ overflow need a routed layout, which none of these runs has.
 
 The records of the runs are in ``place.rst``, ``route_1.rst``,
 ``signoff_1.rst``, ``route_2.rst``, ``signoff_2.rst`` (route_3 and
-signoff_2) and ``signoff_3.rst``. ``signoff.csv`` holds signoff_3's
+signoff_2) and ``signoff_3.rst`` (signoff_3 and signoff_4). ``signoff.csv`` holds signoff_3's
 figures, written by the sign-off command's ``--record`` option; later
 full runs are compared with it. ``grid_1.rst`` holds the grid's current and drop on signoff_1's
 tables, and ``grid_2.rst`` the same on signoff_2's, at the measured peak

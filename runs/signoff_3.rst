@@ -72,6 +72,20 @@ Mutants, all and control  27/30, 17/20     30/30, 18/20
 Bench runs                9                11
 ========================= ================ ================
 
+Run signoff_4
+-------------
+
+Run signoff_4 is the same full run, without ``--record``, at commit 88c00b1,
+which removed the four rows and committed the recorded figures; the layout
+and GDS were those of signoff_3. It took 50 minutes and ended::
+
+   PASS  drc          3 of 3 items passed, 2842 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN tcc (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+
+Every figure that it compared lay within 2% of ``runs/signoff.csv``. The
+one open item is the top-layer ``tool:`` row.
+
 Project checks
 --------------
 
