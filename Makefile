@@ -63,6 +63,34 @@ $(CHIP_GDS): $(FLOW_RESULTS)/6_final.odb flow/seal_and_fill.py flow/config.mk
 	  --width $(word 1,$(DIE_SIZE)) --height $(word 2,$(DIE_SIZE)) --work $(FLOW_WORK)/seal_and_fill
 	@mv -f $(FLOW_WORK)/seal_and_fill/$(@F) $@
 
+# Hand-off views
+# GDS, LEF, netlist, SPEF and Liberty of the final layout, and one resolved
+# SDC for each mode, in build/handoff
+HANDOFF_DIR = build/handoff
+HANDOFF_MODES = func scan bist capture
+
+.PHONY: handoff
+handoff: gds flow-route-timing
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(CHIP_GDS) $(HANDOFF_DIR)/tcc_chip.gds
+	@first=1; for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(TIMING_LIBS)"; else libs="$(TIMING_FAST_LIBS)"; fi; \
+	  cp $(FLOW_WORK)/6_final_$$corner.spef $(HANDOFF_DIR)/tcc_chip_$$corner.spef; \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF_DIR) VIEW_FIRST=$$first VIEW_LEFS="$$(cat $(FLOW_LEFS))" \
+	  VIEW_LIBS="$$libs" VIEW_DEF=$(FLOW_WORK)/6_final.def VIEW_SDC=constraints/tcc_func.sdc \
+	  VIEW_SPEF=$(FLOW_WORK)/6_final_$$corner.spef \
+	  openroad -no_splash -threads $(FLOW_THREADS) -exit flow/write_views.tcl \
+	    > $(HANDOFF_DIR)/views_$$corner.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+	  grep '^views:' $(HANDOFF_DIR)/views_$$corner.log; first=0; \
+	done
+	@for mode in $(HANDOFF_MODES); do \
+	  VIEW_LIBS="$(TIMING_LIBS)" VIEW_NETLIST=$(HANDOFF_DIR)/tcc_chip.v VIEW_SDC=constraints/tcc_$$mode.sdc \
+	  VIEW_OUT=$(HANDOFF_DIR)/tcc_chip_$$mode.sdc \
+	  sta -no_init -no_splash -exit flow/write_mode_sdc.tcl > $(HANDOFF_DIR)/sdc_$$mode.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_DIR)/sdc_$$mode.log; exit 1; }; \
+	  grep '^views:' $(HANDOFF_DIR)/sdc_$$mode.log; \
+	done
+
 # Floorplan and scan targets of the placed chip
 PLACED_DEF = $(FLOW_WORK)/3_6_place_repair_timing.def
 CHECK_ENV = CHECK_LEFS="$$(cat $(FLOW_LEFS))" CHECK_CHAINS=$(FLOW_RESULTS)/scan_chains.json \
