@@ -212,10 +212,10 @@ One crossing is accepted and one result sent every frame, whatever the
 number of groups. The latency from the port-clock edge that launches a
 crossing's second half, on the latest of the three ports, to the ``OUT_CLK``
 rising edge that launches its result is at most 24 CLK cycles with every
-delay at its minimum. The design allows 23 at most: 1.5 cycles to the FIFO
-write, 3 through the pointer synchroniser, 6 for the start margin, the wait
-for a frame boundary and the pop, 12 through the pipeline and 0.5 to the
-pin.
+delay at its minimum. The design allows 22 at most: 1.5 cycles to the FIFO
+write, 3 through the pointer synchroniser, 5 for the start margin and the
+wait for a frame boundary, 12 from the pop through the pipeline and 0.5 to
+the pin.
 
 Register ring
 -------------
@@ -293,12 +293,12 @@ Address Name             Reset Fields
 0x604   DELAY_C          0     [7:0] as DELAY_A, port C
 0x605   OUT_SHIFT        0     [2:0] right shift of the group sums before
                                encoding (rw)
-0x606   STATUS           -     [0] datapath running; [1] BIST_MODE as seen by
+0x606   STATUS           n/a   [0] datapath running; [1] BIST_MODE as seen by
                                the core; [2] BIST busy; [3] BIST done; [9:4] BIST
                                fail of alignment A, B, C and table A, B, C; [12:10]
                                pop schedule started, ports A, B, C (ro)
-0x607   ID               -     [31:8] 0x7CC001, [7:0] NUM_GROUPS (ro)
-0x608   BIST_ADDR_A  0         [8:0] first failing address of alignment A (ro);
+0x607   ID               n/a   [31:8] 0x7CC001, [7:0] NUM_GROUPS (ro)
+0x608   BIST_ADDR_A      0     [8:0] first failing address of alignment A (ro);
                                0x609 and 0x60A for alignment B and C, 0x60B to
                                0x60D for tables A to C
 0x60E   ALIGNED_TAGS     0     last crossing aligned while running, tag 0 where the

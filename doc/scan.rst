@@ -20,8 +20,9 @@ Chains    Scan input         Scan output     Notes
 To shift, hold ``TEST_MODE`` and ``SCAN_EN`` at 1, ``RST_N`` and
 ``RING_RST_N`` at 1 and ``BIST_MODE`` at 0, and run ``CLK`` at 40 ns. In
 test mode the port clocks and ``RING_CLK`` are replaced by ``CLK`` inside
-the chip, so their pins can stay low. Change the scan inputs after the
-falling edge of ``CLK`` and sample ``OUT_DATA`` before its rising edge.
+the chip, so their pins can stay low. The test modes were signed off for
+scan inputs that change 5 to 10 ns after the rising edge of ``CLK`` and
+for ``OUT_DATA`` sampled 10 ns before the next rising edge.
 
 Registers
 ---------
@@ -138,10 +139,10 @@ Key           Value
 ``registers`` instance names from input to output, as in the netlist
 ============= ===============================================================
 
-A flow run on a netlist of 2,785 registers, 28 of them synchroniser first
-stages, gave 2,757 scanned registers in chains of 172 or 173, 56 of them
-falling-edge registers. Which chains end on those changes with placement.
-The chain report of each run gives the current figures.
+The layout of run signoff_3 has 2,902 scanned registers on the 16 chains,
+every register but the synchroniser first stages, as the floorplan check
+counts them. Which chains end on falling-edge registers changes with
+placement, and the chain report of each run gives the current lengths.
 
 Shift test
 ----------

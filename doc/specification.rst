@@ -63,7 +63,7 @@ A_CLK    pad, West                                    24.9501 ns DDR capture and
 B_CLK    pad, South                                   24.9501 ns as A_CLK, port B
 C_CLK    pad, North                                   24.9501 ns as A_CLK, port C
 RING_CLK pad, North                                   100 ns     ring link and transmitter
-OUT_CLK  ``CLK`` divided by 3, 50% duty, edges 1, 4,  24.951 ns  DDR output stage, forwarded on the ``OUT_CLK``
+OUT_CLK  ``CLK`` divided by 3, 50% duty, edges 1, 4,  24.9501 ns DDR output stage, forwarded on the ``OUT_CLK``
          7 of ``CLK``                                            pad
 ======== ============================================ ========== ================================================
 
