@@ -20,6 +20,9 @@ include tools/equiv.mk
 # Unknown values at the outputs of the final netlist
 include tools/xprop.mk
 
+# Memory BIST with planted SRAM faults
+include tools/bistfault.mk
+
 .PHONY: floorplan place images
 
 floorplan: flow-floorplan
@@ -132,7 +135,7 @@ signoff-early: flow-place $(PLACED_DEF)
 # checks, equivalence of the placed netlist, and the early sign-off
 .PHONY: ci
 
-ci: signoff-function flow-place-timing equiv-place signoff-early check-floorplan check-floorplan-cases check-scan-cases check-tm2-cases check-grid-cases
+ci: signoff-function flow-place-timing equiv-place signoff-early check-floorplan check-floorplan-cases check-scan-cases check-tm2-cases check-grid-cases bist-faults
 
 # TopMetal2 spacing of wide lines, on the final GDS, and its own cases
 TM2_GDS ?= $(FLOW_WORK)/tcc_chip.gds

@@ -123,6 +123,16 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# Memory BIST with a planted fault in each SRAM, on SRAM models of its own
+[[extra_bench]]
+top = "tcc_bist_fault_tb"
+files = ["tests/cases/sram_fault/sram_fault_pkg.sv", "tests/cases/sram_fault/sram_fault_model.sv",
+         "tests/cases/sram_fault/sram_fault_256x32.sv", "tests/cases/sram_fault/sram_fault_512x32.sv",
+         "model/tcc_model_pkg.sv", "tb/tcc_tb_pkg.sv", "tb/tcc_port_driver.sv", "tb/tcc_ring_driver.sv",
+         "tb/tcc_ring_monitor.sv", "tb/tcc_pin_assertions.sv", "tb/tcc_bist_fault_tb.sv"]
+plusargs = ["+test=faults +seed=1"]
+timescale = "1ns/1ps"
+
 # Output pads drive the board load, beyond their Liberty limit but inside their tables
 [[timing.macro_pin]]
 name = ["u_pad_out_data_*/pad", "u_pad_out_clk/pad", "u_pad_ring_dout/pad"]
