@@ -71,12 +71,26 @@ $(CHIP_GDS): $(FLOW_RESULTS)/6_final.odb flow/seal_and_fill.py flow/config.mk
 # SDC for each mode, in build/handoff
 HANDOFF_DIR = build/handoff
 HANDOFF_MODES = func scan bist capture
+HANDOFF_CORNERS = slow fast
+HANDOFF_PADS = 88
+HANDOFF_INPUTS = $(CHIP_GDS) $(FLOW_WORK)/6_final.def $(FLOW_LEFS) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_WORK)/6_final_$(corner).spef)
+HANDOFF_CASES = build/handoff_cases
 
-.PHONY: handoff
+.PHONY: handoff handoff-views handoff-check handoff-check-cases
+
 handoff: gds flow-route-timing
+	@$(MAKE) --no-print-directory handoff-views
+	@$(MAKE) --no-print-directory handoff-check
+	@$(MAKE) --no-print-directory handoff-check-cases
+
+# The views follow the final layout as it stands, without a flow stage before them
+handoff-views:
+	@for file in $(HANDOFF_INPUTS); do \
+	  test -s $$file || { echo "handoff: $$file is missing"; exit 1; }; done
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(CHIP_GDS) $(HANDOFF_DIR)/tcc_chip.gds
-	@first=1; for corner in slow fast; do \
+	@first=1; for corner in $(HANDOFF_CORNERS); do \
 	  if [ $$corner = slow ]; then libs="$(TIMING_LIBS)"; else libs="$(TIMING_FAST_LIBS)"; fi; \
 	  cp $(FLOW_WORK)/6_final_$$corner.spef $(HANDOFF_DIR)/tcc_chip_$$corner.spef; \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF_DIR) VIEW_FIRST=$$first VIEW_LEFS="$$(cat $(FLOW_LEFS))" \
@@ -93,6 +107,51 @@ handoff: gds flow-route-timing
 	    || { tail -n 20 $(HANDOFF_DIR)/sdc_$$mode.log; exit 1; }; \
 	  grep '^views:' $(HANDOFF_DIR)/sdc_$$mode.log; \
 	done
+
+# Read each view back: the LEF and the netlist in OpenROAD, each Liberty model
+# in a timing session, and each mode's SDC with the netlist and each corner's
+# SPEF. The slow corner also times each mode from its source constraints, and
+# the figures must equal those of the resolved SDC.
+handoff-check:
+	@failed=0; \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LEFS="$$(cat $(FLOW_LEFS))" HANDOFF_PADS=$(HANDOFF_PADS) \
+	  openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/check_handoff_layout.tcl \
+	  > $(HANDOFF_DIR)/check_layout.log 2>&1 || failed=1; \
+	grep '^handoff check:' $(HANDOFF_DIR)/check_layout.log || { tail -n 20 $(HANDOFF_DIR)/check_layout.log; failed=1; }; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_LIB=$(HANDOFF_DIR)/tcc_chip_$$corner.lib \
+	    sta -no_init -no_splash -threads 1 -exit scripts/check_handoff_liberty.tcl > $(HANDOFF_DIR)/check_lib_$$corner.log 2>&1 \
+	    || failed=1; \
+	  grep '^handoff check:' $(HANDOFF_DIR)/check_lib_$$corner.log \
+	    || { tail -n 20 $(HANDOFF_DIR)/check_lib_$$corner.log; failed=1; }; \
+	done; \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS) source; do \
+	  if [ $$corner = source ]; then \
+	    sdc=constraints/tcc_$$mode.sdc; libs="$(TIMING_LIBS)"; spef=slow; \
+	  else \
+	    sdc=$(HANDOFF_DIR)/tcc_chip_$$mode.sdc; spef=$$corner; \
+	    if [ $$corner = slow ]; then libs="$(TIMING_LIBS)"; else libs="$(TIMING_FAST_LIBS)"; fi; \
+	  fi; \
+	  log=$(HANDOFF_DIR)/check_sdc_$${mode}_$$corner.log; \
+	  HANDOFF_LIBS="$$libs" HANDOFF_NETLIST=$(HANDOFF_DIR)/tcc_chip.v HANDOFF_SDC=$$sdc \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/tcc_chip_$$spef.spef HANDOFF_NAME="$$mode $$corner" \
+	    sta -no_init -no_splash -threads 1 -exit scripts/check_handoff_sdc.tcl > $$log 2>&1 || failed=1; \
+	  grep '^handoff check:' $$log || { tail -n 20 $$log; failed=1; }; \
+	done; \
+	resolved=$$(sed -n 's/^handoff check: timing [a-z]* slow: //p' $(HANDOFF_DIR)/check_sdc_$${mode}_slow.log); \
+	source=$$(sed -n 's/^handoff check: timing [a-z]* source: //p' $(HANDOFF_DIR)/check_sdc_$${mode}_source.log); \
+	if [ -n "$$resolved" ] && [ "$$resolved" = "$$source" ]; then \
+	  echo "handoff check: PASS timing $$mode: the resolved SDC times as its source"; \
+	else \
+	  echo "handoff check: FAIL timing $$mode: the resolved SDC gives '$$resolved', its source '$$source'"; failed=1; \
+	fi; \
+	done; \
+	if [ $$failed = 0 ]; then echo "HANDOFF CHECK PASS"; else echo "HANDOFF CHECK FAIL"; fi; \
+	exit $$failed
+
+# The Liberty check on models with a planted fault
+handoff-check-cases:
+	tests/cases/handoff/run_cases.sh $(HANDOFF_DIR)/tcc_chip_slow.lib $(HANDOFF_CASES)
 
 # Floorplan and scan targets of the placed chip
 PLACED_DEF = $(FLOW_WORK)/3_6_place_repair_timing.def

@@ -59,8 +59,6 @@ Port data        changes 1.0 to 5.0 ns after each edge of the port's forwarded
                  edge, on both edges
 ``RING_DIN``     changes 0 to 45 ns after the rising edge of ``RING_CLK``
 ``RING_DOUT``    valid 45 ns before the next rising edge of ``RING_CLK``
-Test modes       ``CLK`` at 40 ns, inputs changing 5 to 10 ns after its rising
-                 edge, outputs strobed 10 ns before the next rising edge
 ================ ==============================================================
 
 Slower board edges at the input pads were not timed. The 5 pF load lies
@@ -169,40 +167,195 @@ chains shift on the rising edge of ``CLK`` at 25 MHz (40 ns), with
 0. Chains 0 to 12 enter on ``A_DATA[12:0]`` and chains 13 to 15 on
 ``B_DATA[2:0]``, and chain i leaves on ``OUT_DATA[i]``. The port clocks and
 ``RING_CLK`` can stay low. Capture is ``SCAN_EN`` at 0 with ``TEST_MODE``
-at 1 and ``CLK`` at 40 ns. Sign-off timed both with the tester timing
-above. The chain lengths are in each flow run's chain report. There are no
-test patterns, and the SRAMs are not on the chains (the scan document,
-sections Pins and Not covered).
+at 1 and ``CLK`` at 40 ns. The chain lengths are in each flow run's chain
+report. There are no test patterns, and the SRAMs are not on the chains (the
+scan document, sections Pins and Not covered).
+
+Sign-off timed both test modes with the tester timing below, taken at the
+pins against the rising edge of ``CLK``. The two modes differ only in
+``SCAN_EN``.
+
+======================================== =================================================
+Pins                                     Tester condition
+======================================== =================================================
+``CLK``                                  40 ns period, 50% duty, with 0.25 ns of setup and
+                                         0.05 ns of hold uncertainty
+``TEST_MODE``                            held at 1
+``SCAN_EN``                              held at 1 in scan shift, at 0 in capture
+``BIST_MODE``                            held at 0
+``A_DATA``, ``B_DATA``, ``C_DATA``,      change 5 to 10 ns after the rising edge
+``RING_DIN``, ``RST_N``, ``RING_RST_N``
+``OUT_DATA``, ``OUT_CLK``, ``RING_DOUT`` valid from 10 ns before the next rising edge until
+                                         that edge, and strobed then
+``A_CLK``, ``B_CLK``, ``C_CLK``,         not used, and may stay low
+``RING_CLK``
+======================================== =================================================
+
+A chain that ends on falling-edge registers changes its ``OUT_DATA`` pin
+after the falling edge of ``CLK``, 20 ns into the cycle, and the strobe
+10 ns before the next rising edge still finds it settled. ``RING_RST_N``
+reaches no register in test mode, so its timing only keeps the pin
+constrained.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the sealed GDS, times the routed layout
-(``make flow-route-timing``) and writes these views into ``build/handoff``:
+(``make flow-route-timing``), writes the views into ``build/handoff``
+(``make handoff-views``) and reads them back (``make handoff-check``). Give
+``HANDOFF_DIR`` to write them elsewhere. ``make handoff-views`` alone writes
+the views from the final layout as it stands, without running a flow stage.
 
 ========================== ====================================================
 File                       Contents
 ========================== ====================================================
 ``tcc_chip.gds``           the sealed layout with front-end and metal fill
-``tcc_chip.lef``           abstract LEF, signal pins on the TopMetal2 bond pads
-``tcc_chip.v``             final netlist, pads, SRAMs and scan chains included
-``tcc_chip_<corner>.spef`` extraction of the final layout, with the capacitance
-                           scaled as sign-off scales the corner (slow, fast)
-``tcc_chip_<corner>.lib``  Liberty timing model of the whole chip at its pads
+``tcc_chip.lef``           abstract of the chip: 72 pins with one 70 um square
+                           on TopMetal2 for each of the 88 bond pads, and every
+                           metal layer obstructed over the die
+``tcc_chip.v``             final netlist: pads, bond pads, SRAMs, scan chains,
+                           clock tree and the physical cells
+``tcc_chip_<corner>.spef`` OpenROAD's extraction of the final layout, with the
+                           capacitance scaled as sign-off scales the corner
+                           (1.12 at slow, 0.88 at fast)
+``tcc_chip_<corner>.lib``  Liberty timing model of the chip as one cell, in the
+                           functional mode (slow, fast)
 ``tcc_chip_<mode>.sdc``    the constraints of the mode (func, scan, bist,
-                           capture), resolved into one file
+                           capture), resolved into one file, with every clock
+                           propagated
 ========================== ====================================================
 
-The Liberty model describes the chip as one cell, with the setup and hold
-of its inputs and the clock-to-output delay of its outputs against the load.
+No view covers the typical corner, which sign-off also timed.
+
+Liberty model
+~~~~~~~~~~~~~
+
+The model holds the timing of the pins in the functional mode at one
+corner, on the final layout with that corner's SPEF. Delays are tables
+against the load from 1 to 15 pF, and setup and hold are single values.
+
+========================================= ============================ =====================================
+Pins                                      Related pin                  Arcs
+========================================= ============================ =====================================
+``A_DATA``, ``B_DATA``, ``C_DATA``        the port's own clock         setup and hold on both edges
+``RING_DIN``                              ``RING_CLK``                 setup and hold on the rising edge
+``RING_DOUT``                             ``RING_CLK``                 delay from the rising edge
+``OUT_DATA``                              ``CLK``                      delay from the rising and from the
+                                                                       falling edge
+``OUT_CLK``                               ``CLK``                      rise from the rising edge, fall from
+                                                                       the falling edge
+``RST_N``                                 ``CLK`` and the port and     setup of the release on the rising
+                                          ring clocks                  edge
+``RING_RST_N``                            ``CLK``, ``RING_CLK``        setup of the release on the rising
+                                                                       edge
+``CLK``, port clocks, ``RING_CLK``        none                         earliest and latest clock tree delay
+``TEST_MODE``, ``SCAN_EN``, ``BIST_MODE`` none                         none
+========================================= ============================ =====================================
+
+Note these points when you time the board from it:
+
+- ``OUT_CLK`` rises after one rising edge of ``CLK`` in three and falls
+  after the falling edge one and a half periods later. The arcs of
+  ``OUT_CLK`` and ``OUT_DATA`` hold for those edges only, because the model
+  cannot express the divider.
+- Each delay is the latest arrival at its corner, and the model has no
+  earliest one. Take hold at your receivers from the fast model. On the
+  layout checked for these notes (below) the earliest arrival at each
+  output pin lay within 0.1 ns of the latest at the fast corner, and within
+  0.25 ns at the slow one.
+- The arcs leave out the 5% on-chip variation and the clock uncertainty
+  that sign-off applied, so add your own margin.
+- Every input is driven by a ``sg13g2_buf_4``, as at sign-off, and the
+  arcs count that buffer's delay to the pin (about 0.2 ns on ``CLK`` at the
+  slow corner). A board model that adds its own driver counts it twice.
+- The resets are asynchronous in use. Their arcs give the release against
+  the clocks of the synchronisers and are not needed for the board.
+- The supply pins appear as inputs without arcs. The test modes are not
+  modelled, and their timing is in the SDC only.
+
 Each corner is written in a session of its own from the final layout, its
 SPEF and the functional constraints, because with both corners loaded the
-model takes the slow corner's delays at the fast one. The test modes are
-not in it. The model read for these notes has no arc on ``OUT_DATA`` and
-relates ``OUT_CLK`` to itself rather than to ``CLK``, so time the output
-link from its budget above. Its arcs from the scan inputs to ``CLK``, and
-from the resets, belong to inputs that are asynchronous in use, so leave
-them out of the board's timing.
+model takes the slow corner's delays at the fast one. OpenROAD's model
+relates an output only to a clock that is defined on an input pin, and
+``OUT_CLK`` is generated on the divider's gate, so the output link alone
+had no arcs and ``OUT_CLK`` was related to its own forwarded copy. The
+session therefore writes the model twice. The second time, ``OUT_CLK`` is
+defined on the ``CLK`` pin as well, with the same waveform and stopped at
+the pad, so that no register changes clock, and the forwarded copy is
+removed. ``OUT_CLK`` and ``OUT_DATA`` are taken from that model, because
+two clocks on ``CLK`` would drop its clock tree arcs. Of the ``OUT_CLK``
+arcs only the rise after the rising edge and the fall after the falling
+edge are kept, since the model writes a delay from a zero arrival for the
+transitions that an edge never gives (at the slow corner and 1 pF,
+``OUT_CLK`` would fall 1.1 ns after a rising edge). The kit's scan flip-flops check their scan
+input whatever ``SCAN_EN`` is, so the first register of each chain gave
+``A_DATA[12:0]`` and ``B_DATA[2:0]`` a setup and hold against ``CLK`` or
+``C_CLK``. ``SCAN_EN`` is 0 in the functional mode, so the model session
+declares every path to a scan input a false path. The signed-off
+constraints still time those paths.
+
+Other views
+~~~~~~~~~~~
+
+The netlist is written from the final layout without supply pins. The bond
+pads of its supply pads join nets ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS``
+that it does not declare, and timing tools link the bond pads, pad corners
+and pad fillers as empty boxes, since the kit gives them no timing view.
+The abstract's obstruction covers every metal layer over the die, its pins
+included, so it serves to place the die and its bond pads, not to route
+into it. The SPEF is OpenROAD's extraction, which the flow's own timing
+reads too, while sign-off extracts the layout on its own. Each SDC holds
+the mode's clocks, case analysis, board drive and load, port budgets,
+exceptions and margins, as the mode's files give them. The constraints of
+synthesis and layout, with the test pins free, are not handed off.
+
+Reading the views back
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` reads every view in the tool that would use it and
+prints a line starting ``handoff check:`` for each item, then
+``HANDOFF CHECK PASS`` or ``HANDOFF CHECK FAIL``:
+
+=============== =========== ==================================================
+Views           Tool        Checked
+=============== =========== ==================================================
+LEF and netlist OpenROAD    the netlist links on the kit's LEFs, each of its
+                            68 ports sits on one bond pad, ``VDD`` and ``VSS``
+                            on six and ``IOVDD`` and ``IOVSS`` on four, 88 in
+                            all, and the abstract has the same 72 pins with
+                            the netlist's directions, each with one 70 um
+                            TopMetal2 square for each of its bond pads
+Liberty         OpenSTA     each model reads without a warning and has exactly
+                            the arcs of the table above, and a table of its
+                            arcs of each kind for every pin is printed
+SDC and SPEF    OpenSTA     each mode's SDC and each corner's SPEF read
+                            without a warning on the netlist, and the mode is
+                            timed at each corner. At the slow corner it is
+                            timed from the mode's own files too, and setup and
+                            hold slack must be the same
+=============== =========== ==================================================
+
+A pin that misses an arc of the table, or has an arc to another clock,
+fails the Liberty check. ``make handoff-check-cases`` runs that check on
+copies of the slow model that ``tests/cases/handoff/generate.py`` writes,
+and ``make handoff`` runs it after the check:
+
+========== =============================================== =====================
+Case       Input                                           Verdict
+========== =============================================== =====================
+good       the model unchanged                             PASS
+drop_arc   the falling-edge arc of ``OUT_DATA[7]`` removed FAIL on
+                                                           ``OUT_DATA[7]``
+self_arc   ``OUT_CLK`` related to itself                   FAIL on reading and on
+                                                           ``OUT_CLK``
+scan_arc   ``A_DATA[12]`` checked against ``C_CLK``        FAIL on
+                                                           ``A_DATA[12]``
+========== =============================================== =====================
+
+For these notes the views were written and read back on the final layout
+that the flow rebuilt after run signoff_4, with its functional slack of
+0.317 ns for setup at the slow corner and 0.123 ns for hold at the fast one.
+Every item of the check and every case passed.
 
 The chip is not signed off. The last full sign-off run, signoff_4, left one
 item open, the top-layer item of sign-off's routing check, which counts the
