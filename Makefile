@@ -194,7 +194,7 @@ signoff-early: flow-place $(PLACED_DEF)
 # checks, equivalence of the placed netlist, and the early sign-off
 .PHONY: ci
 
-ci: signoff-function flow-place-timing equiv-place signoff-early check-floorplan check-floorplan-cases check-scan-cases check-tm2-cases check-grid-cases bist-faults
+ci: signoff-function flow-place-timing equiv-place signoff-early check-floorplan check-floorplan-cases check-scan-cases check-tm2-cases check-grid-cases bist-faults check-pinout check-pinout-cases
 
 # TopMetal2 spacing of wide lines, on the final GDS, and its own cases
 TM2_GDS ?= $(FLOW_WORK)/tcc_chip.gds
@@ -263,6 +263,46 @@ check-grid-cases:
 	PYTHON_EXE=$(GRID_PYTHON) GRID_TECH_LEF=$(GRID_TECH_LEF) GRID_PAD_LEF=$(GRID_PAD_LEF) \
 	  tests/cases/grid_current/run_cases.sh build/grid_cases
 
+# Pinout table of the final layout, held to the placed DEF in CI and to the
+# final DEF at sign-off, and the timing tables of a full sign-off run
+PINOUT_DOC = doc/pinout.rst
+PINOUT_FINAL_DEF = $(FLOW_WORK)/6_final.def
+PINOUT_CHECK = PINOUT_LEFS="$$(cat $(FLOW_LEFS))" PINOUT_DOC=$(PINOUT_DOC) \
+  openroad -no_splash -threads 1 -exit scripts/check_pinout.tcl
+TIMING_DOC = doc/timing.rst
+TIMING_RUN ?=
+TIMING_COMMIT ?=
+
+.PHONY: pinout-doc check-pinout check-pinout-final check-pinout-cases timing-doc timing-doc-cases
+
+pinout-doc: $(PINOUT_FINAL_DEF) $(FLOW_LEFS)
+	python3 scripts/pinout_table.py --def $(PINOUT_FINAL_DEF) --lefs $$(cat $(FLOW_LEFS)) \
+	  --doc $(PINOUT_DOC) --source $(FLOW_DIR)/6_final.def
+
+check-pinout: flow-place $(PLACED_DEF) $(FLOW_LEFS)
+	@PINOUT_DEF=$(PLACED_DEF) $(PINOUT_CHECK) > $(FLOW_WORK)/check_pinout.log 2>&1; status=$$?; \
+	  grep '^pinout check:\|^PINOUT' $(FLOW_WORK)/check_pinout.log || tail -n 20 $(FLOW_WORK)/check_pinout.log; \
+	  exit $$status
+
+check-pinout-final: $(PINOUT_FINAL_DEF) $(FLOW_LEFS)
+	@PINOUT_DEF=$(PINOUT_FINAL_DEF) $(PINOUT_CHECK) > $(FLOW_WORK)/check_pinout_final.log 2>&1; status=$$?; \
+	  grep '^pinout check:\|^PINOUT' $(FLOW_WORK)/check_pinout_final.log \
+	  || tail -n 20 $(FLOW_WORK)/check_pinout_final.log; \
+	  exit $$status
+
+check-pinout-cases: flow-place $(PLACED_DEF) $(FLOW_LEFS)
+	@PINOUT_LEFS="$$(cat $(FLOW_LEFS))" PINOUT_DOC=$(PINOUT_DOC) \
+	  tests/cases/pinout/run_cases.sh $(PLACED_DEF) $(FLOW_WORK)/pinout_cases
+
+timing-doc:
+	@test -n "$(TIMING_RUN)" -a -n "$(TIMING_COMMIT)" \
+	  || { echo "timing-doc: give the run's name in runs/ as TIMING_RUN and its commit as TIMING_COMMIT"; exit 1; }
+	python3 scripts/timing_table.py $(SIGNOFF_FULL) --run $(TIMING_RUN) --commit $(TIMING_COMMIT) \
+	  --doc $(TIMING_DOC)
+
+timing-doc-cases:
+	python3 tests/cases/timing_table/run_cases.py $(SIGNOFF_FULL) build/timing_cases
+
 # Full sign-off: the chip to its sealed GDS, the sign-off command, and the
 # project's own checks of what the command does not measure
 .PHONY: signoff signoff-own
@@ -271,4 +311,4 @@ signoff: gds $(FLOW_WORK)/6_final.def
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
 	$(MAKE) signoff-own
 
-signoff-own: check-tm2 check-signal-layers check-signal-layers-case check-scan xprop-final xprop-cases check-grid check-grid-cases
+signoff-own: check-tm2 check-signal-layers check-signal-layers-case check-scan xprop-final xprop-cases check-grid check-grid-cases check-pinout-final timing-doc-cases
