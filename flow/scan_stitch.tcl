@@ -62,7 +62,50 @@ proc scan_clock_edge { iterm } {
   return [expr { $inverted ? "fall" : "rise" }]
 }
 
-proc scan_order_group { flops point } {
+proc scan_clock_sources { iterm } {
+  set sources {}
+  set seen [dict create]
+  set nets [list [$iterm getNet]]
+  for { set depth 0 } { $depth < 16 && [llength $nets] > 0 } { incr depth } {
+    set next {}
+    foreach net $nets {
+      if { $net eq "NULL" || [dict exists $seen $net] } {
+        continue
+      }
+      dict set seen $net 1
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" || ![[$driver getInst] isCore] } {
+        continue
+      }
+      set inst [$driver getInst]
+      if { [regexp {^sg13g2_(s?df|dlh|dll)} [[$inst getMaster] getName]] } {
+        lappend sources $inst
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if { [$input getIoType] eq "INPUT" && [$input getSigType] eq "SIGNAL" } {
+          lappend next [$input getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $sources
+}
+
+proc scan_clock_races { order } {
+  for { set index 0 } { $index < [llength $order] - 1 } { incr index } {
+    set flop [lindex $order $index]
+    set next [lindex $order [expr { $index + 1 }]]
+    if { [lindex $flop 2] eq [lindex $next 2] && [lindex $flop 0] in [lindex $next 3] } {
+      lset order $index $next
+      lset order [expr { $index + 1 }] $flop
+    }
+  }
+  return $order
+}
+
+proc scan_nearest_order { flops point } {
   set ordered {}
   while { [llength $flops] > 0 } {
     set best 0
@@ -80,6 +123,39 @@ proc scan_order_group { flops point } {
     set flops [lreplace $flops $best $best]
   }
   return $ordered
+}
+
+proc scan_pieces { serpentine order counts } {
+  set pieces [dict create]
+  set start 0
+  foreach chain $order {
+    set size [dict get $counts $chain]
+    dict set pieces $chain [lrange $serpentine $start [expr { $start + $size - 1 }]]
+    incr start $size
+  }
+  return $pieces
+}
+
+proc scan_hop { start finish piece } {
+  if { [llength $piece] == 0 } {
+    return [list [scan_distance $start $finish] 0]
+  }
+  set first [lindex $piece 0 1]
+  set last [lindex $piece end 1]
+  set forward [expr { [scan_distance $start $first] + [scan_distance $last $finish] }]
+  set backward [expr { [scan_distance $start $last] + [scan_distance $first $finish] }]
+  if { $backward < $forward } {
+    return [list $backward 1]
+  }
+  return [list $forward 0]
+}
+
+proc scan_hop_total { serpentine order counts starts finishes } {
+  set total 0
+  dict for {chain piece} [scan_pieces $serpentine $order $counts] {
+    incr total [lindex [scan_hop [lindex $starts $chain] [lindex $finishes $chain] $piece] 0]
+  }
+  return $total
 }
 
 proc scan_tie_load { net depth } {
@@ -109,8 +185,8 @@ set db [ord::get_db]
 set chain_limit 16
 
 # Collect scan flops
-set flops {}
-set edge_count [dict create rise 0 fall 0]
+set rising {}
+set falling {}
 foreach inst [$block getInsts] {
   if { ![regexp {^sg13g2_sdfrbpq?_\d+$} [[$inst getMaster] getName]] } {
     continue
@@ -125,50 +201,18 @@ foreach inst [$block getInsts] {
     utl::error FLW 922 "Scan: [$inst getName] is not placed; stitch after global placement."
   }
   set edge [scan_clock_edge [$inst findITerm CLK]]
-  dict incr edge_count $edge
-  lappend flops [list $inst [scan_center $inst] $edge]
+  set flop [list $inst [scan_center $inst] $edge [scan_clock_sources [$inst findITerm CLK]]]
+  if { $edge eq "fall" } {
+    lappend falling $flop
+  } else {
+    lappend rising $flop
+  }
 }
-set flop_count [llength $flops]
+set flop_count [expr { [llength $rising] + [llength $falling] }]
 if { $flop_count == 0 } {
   utl::error FLW 923 "Scan: no scan flops; run the swap after the floorplan."
 }
 set chain_count [expr { min($chain_limit, $flop_count) }]
-
-# Sort into a serpentine of horizontal strips
-set xs {}
-set ys {}
-foreach flop $flops {
-  lappend xs [lindex $flop 1 0]
-  lappend ys [lindex $flop 1 1]
-}
-set x_min [tcl::mathfunc::min {*}$xs]
-set y_min [tcl::mathfunc::min {*}$ys]
-set width [expr { max(1, [tcl::mathfunc::max {*}$xs] - $x_min) }]
-set height [expr { max(1, [tcl::mathfunc::max {*}$ys] - $y_min) }]
-set strip_pitch [expr { sqrt(3.0 * $width * $height / $flop_count) }]
-set strip_count [expr { max(1, round($height / $strip_pitch)) }]
-set keyed {}
-foreach flop $flops {
-  lassign [lindex $flop 1] x y
-  set strip [expr { min($strip_count - 1, int(($y - $y_min) * $strip_count / $height)) }]
-  set key [expr { $strip % 2 ? $x_min + $width - $x : $x - $x_min }]
-  lappend keyed [list $strip $key $flop]
-}
-set serpentine {}
-foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-  lappend serpentine [lindex $item 2]
-}
-
-# Cut balanced segments, falling-edge flops last
-set segments {}
-set base [expr { $flop_count / $chain_count }]
-set extra [expr { $flop_count % $chain_count }]
-set start 0
-for { set segment 0 } { $segment < $chain_count } { incr segment } {
-  set size [expr { $base + ($segment < $extra ? 1 : 0) }]
-  lappend segments [lrange $serpentine $start [expr { $start + $size - 1 }]]
-  incr start $size
-}
 
 # Find each chain's scan input and output nets
 set test_net [scan_core_net $block TEST_MODE]
@@ -218,43 +262,174 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   dict set in_nets $chain $in_net
 }
 
-# Order each segment both ways
-set options {}
-for { set segment 0 } { $segment < $chain_count } { incr segment } {
-  set rising {}
-  set falling {}
-  foreach flop [lindex $segments $segment] {
-    if { [lindex $flop 2] eq "fall" } {
-      lappend falling $flop
-    } else {
-      lappend rising $flop
+# Set the chain lengths, which differ by one at most
+set base [expr { $flop_count / $chain_count }]
+set extra [expr { $flop_count % $chain_count }]
+set chain_lengths [dict create]
+set falling_orders [dict create]
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  dict set chain_lengths $chain [expr { $base + ($chain < $extra ? 1 : 0) }]
+  dict set falling_orders $chain {}
+}
+
+# Put the falling-edge flops at the head of the chains
+# A falling-edge flop behind a rising-edge one takes the bit that its
+# neighbour captured half a cycle before, so the pair holds one bit and the
+# chain loses a register. Each falling-edge flop therefore goes to the chain
+# whose scan input or last falling-edge flop lies nearest, before any
+# rising-edge flop. A flop never follows the divider flop that makes its
+# clock edge, as explained below.
+set tails $input_points
+set left $falling
+while { [llength $left] > 0 } {
+  set best_distance -1
+  for { set chain 0 } { $chain < $chain_count } { incr chain } {
+    set head [dict get $falling_orders $chain]
+    if { [llength $head] >= [dict get $chain_lengths $chain] } {
+      continue
+    }
+    set tail [lindex $tails $chain]
+    for { set index 0 } { $index < [llength $left] } { incr index } {
+      if { [llength $head] > 0 && [lindex $head end 0] in [lindex $left $index 3] } {
+        continue
+      }
+      set distance [scan_distance $tail [lindex $left $index 1]]
+      if { $best_distance < 0 || $distance < $best_distance } {
+        set best_distance $distance
+        set best_chain $chain
+        set best_index $index
+      }
     }
   }
-  foreach direction {forward backward} {
-    set order [expr { $direction eq "forward" ? $rising : [lreverse $rising] }]
-    set point [expr { [llength $order] > 0 ? [lindex $order end 1] : [lindex $falling 0 1] }]
-    lappend order {*}[scan_order_group $falling $point]
-    dict set orders $segment $direction $order
-    for { set chain 0 } { $chain < $chain_count } { incr chain } {
-      set cost [expr { [scan_distance [lindex $input_points $chain] [lindex $order 0 1]]
-                       + [scan_distance [lindex $order end 1] [lindex $output_points $chain]] }]
-      lappend options [list $cost $segment $direction $chain]
+  set flop [lindex $left $best_index]
+  dict lappend falling_orders $best_chain $flop
+  lset tails $best_chain [lindex $flop 1]
+  set left [lreplace $left $best_index $best_index]
+}
+
+# Lead each head with the flops on a divided clock
+# The last falling-edge flop launches into the first rising-edge one half a
+# cycle of CLK later, in the functional mode too, since the kit's scan flops
+# check their scan input in every mode. A divided clock such as OUT_CLK
+# arrives over 3 ns after CLK at the slow corner and takes most of that half
+# cycle, so a flop whose clock comes from other flops never ends a head that
+# has any other falling-edge flop.
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set divided {}
+  set plain {}
+  foreach flop [dict get $falling_orders $chain] {
+    if { [llength [lindex $flop 3]] > 0 } {
+      lappend divided $flop
+    } else {
+      lappend plain $flop
+    }
+  }
+  set head [scan_nearest_order $divided [lindex $input_points $chain]]
+  set point [expr { [llength $head] > 0 ? [lindex $head end 1] : [lindex $input_points $chain] }]
+  dict set falling_orders $chain [concat $head [scan_nearest_order $plain $point]]
+}
+
+# Sort the rising-edge flops into a serpentine of horizontal strips
+set serpentine {}
+set strip_count 0
+if { [llength $rising] > 0 } {
+  set xs {}
+  set ys {}
+  foreach flop $rising {
+    lappend xs [lindex $flop 1 0]
+    lappend ys [lindex $flop 1 1]
+  }
+  set x_min [tcl::mathfunc::min {*}$xs]
+  set y_min [tcl::mathfunc::min {*}$ys]
+  set width [expr { max(1, [tcl::mathfunc::max {*}$xs] - $x_min) }]
+  set height [expr { max(1, [tcl::mathfunc::max {*}$ys] - $y_min) }]
+  set strip_pitch [expr { sqrt(3.0 * $width * $height / [llength $rising]) }]
+  set strip_count [expr { max(1, round($height / $strip_pitch)) }]
+  set keyed {}
+  foreach flop $rising {
+    lassign [lindex $flop 1] x y
+    set strip [expr { min($strip_count - 1, int(($y - $y_min) * $strip_count / $height)) }]
+    set key [expr { $strip % 2 ? $x_min + $width - $x : $x - $x_min }]
+    lappend keyed [list $strip $key $flop]
+  }
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend serpentine [lindex $item 2]
+  }
+}
+
+# Give each chain a piece of an even cut, nearest pieces first
+# A piece runs from the chain's last falling-edge flop, or its scan input,
+# to its scan output.
+set starts {}
+set rising_counts [dict create]
+set even_counts [dict create]
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set head [dict get $falling_orders $chain]
+  lappend starts [expr { [llength $head] > 0 ? [lindex $head end 1] : [lindex $input_points $chain] }]
+  dict set rising_counts $chain [expr { [dict get $chain_lengths $chain] - [llength $head] }]
+}
+for { set piece 0 } { $piece < $chain_count } { incr piece } {
+  dict set even_counts $piece [expr { [llength $rising] / $chain_count + ($piece < [llength $rising] % $chain_count ? 1 : 0) }]
+}
+set even_pieces [scan_pieces $serpentine [dict keys $even_counts] $even_counts]
+set options {}
+for { set piece 0 } { $piece < $chain_count } { incr piece } {
+  for { set chain 0 } { $chain < $chain_count } { incr chain } {
+    set cost [lindex [scan_hop [lindex $starts $chain] [lindex $output_points $chain] [dict get $even_pieces $piece]] 0]
+    lappend options [list $cost $piece $chain]
+  }
+}
+set piece_chain [dict create]
+set used_chains {}
+foreach option [lsort -integer -index 0 $options] {
+  lassign $option cost piece chain
+  if { [dict exists $piece_chain $piece] || $chain in $used_chains } {
+    continue
+  }
+  dict set piece_chain $piece $chain
+  lappend used_chains $chain
+}
+set piece_order {}
+for { set piece 0 } { $piece < $chain_count } { incr piece } {
+  lappend piece_order [dict get $piece_chain $piece]
+}
+
+# Cut again to each chain's rising count, and swap chains while the hops get shorter
+set best_total [scan_hop_total $serpentine $piece_order $rising_counts $starts $output_points]
+set improved 1
+while { $improved } {
+  set improved 0
+  for { set first 0 } { $first < $chain_count } { incr first } {
+    for { set second [expr { $first + 1 }] } { $second < $chain_count } { incr second } {
+      set trial [lreplace $piece_order $first $first [lindex $piece_order $second]]
+      set trial [lreplace $trial $second $second [lindex $piece_order $first]]
+      set total [scan_hop_total $serpentine $trial $rising_counts $starts $output_points]
+      if { $total < $best_total } {
+        set piece_order $trial
+        set best_total $total
+        set improved 1
+      }
     }
   }
 }
 
-# Give segments to chains, nearest pads first
-set chains {}
-set used_segments {}
-set used_chains {}
-foreach option [lsort -integer -index 0 $options] {
-  lassign $option cost segment direction chain
-  if { $segment in $used_segments || $chain in $used_chains } {
-    continue
+# Join each chain's falling-edge head to its piece, turned to run to the scan output
+set chains [dict create]
+dict for {chain piece} [scan_pieces $serpentine $piece_order $rising_counts] {
+  lassign [scan_hop [lindex $starts $chain] [lindex $output_points $chain] $piece] cost reversed
+  if { $reversed } {
+    set piece [lreverse $piece]
   }
-  lappend used_segments $segment
-  lappend used_chains $chain
-  dict set chains $chain [dict get $orders $segment $direction]
+  dict set chains $chain [concat [dict get $falling_orders $chain] $piece]
+}
+
+# Move each clock divider flop past the flops on the clock that it makes
+# The divider flop changes that clock on the edge on which it launches, so
+# a flop on that clock behind it races its own clock edge. The kit's scan
+# flops check their scan input in every mode, so this fails hold in the
+# functional mode too. The falling-edge heads already keep clear of it.
+dict for {chain order} $chains {
+  dict set chains $chain [scan_clock_races $order]
 }
 
 # Stitch the chains
@@ -265,12 +440,15 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set previous_net [dict get $in_nets $chain]
   set previous_point [lindex $input_points $chain]
   set wire 0
+  set longest 0
   set names {}
   set edges ""
   foreach flop $order {
     lassign $flop inst point edge
     [$inst findITerm SCD] connect $previous_net
-    set wire [expr { $wire + [scan_distance $previous_point $point] }]
+    set link [scan_distance $previous_point $point]
+    set wire [expr { $wire + $link }]
+    set longest [expr { max($longest, $link) }]
     set q_iterm [$inst findITerm Q]
     set previous_net [$q_iterm getNet]
     if { $previous_net eq "NULL" } {
@@ -315,11 +493,24 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     $mux setLocation {*}[lindex $output_points $chain]
     $mux setPlacementStatus PLACED
   }
-  set wire [expr { $wire + [scan_distance $previous_point [lindex $output_points $chain]] }]
+  set link [scan_distance $previous_point [lindex $output_points $chain]]
+  set wire [expr { $wire + $link }]
+  set longest [expr { max($longest, $link) }]
+  if { [string first rf $edges] >= 0 } {
+    utl::error FLW 929 "Scan: chain $chain has a falling-edge flop behind a rising-edge one."
+  }
+  for { set index 1 } { $index < [llength $order] } { incr index } {
+    set flop [lindex $order [expr { $index - 1 }]]
+    if { [lindex $flop 0] in [lindex $order $index 3] && [lindex $flop 2] eq [lindex $order $index 2] } {
+      utl::error FLW 930 "Scan: chain $chain feeds [lindex $names $index] from the flop that makes its clock."
+    }
+  }
 
   lappend chain_data [dict create index $chain length [llength $names] \
     scan_in [lindex $input_ports $chain] scan_out "OUT_DATA\[$chain\]" \
-    falling [regexp -all f $edges] wire_um [expr { $wire / double([$block getDbUnitsPerMicron]) }] \
+    falling [regexp -all f $edges] rising [regexp -all r $edges] \
+    wire_um [expr { $wire / double([$block getDbUnitsPerMicron]) }] \
+    longest_um [expr { $longest / double([$block getDbUnitsPerMicron]) }] \
     edges $edges registers $names]
 }
 
@@ -327,23 +518,26 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 global_connect
 
 # Write the chain report and list
-set lengths {}
+set longest_links {}
 foreach chain $chain_data {
-  lappend lengths [dict get $chain length]
+  lappend longest_links [dict get $chain longest_um]
 }
 utl::info FLW 926 "Scan: $flop_count flops in $chain_count chains of\
-  [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths],\
-  [dict get $edge_count fall] on the falling edge, $strip_count strips."
+  [tcl::mathfunc::min {*}[dict values $chain_lengths]] to [tcl::mathfunc::max {*}[dict values $chain_lengths]],\
+  [llength $falling] on the falling edge at the chain heads, $strip_count strips,\
+  longest link [format %.0f [tcl::mathfunc::max {*}$longest_links]] um."
 
 set report_dir [expr { [info exists ::env(REPORTS_DIR)] ? $::env(REPORTS_DIR) : "." }]
 set results_dir [expr { [info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "." }]
 set report [open $report_dir/scan_chains.rpt w]
-puts $report [format "%-5s %6s %7s %8s  %-12s %-12s %-40s %s" \
-  chain length falling wire_um scan_in scan_out first last]
+puts $report [format "%-5s %6s %7s %6s %6s %8s %10s  %-12s %-12s %-40s %s" \
+  chain length falling rising cycles wire_um longest_um scan_in scan_out first last]
 foreach chain $chain_data {
-  puts $report [format "%-5d %6d %7d %8.0f  %-12s %-12s %-40s %s" \
-    [dict get $chain index] [dict get $chain length] [dict get $chain falling] \
-    [dict get $chain wire_um] [dict get $chain scan_in] [dict get $chain scan_out] \
+  set edges [dict get $chain edges]
+  puts $report [format "%-5d %6d %7d %6d %6d %8.0f %10.0f  %-12s %-12s %-40s %s" \
+    [dict get $chain index] [dict get $chain length] [dict get $chain falling] [dict get $chain rising] \
+    [expr { [string length $edges] - [regexp -all rf $edges] }] \
+    [dict get $chain wire_um] [dict get $chain longest_um] [dict get $chain scan_in] [dict get $chain scan_out] \
     [lindex [dict get $chain registers] 0] [lindex [dict get $chain registers] end]]
 }
 close $report

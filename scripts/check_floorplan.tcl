@@ -226,6 +226,11 @@ foreach chain $chains {
       lappend chain_problems "chain $index holds synchroniser first stage $register"
     }
   }
+  # a falling-edge register behind a rising-edge one takes the same bit
+  set link [string first rf [dict get $chain edges]]
+  if { $link >= 0 } {
+    lappend chain_problems "chain $index has a falling-edge register behind a rising-edge one at position [expr {$link + 1}]"
+  }
   incr index
 }
 set first_stages 0
@@ -236,7 +241,7 @@ foreach flop $flops {
 }
 set expected_scanned [expr {[llength $flops] - $first_stages}]
 verdict chains [expr {[llength $chains] >= 1 && [llength $chains] <= 16 && [llength $chain_problems] == 0}] \
-  "[llength $chains] chains: [expr {[llength $chain_problems] ? [lrange $chain_problems 0 4] : {scan pins and stages as planned}}]"
+  "[llength $chains] chains: [expr {[llength $chain_problems] ? [lrange $chain_problems 0 4] : {scan pins, stages and clock edges as planned}}]"
 verdict chain_cover [expr {$scanned == $expected_scanned}] \
   "$scanned registers on chains, of $expected_scanned that are not synchroniser first stages"
 

@@ -8,32 +8,36 @@ build="$here/../../build/scan/cases"
 passed=0
 failed=0
 
-# run one case and compare its verdict
+# run one case, and compare its verdict and the line that must give it
 check() {
-  local name="$1" netlist="$2" chains="$3" expected="$4"
-  shift 4
-  echo "case $name: expecting $expected"
+  local name="$1" netlist="$2" chains="$3" expected="$4" reason="$5"
+  shift 5
+  echo "case $name: expecting $expected with a line like '$reason'"
   if python3 "$here/run_shift.py" --netlist "$cases/$netlist" --chains "$cases/$chains" \
       --build "$build/$name" "$@" > "$build/$name.log" 2>&1; then
     verdict=PASS
   else
     verdict=FAIL
   fi
-  grep -E '^(chains:|error:)' "$build/$name.log" | sed 's/^/  /'
-  if [ "$verdict" = "$expected" ]; then
-    echo "case $name: $verdict as expected"
-    passed=$((passed + 1))
-  else
+  grep -E '^(chains:|error:|chain [0-9]+ position)' "$build/$name.log" | head -n 8 | sed 's/^/  /'
+  if [ "$verdict" != "$expected" ]; then
     echo "case $name: $verdict, expected $expected (log in $build/$name.log)"
     failed=$((failed + 1))
+  elif ! grep -qE "$reason" "$build/$name.log"; then
+    echo "case $name: $verdict, but without '$reason' (log in $build/$name.log)"
+    failed=$((failed + 1))
+  else
+    echo "case $name: $verdict as expected"
+    passed=$((passed + 1))
   fi
 }
 
 mkdir -p "$build"
-check good scan_small.v scan_small.json PASS
-check broken scan_small_broken.v scan_small.json FAIL
-check stale scan_small.v scan_small_stale.json FAIL
-check fanout scan_small.v scan_small.json FAIL --fanout-limit 4
+check good scan_small.v scan_small.json PASS '^chains: 16 passed, 0 failed'
+check broken scan_small_broken.v scan_small.json FAIL '^chain 5 position 2: holds'
+check stale scan_small.v scan_small_stale.json FAIL 'u_chain_2_old'
+check fanout scan_small.v scan_small.json FAIL 'over the limit of 4' --fanout-limit 4
+check late scan_small_late.v scan_small_late.json FAIL '^chain 3 position 3: holds'
 
 echo "cases: $passed passed, $failed failed"
 if [ "$failed" -eq 0 ]; then

@@ -3,7 +3,6 @@
 
 import argparse
 import json
-import math
 import os
 import re
 import subprocess
@@ -22,14 +21,6 @@ BUFFER = re.compile(r"^sg13g2_(buf|inv|dlygate\w*)_\d+$")
 def expected_ports(index):
     scan_in = f"A_DATA[{index}]" if index < 13 else f"B_DATA[{index - 13}]"
     return scan_in, f"OUT_DATA[{index}]"
-
-
-def latency(edges):
-    # half-cycle count from the first capture to the last, then to the next sample
-    time = 1 if edges[0] == "r" else 2
-    for previous, edge in zip(edges, edges[1:]):
-        time += 2 if edge == previous else 1
-    return math.ceil(time / 2)
 
 
 def parse_netlist(path):
@@ -133,13 +124,21 @@ def model_files(cells, build):
     return files
 
 
+def state_list(chains, build):
+    # the testbench reads every chain register's Q by its instance name
+    names = [name for chain in sorted(chains, key=lambda chain: chain["index"]) for name in chain["registers"]]
+    lines = [f"localparam integer REGISTERS = {len(names)};", "wire [REGISTERS-1:0] state;"]
+    lines += [f"assign state[{number}] = dut.\\{name} .Q;" for number, name in enumerate(names)]
+    (build / "chain_state.vh").write_text("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", default=str(RESULTS / "6_final.v"))
     parser.add_argument("--chains", default=str(RESULTS / "scan_chains.json"))
     parser.add_argument("--build", default=str(REPO / "build/scan/shift"))
     parser.add_argument("--fanout-limit", type=int, default=8, help="0 skips the enable fanout check")
-    parser.add_argument("--extra-cycles", type=int, default=256)
+    parser.add_argument("--extra-cycles", type=int, default=256, help="random cycles after the two loads")
     args = parser.parse_args()
 
     args.netlist = str(Path(args.netlist).resolve())
@@ -156,9 +155,9 @@ def main():
     print(f"chain list: {args.chains}")
     chains = json.loads(Path(args.chains).read_text())["chains"]
     problems = []
+    order_problems = []
     if sorted(chain["index"] for chain in chains) != list(range(CHAINS)):
         problems.append(f"the chain list holds {len(chains)} chains, not 0 to {CHAINS - 1}")
-    latencies = [0] * CHAINS
     for chain in chains:
         index = chain["index"]
         scan_in, scan_out = expected_ports(index)
@@ -166,10 +165,12 @@ def main():
             problems.append(f"chain {index} runs from {chain['scan_in']} to {chain['scan_out']}")
         if len(chain["registers"]) != chain["length"] or len(chain["edges"]) != chain["length"]:
             problems.append(f"chain {index}: length {chain['length']} disagrees with its lists")
-        if "fr" in chain["edges"]:
-            problems.append(f"chain {index} has a rising-edge flop behind a falling-edge one")
-        if 0 <= index < CHAINS and chain["length"] > 0:
-            latencies[index] = latency(chain["edges"])
+        if chain["length"] < 1:
+            problems.append(f"chain {index} is empty")
+        link = chain["edges"].find("rf")
+        if link >= 0:
+            order_problems.append(f"chain {index} has a falling-edge flop behind a rising-edge one, at"
+                                  f" position {link + 1}; the pair holds one bit")
     lengths = [chain["length"] for chain in chains]
     if lengths and max(lengths) - min(lengths) > 1:
         problems.append(f"chain lengths run from {min(lengths)} to {max(lengths)}")
@@ -178,16 +179,21 @@ def main():
     print(f"netlist: {args.netlist}")
     cells = parse_netlist(args.netlist)
     problems += check_structure(cells, chains, args.fanout_limit)
-    for problem in problems:
+    for problem in problems + order_problems:
         print(f"error: {problem}")
-    if problems or min(latencies) < 1:
+    if problems:
         print("FAIL")
         return 1
 
+    # simulate a bad order as well, to show the registers that lose their bit
+    if order_problems:
+        print("simulating even so, to show the registers that lose their bit")
+
     # compile and run the testbench
-    (build / "latency.mem").write_text("".join(f"{value:x}\n" for value in latencies))
-    cycles = 2 * max(latencies) + args.extra_cycles
-    command = ["iverilog", "-g2012", "-o", str(build / "shift.vvp"), "-s", "scan_shift_tb",
+    chains = sorted(chains, key=lambda chain: chain["index"])
+    (build / "lengths.mem").write_text("".join(f"{chain['length']:x}\n" for chain in chains))
+    state_list(chains, build)
+    command = ["iverilog", "-g2012", "-I", str(build), "-o", str(build / "shift.vvp"), "-s", "scan_shift_tb",
                str(Path(__file__).with_name("scan_shift_tb.v")), args.netlist]
     command += [str(path) for path in model_files(cells, build)]
     print("compiling the netlist with the kit's cell models")
@@ -196,18 +202,27 @@ def main():
         print(compiled.stdout + compiled.stderr)
         print("FAIL")
         return 1
-    print(f"shifting {cycles} cycles")
-    run = subprocess.Popen(["vvp", "-n", str(build / "shift.vvp"), f"+cycles={cycles}"],
+    longest = max(chain["length"] for chain in chains)
+    print(f"shifting {3 * longest + args.extra_cycles} cycles: two loads of {longest} and a random flush")
+    run = subprocess.Popen(["vvp", "-n", str(build / "shift.vvp"), f"+extra={args.extra_cycles}"],
                            cwd=build, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     verdict = None
     for line in run.stdout:
         line = line.rstrip()
+        found = re.match(r"chain (\d+) position (\d+):", line)
+        if found and int(found.group(1)) < len(chains):
+            registers = chains[int(found.group(1))]["registers"]
+            if int(found.group(2)) < len(registers):
+                line += f" ({registers[int(found.group(2))]})"
         print(line, flush=True)
         if line in ("PASS", "FAIL"):
             verdict = line
-    if run.wait() != 0 or verdict != "PASS":
+    if run.wait() != 0 or verdict != "PASS" or order_problems:
         if verdict is None:
             print("the testbench ended without a verdict")
+        elif verdict == "PASS":
+            print("the shift passed, but the chain list has the errors above")
+        if verdict != "FAIL":
             print("FAIL")
         return 1
     return 0

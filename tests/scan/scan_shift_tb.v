@@ -15,14 +15,16 @@ module scan_shift_tb;
   wire        out_clk;
   wire        ring_dout;
 
-  integer latency [0:CHAINS-1];
-  integer pattern_cycles;
-  integer flush_start;
+  integer length [0:CHAINS-1];
+  integer offset [0:CHAINS-1];
+  integer output_errors [0:CHAINS-1];
+  integer register_errors [0:CHAINS-1];
+  integer longest;
+  integer extra_cycles;
   integer cycle;
   integer chain;
-  integer errors [0:CHAINS-1];
+  integer position;
   integer failed;
-  integer checked;
   reg [15:0] history [0:4095];
   reg [31:0] lfsr [0:CHAINS-1];
   reg        expected;
@@ -48,6 +50,9 @@ module scan_shift_tb;
     .BIST_MODE (1'b0)
   );
 
+  // Q of every chain register, chain by chain from the scan input
+  `include "chain_state.vh"
+
   // rising edges at 20 ns past each cycle start
   initial begin
     clk = 1'b0;
@@ -65,26 +70,74 @@ module scan_shift_tb;
     b_data = {10'd0, scan_in[15:13]};
   end
 
+  // shift one cycle, and compare each scan output with the bit that went in as many cycles
+  // before as its chain has registers
+  task shift_cycle(input [15:0] bits);
+    begin
+      scan_in = bits;
+      history[cycle] = bits;
+      #(13);
+      for (chain = 0; chain < CHAINS; chain = chain + 1) begin
+        if (cycle >= length[chain]) begin
+          expected = history[cycle - length[chain]][chain];
+          seen = out_data[chain];
+          if (seen !== expected) begin
+            if (output_errors[chain] < 3) begin
+              $display("chain %0d cycle %0d: OUT_DATA[%0d] is %b, expected %b",
+                       chain, cycle, chain, seen, expected);
+            end
+            output_errors[chain] = output_errors[chain] + 1;
+          end
+        end
+      end
+      #(PERIOD - 13);
+      cycle = cycle + 1;
+    end
+  endtask
+
+  // compare every register with the bit that was shifted in for its position
+  task check_registers(input [8*24-1:0] load);
+    begin
+      $display("checking every register after %0s, cycle %0d", load, cycle);
+      for (chain = 0; chain < CHAINS; chain = chain + 1) begin
+        for (position = 0; position < length[chain]; position = position + 1) begin
+          expected = history[cycle - 1 - position][chain];
+          seen = state[offset[chain] + position];
+          if (seen !== expected) begin
+            if (register_errors[chain] < 3) begin
+              $display("chain %0d position %0d: holds %b, expected %b after %0s",
+                       chain, position, seen, expected, load);
+            end
+            register_errors[chain] = register_errors[chain] + 1;
+          end
+        end
+      end
+    end
+  endtask
+
   initial begin
-    if (!$value$plusargs("cycles=%d", pattern_cycles)) begin
-      pattern_cycles = 512;
+    if (!$value$plusargs("extra=%d", extra_cycles)) begin
+      extra_cycles = 256;
     end
-    if (pattern_cycles > 4096) begin
-      $display("FAIL: %0d cycles asked, the history holds 4096", pattern_cycles);
-      $finish;
-    end
-    $readmemh("latency.mem", latency);
-    flush_start = 0;
+    $readmemh("lengths.mem", length);
+    longest = 0;
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-      errors[chain] = 0;
+      output_errors[chain] = 0;
+      register_errors[chain] = 0;
       lfsr[chain] = 32'h1234_5678 ^ (chain * 32'h9E37_79B9);
-      if (latency[chain] === 32'bx || latency[chain] < 1) begin
-        $display("FAIL: no latency for chain %0d", chain);
+      if (length[chain] === 32'bx || length[chain] < 1) begin
+        $display("FAIL: no length for chain %0d", chain);
         $finish;
       end
-      if (latency[chain] > flush_start) begin
-        flush_start = latency[chain];
+      offset[chain] = chain == 0 ? 0 : offset[chain - 1] + length[chain - 1];
+      if (length[chain] > longest) begin
+        longest = length[chain];
       end
+    end
+    if (offset[CHAINS - 1] + length[CHAINS - 1] != REGISTERS || 3 * longest + extra_cycles > 4096) begin
+      $display("FAIL: the lengths give %0d registers, the state list %0d, and %0d cycles are asked",
+               offset[CHAINS - 1] + length[CHAINS - 1], REGISTERS, 3 * longest + extra_cycles);
+      $finish;
     end
 
     // reset every register through the test-mode bypass
@@ -93,50 +146,42 @@ module scan_shift_tb;
     #(PERIOD * 2 + 2);
     rst_n = 1'b1;
     #(PERIOD * 2);
-    $display("reset released, shifting %0d cycles", pattern_cycles);
+    cycle = 0;
 
-    // zeros for one chain length, since registers without reset start unknown, then a random flush
-    for (cycle = 0; cycle < pattern_cycles; cycle = cycle + 1) begin
+    // load 0101... with a phase for each chain, so that neighbours differ, then its complement
+    $display("reset released, loading alternating bits in %0d cycles", longest);
+    for (position = longest - 1; position >= 0; position = position - 1) begin
+      shift_cycle(16'h5555 ^ {16{position[0]}});
+    end
+    check_registers("the alternating load");
+    $display("loading the complement in %0d cycles", longest);
+    for (position = longest - 1; position >= 0; position = position - 1) begin
+      shift_cycle(16'haaaa ^ {16{position[0]}});
+    end
+    check_registers("the complement load");
+
+    // unload through a random flush
+    $display("shifting %0d random cycles", longest + extra_cycles);
+    while (cycle < 3 * longest + extra_cycles) begin
       for (chain = 0; chain < CHAINS; chain = chain + 1) begin
         lfsr[chain] = {lfsr[chain][30:0], lfsr[chain][31] ^ lfsr[chain][21] ^ lfsr[chain][1] ^ lfsr[chain][0]};
-        scan_in[chain] = cycle < flush_start ? 1'b0 : lfsr[chain][0];
       end
-      history[cycle] = scan_in;
-      #(13);
-      for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-        if (cycle >= latency[chain]) begin
-          expected = history[cycle - latency[chain]][chain];
-          seen = out_data[chain];
-          if (seen !== expected) begin
-            if (errors[chain] < 3) begin
-              $display("chain %0d cycle %0d: OUT_DATA[%0d] is %b, expected %b",
-                       chain, cycle, chain, seen, expected);
-            end
-            errors[chain] = errors[chain] + 1;
-          end
-        end
-      end
-      if (cycle % 128 == 127) begin
-        $display("cycle %0d", cycle + 1);
-      end
-      #(PERIOD - 13);
+      shift_cycle({lfsr[15][0], lfsr[14][0], lfsr[13][0], lfsr[12][0], lfsr[11][0], lfsr[10][0],
+                   lfsr[9][0], lfsr[8][0], lfsr[7][0], lfsr[6][0], lfsr[5][0], lfsr[4][0],
+                   lfsr[3][0], lfsr[2][0], lfsr[1][0], lfsr[0][0]});
     end
+    check_registers("the random flush");
 
     // one line a chain, then the verdict
     failed = 0;
-    checked = 0;
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-      if (pattern_cycles < flush_start + latency[chain] + 64) begin
-        $display("chain %2d: %0d cycles shifted are too few for latency %0d", chain, pattern_cycles, latency[chain]);
-        errors[chain] = errors[chain] + 1;
-      end
-      $display("chain %2d: latency %4d, %0d mismatches", chain, latency[chain], errors[chain]);
-      checked = checked + 1;
-      if (errors[chain] != 0) begin
+      $display("chain %2d: %4d registers, %0d output mismatches, %0d register mismatches",
+               chain, length[chain], output_errors[chain], register_errors[chain]);
+      if (output_errors[chain] != 0 || register_errors[chain] != 0) begin
         failed = failed + 1;
       end
     end
-    $display("chains: %0d passed, %0d failed", checked - failed, failed);
+    $display("chains: %0d passed, %0d failed", CHAINS - failed, failed);
     if (failed == 0) begin
       $display("PASS");
     end else begin

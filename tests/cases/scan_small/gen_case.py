@@ -14,7 +14,7 @@ def chain_plan():
     for index in range(CHAINS):
         length = 4 + index % 2
         falling = 2 if index == 3 else (1 if index % 4 == 0 else 0)
-        plan.append("r" * (length - falling) + "f" * falling)
+        plan.append("f" * falling + "r" * (length - falling))
     return plan
 
 
@@ -90,12 +90,19 @@ def main():
     (HERE / "scan_small_broken.v").write_text(netlist(plan, skip=(5, 2)))
     (HERE / "scan_small.json").write_text(json.dumps(chain_list(plan), indent=1) + "\n")
 
+    # chain 3 with its falling-edge flops behind the rising-edge ones, listed as built
+    late = list(plan)
+    late[3] = late[3][::-1]
+    (HERE / "scan_small_late.v").write_text(netlist(late))
+    (HERE / "scan_small_late.json").write_text(json.dumps(chain_list(late), indent=1) + "\n")
+
     # a chain list that names a register the netlist lacks
     stale = chain_list(plan)
     stale["chains"][2]["registers"][1] = "u_chain_2_old"
     (HERE / "scan_small_stale.json").write_text(json.dumps(stale, indent=1) + "\n")
     print(f"wrote {len(plan)} chains of {sum(len(edges) for edges in plan)} flops, a copy whose chain 5"
-          " skips its second register, and a chain list with a register that is not there")
+          " skips its second register, a chain list with a register that is not there, and a copy"
+          f" whose chain 3 runs {late[3]}")
 
 
 if __name__ == "__main__":
