@@ -37,7 +37,9 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 # The stock flow does not follow its settings and hooks, so a change in the
 # content of any of them removes the layout stages
 FLOW_STAGE_HOOKS = flow/cts_repair.tcl flow/cts_balance.tcl flow/route_layers.tcl flow/route_antennas.tcl
-FLOW_SETTINGS = flow/config.mk $(filter-out flow/place_timing.tcl flow/route_timing.tcl flow/image.tcl flow/write_def.tcl flow/write_netlist.tcl $(FLOW_STAGE_HOOKS) $(ECO_SCRIPTS),$(wildcard flow/*.tcl))
+FLOW_REPORT_SCRIPTS = flow/place_timing.tcl flow/route_timing.tcl flow/image.tcl flow/write_def.tcl \
+  flow/write_netlist.tcl flow/write_views.tcl flow/write_mode_sdc.tcl
+FLOW_SETTINGS = flow/config.mk $(filter-out $(FLOW_REPORT_SCRIPTS) $(FLOW_STAGE_HOOKS) $(ECO_SCRIPTS),$(wildcard flow/*.tcl))
 
 $(FLOW_RESULTS)/settings.stamp: flow-settings-checked
 	@mkdir -p $(@D)
