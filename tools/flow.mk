@@ -118,15 +118,17 @@ flow-route: flow-grt
 # Timing repair on the routed layout
 # The detailed router and its antenna repair move long nets to other layers,
 # so the repairs on estimated wires can leave paths short on the extracted
-# layout. Two passes repair those on OpenROAD's extraction of the routed DEF,
+# layout. Three passes repair those on OpenROAD's extraction of the routed DEF,
 # scaled to the sign-off corners: setup of the scan outputs in the scan mode
-# at the slow corner, then hold in the functional mode at the fast corner.
-# The second pass writes the fill stage's database, which the final report
+# at the slow corner, setup in the functional mode at the slow corner, then
+# hold in the functional mode at the fast corner.
+# The last pass writes the fill stage's database, which the final report
 # and the GDS read. Each pass runs in the stock flow's environment, whose run
 # target tees the log, so success is told by the database it writes.
 ECO_DIR = $(FLOW_WORK)/eco
 ECO_SCRIPTS = flow/eco_extract.tcl flow/eco_timing.tcl
 ECO_SCAN_MARGIN = 1.0
+ECO_FUNC_MARGIN = 0.3
 ECO_HOLD_MARGIN = 0.05
 
 $(ECO_DIR)/%_slow.spef $(ECO_DIR)/%_fast.spef: $(FLOW_WORK)/%.def flow/eco_extract.tcl $(FLOW_LEFS)
@@ -147,18 +149,28 @@ $(FLOW_RESULTS)/5_4_eco_scan.odb: $(FLOW_RESULTS)/5_route.odb $(ECO_DIR)/5_route
 	@test -f $@ || { tail -n 30 $(ECO_DIR)/scan.log; exit 1; }
 	@grep -h -E '^eco scan:|RSZ-00(51|32)' $(ECO_DIR)/scan.log
 
-$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_4_eco_scan.odb $(ECO_DIR)/5_4_eco_scan_fast.spef flow/eco_timing.tcl \
+$(FLOW_RESULTS)/5_5_eco_func.odb: $(FLOW_RESULTS)/5_4_eco_scan.odb $(ECO_DIR)/5_4_eco_scan_slow.spef flow/eco_timing.tcl
+	@rm -f $@
+	@ECO_NAME=func ECO_INPUT=$< ECO_OUTPUT=$@ ECO_SDC=$(CURDIR)/constraints/tcc_func.sdc \
+	  ECO_CORNER=slow ECO_REPAIR=setup ECO_MARGIN=$(ECO_FUNC_MARGIN) \
+	  ECO_SPEF_PREFIX=$(ECO_DIR)/5_4_eco_scan ECO_REPORT_DIR=$(ECO_DIR) \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_func \
+	  > $(ECO_DIR)/func.log 2>&1
+	@test -f $@ || { tail -n 30 $(ECO_DIR)/func.log; exit 1; }
+	@grep -h -E '^eco func:|RSZ-00(51|32)' $(ECO_DIR)/func.log
+
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_5_eco_func.odb $(ECO_DIR)/5_5_eco_func_fast.spef flow/eco_timing.tcl \
   $(FLOW_RESULTS)/5_route.sdc
 	@rm -f $@
 	@ECO_NAME=hold ECO_INPUT=$< ECO_OUTPUT=$@ ECO_SDC=$(CURDIR)/constraints/tcc_func.sdc \
 	  ECO_CORNER=fast ECO_REPAIR=hold ECO_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_SPEF_PREFIX=$(ECO_DIR)/5_4_eco_scan ECO_REPORT_DIR=$(ECO_DIR) \
+	  ECO_SPEF_PREFIX=$(ECO_DIR)/5_5_eco_func ECO_REPORT_DIR=$(ECO_DIR) \
 	  $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_1_eco_hold \
 	  > $(ECO_DIR)/hold.log 2>&1
 	@test -f $@ || { tail -n 30 $(ECO_DIR)/hold.log; exit 1; }
 	@grep -h -E '^eco hold:|RSZ-00(51|32)' $(ECO_DIR)/hold.log
 
-.SECONDARY: $(FLOW_WORK)/5_route.def $(FLOW_WORK)/5_4_eco_scan.def
+.SECONDARY: $(FLOW_WORK)/5_route.def $(FLOW_WORK)/5_4_eco_scan.def $(FLOW_WORK)/5_5_eco_func.def
 
 .PHONY: flow-eco
 
