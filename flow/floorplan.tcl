@@ -152,6 +152,18 @@ puts "floorplan: [cut_rows_in_box {*}$channel] rows cut in the lane channel"
 # Remove the rows under the macros and their halos
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
+# Keep the channel beside lane A for wires
+# Lane A blocks Metal1 to Metal4 over most of the West strip's width, so
+# every wire between the strip's north and the South strip runs through the
+# channel between lane A and the keep-out, and turns round the keep-out's
+# corner. With tree and crossbar logic placed there, the global route
+# overflowed at the channel's foot, so the channel has no rows.
+set lane_a_x1 [expr {$core_x0 + $macro_width + $halo_x}]
+set lane_a_y1 [expr {$lane_a_y + $lane_height + $halo_y}]
+set wire_channel [list $lane_a_x1 [expr {$keepout_y0 - 80}] $keepout_x0 $lane_a_y1]
+create_blockage -region $wire_channel
+puts "floorplan: [cut_rows_in_box {*}$wire_channel] rows cut in the channel beside lane A"
+
 # Report the share of the free rows that the cells take
 set row_area 0.0
 foreach row [$block getRows] {
