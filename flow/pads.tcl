@@ -171,4 +171,70 @@ foreach inst [$block getInsts] {
 place_bondpad -bond $::env(IO_BONDPAD_NAME) $bonded \
   -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]]
 
+# Move the bond pads 5 um out and bridge each gap
+# Against its pad, a bond pad's opening lies 8.1 um from the pad's guard ring
+# (Pad.d1R asks 11.2 um), and the pad's 3 um pin is all the metal that leaves
+# it (Pad.fR asks 7 um). place_bondpad joins a bond pad to the pad's net and
+# draws the port only where the two touch, so the move comes after it. Metal2
+# gets no bridge, because the router would take bridge, bond pad and pin as
+# one wire wider than the 30 um that Metal2 allows.
+set bond_gap [ord::microns_to_dbu 5]
+set tech [[ord::get_db] getTech]
+foreach name $bonded {
+  set pad [[$block findInst $name] getBBox]
+  set bond [$block findInst IO_BOND_$name]
+  if { $bond == "NULL" } {
+    error "pad ring: no bond pad on $name"
+  }
+  set box [$bond getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  if { $y1 <= [$pad yMin] } {
+    lassign [list 0 [expr {-$bond_gap}]] dx dy
+    set bridge [list $x0 [expr {$y1 - $bond_gap}] $x1 $y1]
+  } elseif { $y0 >= [$pad yMax] } {
+    lassign [list 0 $bond_gap] dx dy
+    set bridge [list $x0 $y0 $x1 [expr {$y0 + $bond_gap}]]
+  } elseif { $x1 <= [$pad xMin] } {
+    lassign [list [expr {-$bond_gap}] 0] dx dy
+    set bridge [list [expr {$x1 - $bond_gap}] $y0 $x1 $y1]
+  } else {
+    lassign [list $bond_gap 0] dx dy
+    set bridge [list $x0 $y0 [expr {$x0 + $bond_gap}] $y1]
+  }
+  lassign [$bond getLocation] x y
+  set status [$bond getPlacementStatus]
+  $bond setPlacementStatus PLACED
+  $bond setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+  $bond setPlacementStatus $status
+
+  # Move the port shape that lies on the bond pad
+  set net [[$bond findITerm pad] getNet]
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set shapes [$bpin getBoxes]
+      if { [llength $shapes] != 1 } {
+        continue
+      }
+      set shape [lindex $shapes 0]
+      if { [$shape xMin] < $x0 || [$shape yMin] < $y0 || [$shape xMax] > $x1 || [$shape yMax] > $y1 } {
+        continue
+      }
+      set layer [$shape getTechLayer]
+      set moved [list [expr {[$shape xMin] + $dx}] [expr {[$shape yMin] + $dy}] \
+        [expr {[$shape xMax] + $dx}] [expr {[$shape yMax] + $dy}]]
+      set pin_status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $layer {*}$moved
+      $bpin setPlacementStatus $pin_status
+    }
+  }
+
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach layer {Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+    odb::dbSBox_create $swire [$tech findLayer $layer] {*}$bridge STRIPE
+  }
+}
+puts "pad ring: [llength $bonded] bond pads moved [ord::dbu_to_microns $bond_gap] um out and bridged"
+
 remove_io_rows
