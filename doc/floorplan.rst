@@ -21,12 +21,7 @@ seal ring and 70 um for the bond pads (``IO_SEALRING_OFFSET`` and
 ``IO_BONDPAD_SIZE``). Each side is a row of pads between two 180 um corner
 cells. The kit's I/O supply pad (``sg13g2_IOPadIOVdd``) breaks the contact
 spacing rule (Cnt.b) where it abuts another pad, so a 1 um I/O filler
-stands on each side of every supply pad. Each bond pad stands 5 um
-outside its pad and is joined to the pad's pin by a 70 by 5 um bridge on
-Metal3 to TopMetal2, so that its opening keeps the kit's recommended
-11.2 um from the pad's guard ring and 7 um of metal leaving it (Pad.d1R
-and Pad.fR). Against the pad it lay 8.1 um from the guard ring
-(``runs/kit_drc.rst``).
+stands on each side of every supply pad.
 
 ================================================ ==========
 Item                                             um

@@ -112,8 +112,8 @@ both, with the bond pads 5 um out and bridged   Pad.kR 144
 So Pad.kR and metal1_pin_Offgrid lie wholly inside the kit's cells, and
 Pad.fR and Pad.d1R come from where the project puts the bond pads.
 
-Fix
----
+Fix, tried and taken back
+-------------------------
 
 ``flow/pads.tcl`` placed each bond pad against the outer edge of its pad,
 where the pad's 3 um pin is all the metal that leaves the opening and the
@@ -162,8 +162,30 @@ The front-end fill loses one row of tiles between the seal ring and the
 bond pads, hence the lower densities, which stay above the 35% and 25%
 (Activ) and 15% (GatPoly) that the rules ask.
 
+The full flow with the change (run route_6, commit 4a2895b) routed with no
+violation, but its final report stopped on the extraction of the routed
+layout::
+
+   [WARNING RCX-0571] Net A_CLK has metal that reaches no pin.
+   ...
+   [ERROR RCX-0577] 68 faults of the layout; no parasitics are kept.
+
+The bridges are special wires on the 68 port nets, which had no metal
+before, and with the cells' timing views loaded the extraction takes the
+pad's ``pad`` pin and the bond pad for no pin of the net. Bridges that
+overlapped the pad pin and the bond pad by 1 um gave the same 68 faults in
+a test session on that database. The change was therefore taken back
+(commit after 4a2895b), and Pad.fR and Pad.d1R stay open with the counts
+above. A bond pad cell of the project's own, generated at build time with
+the link to its pad drawn in the cell and with its TopVia2 cuts outside the
+opening as the kit's bond pad generator draws them, would put no metal on
+the port nets and would also clear Pad.kR. It was not tried.
+
 What remains
 ------------
+
+Pad.fR (1,008) and Pad.d1R (196) stay where the bond pads abut their pads,
+as described above.
 
 Pad.kR (144 in each of the 88 bond pads) lies in ``bondpad_70x70``, the
 flow platform's bond pad, whose TopVia2 array covers the whole pad. A 70 um
