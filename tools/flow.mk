@@ -128,8 +128,8 @@ flow-route: flow-grt
 ECO_DIR = $(FLOW_WORK)/eco
 ECO_SCRIPTS = flow/eco_extract.tcl flow/eco_timing.tcl
 ECO_SCAN_MARGIN = 1.0
-ECO_FUNC_MARGIN = 0.3
-ECO_HOLD_MARGIN = 0.05
+ECO_FUNC_MARGIN = 0.5
+ECO_HOLD_MARGIN = 0.08
 
 $(ECO_DIR)/%_slow.spef $(ECO_DIR)/%_fast.spef: $(FLOW_WORK)/%.def flow/eco_extract.tcl $(FLOW_LEFS)
 	@mkdir -p $(@D)
