@@ -33,7 +33,8 @@ place: flow-place
 IMAGE_DIR ?= runs
 IMAGE_WIDTH = 800
 
-images: flow-place $(IMAGE_DIR)/tcc_floorplan.png $(IMAGE_DIR)/tcc_place.png $(IMAGE_DIR)/tcc_route.png
+images: flow-place $(IMAGE_DIR)/tcc_floorplan.png $(IMAGE_DIR)/tcc_place.png $(IMAGE_DIR)/tcc_route.png \
+  $(IMAGE_DIR)/tcc_congestion.png
 
 $(IMAGE_DIR)/tcc_floorplan.png: $(FLOW_WORK)/2_floorplan.def
 $(IMAGE_DIR)/tcc_place.png: $(FLOW_WORK)/3_6_place_repair_timing.def
@@ -45,6 +46,21 @@ $(IMAGE_DIR)/tcc_%.png: $(FLOW_LEFS)
 	  QT_QPA_PLATFORM=offscreen openroad -threads $(FLOW_THREADS) -exit flow/image.tcl \
 	  > $(FLOW_WORK)/image_$*.log 2>&1 || { tail -n 20 $(FLOW_WORK)/image_$*.log; exit 1; }
 	@echo "images: wrote $@"
+
+# Cell density and crowded gcells at the elbow after global route. The router
+# writes its congestion report only when edges overflow, so an older report
+# than the global route's database is left out.
+CONGESTION_REPORT = $(FLOW_WORK)/reports/ihp-sg13g2/tcc/base/congestion_post_recover_power.rpt
+CONGESTION_AREA = 700 700 1300 1300
+
+$(IMAGE_DIR)/tcc_congestion.png: $(FLOW_WORK)/5_1_grt.def $(FLOW_LEFS) scripts/congestion_map.py
+	@mkdir -p $(@D)
+	@report=/dev/null; \
+	  if [ -f $(CONGESTION_REPORT) ] && [ $(CONGESTION_REPORT) -nt $(FLOW_RESULTS)/5_1_grt.odb ]; then \
+	    report=$(CONGESTION_REPORT); fi; \
+	  echo "images: congestion report $$report"; \
+	  python3 scripts/congestion_map.py --def $< --lefs $(FLOW_LEFS) --report $$report \
+	    --area $(CONGESTION_AREA) --scale 6 --png $@
 
 # Clock tree, routing and the sealed, filled GDS
 CHIP_GDS = $(FLOW_WORK)/tcc_chip.gds
@@ -307,8 +323,11 @@ timing-doc-cases:
 # project's own checks of what the command does not measure
 .PHONY: signoff signoff-own
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
+
 signoff: gds $(FLOW_WORK)/6_final.def
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
 	$(MAKE) signoff-own
 
 signoff-own: check-tm2 check-signal-layers check-signal-layers-case check-scan xprop-final xprop-cases check-grid check-grid-cases check-pinout-final timing-doc-cases

@@ -45,10 +45,10 @@ Core
 
 The core is sized so that the standard cells fill 46% of the rows in the
 L. With a core side *s*, the L is 0.64 *s*\ :sup:`2`, and the SRAMs, their
-halos, the lane channel and the rows cut beside the keep-out take a fixed
-0.501 mm2 of it, so
+halos, the lane channel, the channel beside lane A and the rows cut beside
+the keep-out take a fixed 0.548 mm2 of it, so
 
-   *s* = sqrt((*A* / 0.46 + 0.501 mm2) / 0.64)
+   *s* = sqrt((*A* / 0.46 + 0.548 mm2) / 0.64)
 
 for a cell area *A*. The pre-floorplan hook computes *s* from the netlist,
 rounds it up to whole sites (0.48 um) and rows (3.78 um), and centres the
@@ -66,10 +66,24 @@ Upper               1,600 um A larger core would come within 25 um of the
 =================== ======== =================================================
 
 The netlist of the first full pass (``NUM_GROUPS`` = 10, 22,621 logic
-cells) has 350,219 um2 of cells before scan, which asks for a 1,404 um
-core. The core is therefore held at the lower bound. Scan flops and the
-placement repair then fill 47.0% of the 880,964 um2 of rows, near the
-starting utilization of 46% (floorplan check, run place_6).
+cells) has 350,219 um2 of cells before scan, which asks for a 1,430 um
+core. The core is therefore held at its lower bound, which the three SRAMs
+of the south edge set, and the starting utilization follows from that
+bound rather than from the 46% aim. With its scan flops the netlist has
+399,023 um2 of cells at the floorplan, and 414,500 um2 after placement and
+its repair (run route_5, ``make check-floorplan``).
+
+======================================= =============== ================
+Cells over                              At floorplan    After repair
+======================================= =============== ================
+Rows of the L, 833,944 um2              47.8%           49.7%
+Free area of the L, channels included,  45.3%           47.0%
+880,964 um2
+======================================= =============== ================
+
+The free area of the L is what the keep-out, the SRAMs and their halos
+leave. It includes the 47,020 um2 of the channel beside lane A, which has
+no rows (below).
 
 =========================== ========================================
 Item                        Value
@@ -77,7 +91,7 @@ Item                        Value
 Core                        (474.72, 472.50) to (1944.96, 1942.92)
 Size                        1,470.24 x 1,470.42 um, 3,063 sites x 389 rows
 Gap from core to pads       152.5 to 157.1 um
-Free rows in the L          880,964 um2
+Free rows in the L          833,944 um2
 =========================== ========================================
 
 Keep-out
@@ -131,6 +145,27 @@ Rows 20 um wide there would be too narrow for a grid strap, and their rails
 would float. The SRAMs are fixed before the macro placer runs, so it leaves
 them where they are.
 
+Channel beside lane A
+---------------------
+
+Lane A and its halo take 437 um of the West strip's 588 um, and the SRAM
+blocks Metal1 to Metal4. Every wire between the north of the West strip
+(ports A and C, alignments A and C, the register bank's counters and the
+BIST's result registers) and the South strip therefore passes through the
+151 um between lane A's halo and the keep-out, and turns round the
+keep-out's corner. In run route_3, 326 nets with pins more than 30 um
+above and below lane A's pin edge crossed it. With rows in it, the placer filled the channel and the corner
+with tree and crossbar logic at 55%, and global route ended with 21 gcell
+edges over capacity there (run route_3).
+
+The channel therefore has no rows and a placement blockage, from 80 um
+below the keep-out's corner up to the top of lane A's halo:
+(911.36, 978.40) to (1062.72, 1292.42), 47,020 um2 of rows. Global route
+then ends with no edge over capacity (runs route_4 and route_5, record
+``runs/route_4.rst``). A density limit on the same box
+(``create_blockage -max_density``) does not serve: the detailed placement
+moved every cell out of it and packed them at 65% to 90% round its edges.
+
 Regions of the logic
 --------------------
 
@@ -160,8 +195,8 @@ File                         Content
 ``flow/config.mk``           die, corners, views, hooks and placement settings
 ``flow/core_area.tcl``       core size from the netlist (pre-floorplan hook)
 ``flow/pads.tcl``            pad ring, fillers, corners and bond pads (``FOOTPRINT_TCL``)
-``flow/floorplan.tcl``       keep-out, rows, SRAMs, halos and the lane channel
-                             (``MACRO_PLACEMENT_TCL``)
+``flow/floorplan.tcl``       keep-out, rows, SRAMs, halos, the lane channel and the
+                             channel beside lane A (``MACRO_PLACEMENT_TCL``)
 ``flow/tracks.tcl``          routing tracks on the cells' grid
 ``flow/fastroute.tcl``       routing layers Metal2 to Metal5 and their derating
 ``flow/pdn.tcl``             power grid
@@ -170,7 +205,7 @@ File                         Content
 
 ``make floorplan`` runs the flow to the power grid and ``make place``
 through global placement, with a database for each stage in
-``build/flow/results``. Global placement aims at a density 0.2 of the way
-from the lowest feasible one to 1 (``PLACE_DENSITY_LB_ADDON``), so that it
-follows the netlist's size. ``make images`` draws the floorplan and the
+``build/flow/results``. Global placement aims at a density 0.1 above the
+lowest feasible one (``PLACE_DENSITY_LB_ADDON``), so that it follows the
+netlist's size. ``make images`` draws the floorplan and the
 placement into ``runs/``.

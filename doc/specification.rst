@@ -174,8 +174,9 @@ utilization of 46% needs 1.07 mm2 of rows; the six SRAMs take 3 x 49,489 +
 needs about 1.61 mm2, and the keep-out takes 36% of the core. With the real
 netlist the floorplan sizes the core from the cell area instead, and holds
 it at its lower bound of 1,470 um, the least that fits the three SRAMs of
-the south edge with rows between them. The rows of the L are then 47% full
-after scan and placement repair. The floorplan document gives the
+the south edge with rows between them. After scan and placement repair the
+cells fill 49.7% of the rows of the L, and 47.0% of its free area with the
+channels. The floorplan document gives the
 derivation.
 
 RTL freeze

@@ -6,9 +6,9 @@
 set utilization 0.46
 set keepout_fraction 0.6
 
-# SRAMs, halos, lane channel and the rows cut beside the keep-out, as the
-# floorplan lays them out (um2)
-set macro_area 501000
+# SRAMs, halos, the lane channel, the channel beside lane A and the rows cut
+# beside the keep-out, as the floorplan lays them out (um2)
+set macro_area 548000
 
 # Below 1,470 um the SRAMs on the south edge leave less than 40 um of rows
 # between their halos, too little for the grid straps. Above 1,600 um the
