@@ -114,11 +114,12 @@ wire takes 0.03 ns, so on the layout of run signoff_1 those paths lost
 0.24 ns of hold slack between global route and the extracted layout. The
 scan outputs, in turn, are timed only in the test modes, since the flow
 constraints time ``OUT_DATA`` against the forwarded clock, and their long
-wires from the ports' falling-edge registers to the east pads are left on
-small drivers.
+wires to the east pads can be left on small drivers. Functional paths are
+repaired before routing on estimated wires only, and on the extracted
+layout a long path of the crossbar can come out up to 0.3 ns slower.
 
 ``make gds`` therefore repairs the routed layout once more, through
-``make flow-eco``, in two passes on OpenROAD's extraction of the routed DEF.
+``make flow-eco``, in three passes on OpenROAD's extraction of the routed DEF.
 Each pass reads one corner, as sign-off does, with the nominal rules'
 capacitance times 1.12 at the slow corner and 0.88 at the fast one, which
 are sign-off's corners.
@@ -127,17 +128,24 @@ are sign-off's corners.
 Pass   Constraints  Corner Repair Margin
 ====== ============ ====== ====== =======
 scan   scan mode    slow   setup  1.0 ns
-hold   functional   fast   hold   0.05 ns
+func   functional   slow   setup  0.5 ns
+hold   functional   fast   hold   0.08 ns
 ====== ============ ====== ====== =======
 
 The passes read the same extraction rules and corner scaling as sign-off,
 so the hold margin can be small, and the repair aims past it. In run
 route_2 the scan outputs ended with 1.16 ns of setup slack and the
-functional mode with 0.12 ns of hold slack at sign-off.
+functional mode with 0.12 ns of hold slack at sign-off. Since the chains
+start with their falling-edge registers (the scan document), the scan
+outputs leave rising-edge registers with a whole cycle, and in run route_5
+the scan pass changed no cell. There the functional pass resized 12 cells
+and took the slow-corner setup from +0.283 to +0.513 ns, and the hold pass
+took the fast-corner hold from +0.007 to +0.141 ns (OpenROAD's own
+timing of the final DEF).
 
 A resized cell keeps the wires of its nets, and only the nets of new cells
 are routed again, so that no long wire moves beside a functional path. The
-second pass writes the fill stage's database, which the final report and
+last pass writes the fill stage's database, which the final report and
 the GDS read.
 
 Checking the tree

@@ -384,5 +384,8 @@ follow ``RST_N`` directly, and ``OUT_DATA[i]`` carries scan output ``i``.
 toggles while ``RST_N`` is low too. The reset values of ``OUT_CLK`` and
 ``OUT_DATA`` above hold only with ``TEST_MODE`` at 0.
 With ``SCAN_EN`` at 1 as well, the chains shift from ``A_DATA[12:0]`` (chains
-0 to 12) and ``B_DATA[2:0]`` (chains 13 to 15) on each rising edge of
-``CLK``. The chains and their lengths are given in the scan document.
+0 to 12) and ``B_DATA[2:0]`` (chains 13 to 15). A chain of n registers
+shifts in n cycles of ``CLK``: its falling-edge registers, at its head,
+take their bit on the falling edge and the rising-edge registers after them
+on the rising edge. The chains and their lengths are given in the scan
+document.
