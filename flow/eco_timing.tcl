@@ -30,8 +30,8 @@ proc eco_report { step when } {
   set hold [expr {1e9 * [sta::worst_slack_cmd min]}]
   set setup_tns [expr {1e9 * [sta::total_negative_slack_cmd max]}]
   set hold_tns [expr {1e9 * [sta::total_negative_slack_cmd min]}]
-  puts [format "$step: %s, setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f (ns)" \
-    $when $setup $setup_tns $hold $hold_tns]
+  puts [format "$step: %s, setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f (ns), %d pins over their slew limit" \
+    $when $setup $setup_tns $hold $hold_tns [sta::max_slew_violation_count]]
 }
 eco_report $step "before repair on extracted wires"
 
@@ -50,6 +50,29 @@ set options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_g
 if { $kind eq "setup" } {
   repair_timing -setup -setup_margin $margin {*}$options
 } else {
+  # Keep the drivers of the SRAM inputs as they are
+  # The hold pass reads the fast corner alone. It sized down a buffer that
+  # drove 0.5 mm of routed wire to an SRAM address pin, which left that pin
+  # 0.13 ns past the SRAM's slew limit at the slow corner.
+  set kept 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] ne "BLOCK" } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isInputSignal] || $net eq "NULL" } {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if { [$driver isOutputSignal] && [[[$driver getInst] getMaster] getType] ne "BLOCK" } {
+          set_dont_touch [get_cells -quiet [[$driver getInst] getName]]
+          incr kept
+        }
+      }
+    }
+  }
+  puts "$step: $kept drivers of SRAM inputs kept"
   repair_timing -hold -hold_margin $margin {*}$options
 }
 
