@@ -20,8 +20,8 @@ and current were analysed with all twelve core pads as sources.
 
 Timing was signed off at the kit's slow corner (core 1.08 V, I/O 3.0 V,
 125 C), typical corner (1.20 V, 3.3 V, 25 C) and fast corner (1.32 V,
-3.6 V, -40 C). Run signoff_3 measured 53.82 mW at the slow corner, of it
-32.73 mW in the core and the rest in the pads, with the activity of the
+3.6 V, -40 C). Run signoff_6 measured 53.81 mW at the slow corner, of it
+32.72 mW in the core and the rest in the pads, with the activity of the
 testbench's sustained workload averaged over its saturated window of
 37.4 us. The SRAMs' share rests on their slow-corner Liberty, so the figure
 is an estimate. The core grid was designed for 50 mW.

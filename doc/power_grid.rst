@@ -14,9 +14,10 @@ TopMetal1 straps.
 
 The grid is designed for 50 mW, 1.25 times the 40 mW estimate of the peak
 workload in the core, at 1.08 V. Sign-off measured 32.7 mW in the core at
-the peak (53.8 mW with the pads, run signoff_2), so the grid carries
-40.9 mW at 1.25 times the peak, inside its design point. Its drop and
-current at that power are recorded in the runs folder (grid_2).
+the peak (53.8 mW with the pads, runs signoff_2 and signoff_6), so the grid
+carries 40.9 mW at 1.25 times the peak, inside its design point. Its drop
+and current at that power are recorded in the runs folder (grid_2, and
+grid_3 for the layout of release 1.0).
 
 Structure
 ---------

@@ -56,6 +56,12 @@ route_6     route_5 with the bond pads 5 um  final     n/r       n/r      n/r   
             extraction refused (RCX-0577)
 route_5     channel, scan order and repair   final     +0.514    0.000    +0.141    n/r  GRT 0        22,621  438,784
             margins 0.5 and 0.08 ns
+signoff_5   full sign-off of route_5 on a    final     +0.514    0.000    +0.123    0    GRT 0        22,621  438,818
+            clean checkout: slew on an SRAM
+            pin 0.726 of 0.595 ns
+signoff_6   SRAM input drivers kept by the   final     +0.514    0.000    +0.123    0    GRT 0        22,621  438,818
+            hold pass; clean checkout,
+            --record: SIGNOFF OPEN
 =========== ================================ ========= ========= ======== ========= ==== ============ ======= =========
 
 DRC counts are the markers of sign-off's deck of the kit. The router
@@ -65,9 +71,9 @@ The records of the runs are in ``place.rst``, ``route_1.rst``,
 ``signoff_1.rst``, ``route_2.rst``, ``signoff_2.rst`` (route_3 and
 signoff_2), ``signoff_3.rst`` (signoff_3 and signoff_4),
 ``scan_order.rst``, ``route_4.rst`` (route_4 to route_6, the global-route
-overflow) and ``kit_drc.rst`` (the kit's own pad and pin-grid rules).
-``grid_1.rst`` and ``grid_2.rst`` hold the grid's current and drop on the
-tables of signoff_1 and signoff_2. ``signoff.csv`` holds the figures of the
+overflow), ``signoff_5.rst`` (signoff_5 and signoff_6) and ``kit_drc.rst`` (the kit's own pad and pin-grid rules).
+``grid_1.rst``, ``grid_2.rst`` and ``grid_3.rst`` hold the grid's current
+and drop on the tables of signoff_1, signoff_2 and signoff_6. ``signoff.csv`` holds the figures of the
 last full run made with the sign-off command's ``--record`` option; later
 full runs are compared with it. place_6 is the placement of the CI run on a
 clean checkout of commit 66a7e8e and later.
