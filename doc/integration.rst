@@ -227,6 +227,37 @@ File                       Contents
 
 No view covers the typical corner, which sign-off also timed.
 
+GDS
+~~~
+
+``make gds`` merges the final layout with the views of the kit's cells, the
+pads and the SRAMs, as the flow merges it, and ``flow/seal_and_fill.py``
+then adds the kit's seal ring round the 2,420 um die, a front-end fill of a
+3.6 um Activ tile under a 4.1 by 2.8 um GatPoly bar on a 5 um grid over the
+free area inside the seal ring, and the kit's metal fill on Metal1 to
+TopMetal2. The script checks that the result opens with one top cell and a
+seal ring that spans the die, and reports the fill. For the layout of
+release 1.0 (run signoff_7) it reported:
+
+=============== =========== ==================== =====================
+Layer           Fill shapes Density over the die 800 um windows
+=============== =========== ==================== =====================
+Activ           87,494      41.8%                36.9% to 51.8%
+GatPoly         87,494      21.7%                16.5% to 45.9%
+Metal1          141,734     not reported         not reported
+Metal2          165,105     not reported         not reported
+Metal3          86,537      not reported         not reported
+Metal4          94,885      not reported         not reported
+Metal5          104,356     not reported         not reported
+TopMetal1       21,651      not reported         not reported
+TopMetal2       18,467      not reported         not reported
+=============== =========== ==================== =====================
+
+The metal densities are judged by the density rules of sign-off's DRC run,
+which found no marker. The two clean builds of runs signoff_6 and
+signoff_7 gave the same final DEF, and GDS files whose 7,269,438 records
+differ only in the 340 time stamps of the library and its cells.
+
 Liberty model
 ~~~~~~~~~~~~~
 

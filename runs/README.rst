@@ -62,6 +62,10 @@ signoff_5   full sign-off of route_5 on a    final     +0.514    0.000    +0.123
 signoff_6   SRAM input drivers kept by the   final     +0.514    0.000    +0.123    0    GRT 0        22,621  438,818
             hold pass; clean checkout,
             --record: SIGNOFF OPEN
+signoff_7   release 1.0, clean checkout of   final     +0.514    0.000    +0.123    0    GRT 0        22,621  438,818
+            fd58a77: SIGNOFF OPEN; the
+            release bars: SIGNOFF FAIL on the
+            tool: row alone
 =========== ================================ ========= ========= ======== ========= ==== ============ ======= =========
 
 DRC counts are the markers of sign-off's deck of the kit. The router
@@ -71,7 +75,8 @@ The records of the runs are in ``place.rst``, ``route_1.rst``,
 ``signoff_1.rst``, ``route_2.rst``, ``signoff_2.rst`` (route_3 and
 signoff_2), ``signoff_3.rst`` (signoff_3 and signoff_4),
 ``scan_order.rst``, ``route_4.rst`` (route_4 to route_6, the global-route
-overflow), ``signoff_5.rst`` (signoff_5 and signoff_6) and ``kit_drc.rst`` (the kit's own pad and pin-grid rules).
+overflow), ``signoff_5.rst`` (signoff_5 and signoff_6), ``release_1.rst``
+(signoff_7 and the release bars) and ``kit_drc.rst`` (the kit's own pad and pin-grid rules).
 ``grid_1.rst``, ``grid_2.rst`` and ``grid_3.rst`` hold the grid's current
 and drop on the tables of signoff_1, signoff_2 and signoff_6. ``signoff.csv`` holds the figures of the
 last full run made with the sign-off command's ``--record`` option; later
