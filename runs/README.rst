@@ -63,9 +63,8 @@ signoff_6   SRAM input drivers kept by the   final     +0.514    0.000    +0.123
             hold pass; clean checkout,
             --record: SIGNOFF OPEN
 signoff_7   release 1.0, clean checkout of   final     +0.514    0.000    +0.123    0    GRT 0        22,621  438,818
-            fd58a77: SIGNOFF OPEN; the
-            release bars: SIGNOFF FAIL on the
-            tool: row alone
+            fd58a77: SIGNOFF OPEN; release
+            bars: FAIL on the tool: row
 =========== ================================ ========= ========= ======== ========= ==== ============ ======= =========
 
 DRC counts are the markers of sign-off's deck of the kit. The router
