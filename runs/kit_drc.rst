@@ -164,13 +164,9 @@ bond pads, hence the lower densities, which stay above the 35% and 25%
 
 The full flow with the change (run route_6, commit 4a2895b) routed with no
 violation, but its final report stopped on the extraction of the routed
-layout::
-
-   [WARNING RCX-0571] Net A_CLK has metal that reaches no pin.
-   ...
-   [ERROR RCX-0577] 68 faults of the layout; no parasitics are kept.
-
-The bridges are special wires on the 68 port nets, which had no metal
+layout: each of the 68 port nets had metal that reached no pin, and the
+extraction kept no parasitics (excerpt in ``tools/README.rst``). The
+bridges are special wires on the 68 port nets, which had no metal
 before, and with the cells' timing views loaded the extraction takes the
 pad's ``pad`` pin and the bond pad for no pin of the net. Bridges that
 overlapped the pad pin and the bond pad by 1 um gave the same 68 faults in

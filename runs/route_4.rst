@@ -15,12 +15,12 @@ Cause
 
 The congestion report of route_3 put every crowded edge within 40 um of
 the keep-out's southwest corner (1062.72, 1058.40) or at the south end of
-the column east of lane A::
-
-   Vertical congestion   capacity:11 usage:15   (1058.4, 1051.2) - (1065.6, 1058.4)
-   Vertical congestion   capacity:13 usage:15   (1051.2, 1051.2) - (1058.4, 1058.4)
-   Horizontal congestion capacity:21 usage:22   (1051.2, 1022.4) - (1058.4, 1029.6)
-   Vertical congestion   capacity:4  usage:5    (885.6, 1072.8) - (892.8, 1080.0)
+the column east of lane A. The worst were vertical edges at (1058.4,
+1051.2) to (1065.6, 1058.4), 15 tracks used of 11, and at (1051.2, 1051.2)
+to (1058.4, 1058.4), 15 of 13; a horizontal edge at (1051.2, 1022.4) to
+(1058.4, 1029.6), 22 of 21; and a vertical edge at lane A's corner,
+(885.6, 1072.8) to (892.8, 1080.0), 5 of 4 (excerpts in
+``tools/README.rst``).
 
 ``runs/tcc_congestion_route_3.png`` shows the cell density in grey and those
 gcells in red, over (700, 700) to (1300, 1300). Lane A and its halo take
@@ -77,11 +77,10 @@ channel, (911.36, 978.40) to (1062.72, 1292.42), has a placement blockage
 and no rows, and its 47,020 um2 of rows leave the L's 880,964 um2.
 
 In route_4 the router found no edge over capacity after the first route or
-after any repair, and wrote no congestion report. The router's routability
-check on the saved global-route database agreed::
-
-   [INFO GRT-9041] The design will route. The tightest area, (1022.4, 892.8) (1051.2, 921.6) um,
-   asks for 104% of what detailed routing fills with ease; 0% of the die asks for over 100%
+after any repair, and wrote no congestion report. The router's own
+routability check on the saved global-route database agreed: the design
+routes, and its tightest area, (1022.4, 892.8) to (1051.2, 921.6), asks for
+104% of what detailed routing fills with ease.
 
 Timing
 ------

@@ -21,13 +21,10 @@ signoff_5 ended in SIGNOFF FAIL on one check::
 The same pin failed in the scan, BIST and capture modes at the slow corner.
 The buffer that drives it, ``load_slew4182``, had size 8 after the setup
 passes on the routed layout and size 1 in the final layout: the hold pass,
-which reads the fast corner alone, sized it down while it added hold cells
-and warned of it::
-
-   [WARNING RSZ-9973] Switching neighbours could put 1 input(s) of blocks over their limit of slew:
-   u_core.u_datapath.u_lane_c.u_sram.u_macro/A_ADDR[3] has 0.241, where repairs aim under 0.228.
-
-``-skip_size_down`` did not stop it. The project's own timing of route_5
+which reads the fast corner alone, sized it down while it added hold cells,
+and warned that the pin's slew at that corner, 0.241 ns, came near its
+aim (excerpt in ``tools/README.rst``). The repair's option that forbids
+smaller sizes did not stop it. The project's own timing of route_5
 (``make flow-route-timing``) had printed the same violation, which was
 missed when its log was read. The hold pass now marks every driver of an
 SRAM input don't-touch (commit 07e47a4), and route_5 repeated with it had
