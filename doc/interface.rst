@@ -161,15 +161,20 @@ cell, even of energy 0. Its sum is the sum of those cells' energies (23 bits,
 never overflowing), and its largest cell is the one with the highest energy,
 the lowest position on a tie.
 
-The two results are the present group with the largest sum and the present
-group with the next largest sum. On equal sums the lower group number comes
-first. Each result gives:
+A present group *qualifies* when its sum is at least ``GROUP_THRESHOLD``
+(release 1.1 on; release 1.0 has no threshold, which acts as a threshold of
+0). The sum is compared before ``OUT_SHIFT``. The two results are the
+qualifying group with the largest sum and the qualifying group with the next
+largest sum. On equal sums the lower group number comes first. Each result
+gives:
 
 - an energy code: the float code of ``sum >> OUT_SHIFT``, as below;
 - a location ``9 * g + p``, where ``p`` is the position of the group's
   largest cell (0 to 89).
 
-Where there is no such group, the energy code is 0 and the location 127.
+Where there is no such group, because fewer than two groups qualify, the
+energy code is 0 and the location 127. With ``GROUP_THRESHOLD`` at 0 every
+present group qualifies.
 
 The float code of a value ``v`` is ``v`` itself for ``v < 8``. Otherwise,
 with ``n = floor(log2(v))`` and ``e = n - 2``, it is ``e << 3 | ((v >> (n -
@@ -309,6 +314,8 @@ Address Name             Reset Fields
 0x613   UNDERRUNS_A      0     [15:0] count; 0x614 and 0x615 for B and C
 0x616   OVERRUNS_A       0     [15:0] count; 0x617 and 0x618 for B and C
 0x619   TAG_MISMATCHES   0     [15:0] crossings whose present words' tags differ
+0x61A   GROUP_THRESHOLD  0     [22:0] lowest group sum that qualifies (rw);
+                               [31:23] read 0, writes ignored. Release 1.1 on
 ======= ================ ===== ===================================================
 
 Other register addresses read 0 and ignore writes. A write to a read-only
@@ -322,6 +329,17 @@ when it sets ``run`` while the BIST is busy, or sets ``run`` and
 ``bist_start`` together. Requests reach the registers one
 at a time in the order in which the chip receives them, so of two writes to
 one register the later one stands.
+
+A write to ``GROUP_THRESHOLD`` may come at any time, also while ``run`` is
+1, and is never refused. Each output word is built with one threshold, the
+old or the new, never a mix of the two results. Every word whose launching
+``OUT_CLK`` rising edge comes before the last bit of the write request
+reaches ``RING_DIN`` uses the old value, and every word launched after the
+start bit of the write's reply leaves ``RING_DOUT`` uses the new one. The
+register is reset by ``RST_N`` only, so ``RING_RST_N`` and the port soft
+resets leave it as it is.
+For the words in between, which one applies is free, but once a word has
+used the new value every later word does too.
 
 Setting ``run`` starts the datapath at a frame boundary and restarts the
 alignment buffers empty. Clearing it stops the datapath at a frame boundary;

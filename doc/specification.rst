@@ -34,7 +34,9 @@ Group tree (x NUM_GROUPS)    ``group_tree``           sum of the group's energie
                                                       largest cell
 Top-two select               ``top2_select``          the two largest present groups
 Encoder and output           ``float_encode``,        float code of each shifted sum, 32-bit word,
-                             ``output_tx``            DDR output on the forwarded clock
+                             ``output_tx``            DDR output on the forwarded clock; from release
+                                                      1.1, each result dropped below the group
+                                                      threshold
 Ring                         ``ring_link``,           frame link on ``RING_CLK``, bridge, registers,
                              ``reg_bank``, ``mbist``  table access and March C- memory BIST
 Clocking and test            ``clock_div3``,          ``OUT_CLK`` divider, clock muxes for test
@@ -186,3 +188,16 @@ The RTL is frozen at commit d6f59e2, after the first pass from RTL to a
 sealed GDS and a full sign-off run (run signoff_1 in the run records). A
 later change of the RTL needs a reason from a report, a review or a failing
 test, and its commit names that reason.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the register ``GROUP_THRESHOLD`` (0x61A, 23 bits, reset
+0). A present group whose sum is below it does not qualify, and the two
+results are the two largest qualifying groups. The compare sits in the
+output stage on the two ranked results, so the pipeline, the latency and
+the rate above are those of release 1.0. The RTL freeze above stands for
+release 1.0. Release 1.1 is made as an ECO on release 1.0's routed
+database, with its RTL change as a patch, as the group threshold ECO
+document describes.
+
