@@ -145,3 +145,81 @@ covers it. Bench runs are named by their ``+test`` argument.
        when the decrement changes the hop count's parity.
      - ``ring`` (flipped bit at hop 1 replied as bad parity by the second
        chip)
+
+Group threshold ECO
+-------------------
+
+The plan of the group threshold ECO (release 1.1) was reviewed before the
+patch was written, by a reviewer who had no part in it and had the plan,
+the specification and the frozen RTL. Findings 15 to 21 are that review's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - The plan gave the threshold flops the ring bridge's reset, which
+       ``RING_RST_N`` alone also asserts. With a threshold of 0x001000 and
+       groups of sums 0x000800 and 0x002000, a 200 ns ``RING_RST_N`` pulse
+       clears the threshold, and every later word reports the smaller group
+       again, although the interface says that ``RING_RST_N`` leaves the
+       registers alone.
+     - high
+     - The flops take the core reset of the reply register beside them, and
+       the interface states that only ``RST_N`` resets the threshold.
+     - ``threshold`` (threshold kept over ``RING_RST_N`` and a soft
+       reset); four-state reset test on the ECO netlist
+   * - 16
+     - The plan put all 23 flops on chain 6, which grows from 181 to 204
+       registers. The shift test stops before simulating when chain lengths
+       differ by more than one, and a tester load grows by 22 cycles.
+     - high
+     - Each new flop goes to the shortest chain: 13 chains of 183 and 3 of
+       182, each group inserted ahead of the rising-edge register nearest the
+       reply register.
+     - shift test on the ECO netlist
+   * - 17
+     - The estimate of nets routed again (240, bounded at 360) is below the
+       plan's own count: at least 220 new nets, 51 old next-state nets, 69
+       sum and write-data nets, 22 decode inputs and 4 more, 366 in all.
+     - medium
+     - Estimate counted by group, about 420, and the goal set at 600.
+     - ``goals`` of the ECO configuration
+   * - 18
+     - The gating table had no load term. The word register's next-state
+       net already holds the word between loads, so gating it alone rewrites
+       the held word in the phase-1 cycle from the next crossing's ranking:
+       location 18 goes out as 19, at a threshold of 0 too.
+     - low
+     - The gate forces a result to no group only in phase 2 (the ECO logic
+       had the term, the plan's table did not).
+     - equivalence of the ECO netlist with the patched RTL; ``threshold``
+   * - 19
+     - Placing every new cell at the centre of its pins puts the compares
+       halfway between the threshold register and the top-two registers,
+       about 0.5 mm from where the plan's table and its timing argument put
+       them.
+     - low
+     - The flops and clock leaves are placed beside the reply register, and
+       the other new cells from the old cells that they read, so the
+       compares sit at the top-two registers.
+     - ``slack`` of the ECO configuration
+   * - 20
+     - The cell counts did not add up: +340 logic cells already include the
+       23 registers, and the parts table summed to 199, not 220.
+     - low
+     - Counts restated, with the logic between registers counted from its
+       own synthesis.
+     - the plan's estimate table
+   * - 21
+     - The write rule referred to a word's first ``OUT_DATA`` edge, which is
+       not visible when a word's first half equals the previous word's
+       second half: the first change can come 12.5 ns late.
+     - low
+     - The rule refers to the ``OUT_CLK`` rising edge that launches the word.
+     - ``threshold`` (mid-traffic write)
