@@ -23,6 +23,9 @@ include tools/xprop.mk
 # Memory BIST with planted SRAM faults
 include tools/bistfault.mk
 
+# Group threshold ECO on the release 1.0 database
+include tools/eco.mk
+
 .PHONY: floorplan place images
 
 floorplan: flow-floorplan
@@ -210,7 +213,7 @@ signoff-early: flow-place $(PLACED_DEF)
 # checks, equivalence of the placed netlist, and the early sign-off
 .PHONY: ci
 
-ci: signoff-function flow-place-timing equiv-place signoff-early check-floorplan check-floorplan-cases check-scan-cases check-tm2-cases check-grid-cases bist-faults check-pinout check-pinout-cases
+ci: signoff-function flow-place-timing equiv-place signoff-early check-floorplan check-floorplan-cases check-scan-cases check-tm2-cases check-grid-cases bist-faults check-pinout check-pinout-cases eco-function
 
 # TopMetal2 spacing of wide lines, on the final GDS, and its own cases
 TM2_GDS ?= $(FLOW_WORK)/tcc_chip.gds
@@ -329,5 +332,6 @@ SIGNOFF_FLAGS ?=
 signoff: gds $(FLOW_WORK)/6_final.def
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
 	$(MAKE) signoff-own
+	$(MAKE) signoff-eco
 
 signoff-own: check-tm2 check-signal-layers check-signal-layers-case check-scan xprop-final xprop-cases check-grid check-grid-cases check-pinout-final timing-doc-cases
