@@ -89,6 +89,9 @@ BIST. Then:
    12:10 show each port's pop schedule started. The parity, underrun and
    overrun counters count with ``run`` at 0 too, so they already show
    whether the port links are good.
+#. From release 1.1, write ``GROUP_THRESHOLD`` (0x61A) if groups with
+   smaller sums must not be reported. At its reset value of 0 every word is
+   as in release 1.0. It may also be changed while running.
 #. Set ``run`` (``CONTROL`` bit 0). The datapath starts at a frame boundary
    with the alignment buffers empty.
 #. Set the alignment delays from ``ALIGNED_TAGS``, as below, then clear the

@@ -196,6 +196,46 @@ and C, and chain 15 the DDR output's registers followed by the first-half
 registers of port B. Which chains carry them changes with placement, and
 the chain report of each run gives the current lengths.
 
+Release 1.1
+-----------
+
+The group threshold ECO adds the 23 scan flip-flops of ``GROUP_THRESHOLD``
+to the routed release 1.0 chains, without a new stitch. Each goes to the
+chain that is shortest at that point, the lowest index on a tie, so the
+lengths still differ by one at most. On each chain the new flops are
+inserted ahead of the rising-edge register nearest the reply register,
+whose neighbours they are, and take that register's scan input net; that
+register's scan input becomes the last new flop's output. The ECO's layout
+script writes the chain list again (``results/.../eco/scan_chains.json``).
+
+===== ====== ===================== =========================================
+Chain Length Threshold bits added  Inserted ahead of
+===== ====== ===================== =========================================
+0     183    0                     ``u_lane_b.sram_dout[3]``
+1     183    1                     ``u_lane_a.cell_0[7]``
+2     183    2                     ``u_crossbar.energy[124]``
+3     183    3                     ``u_lane_a.sram_dout[14]``
+4     183    4                     ``u_lane_a.sram_dout[6]``
+5     183    5                     ``u_lane_a.cell_0[15]``
+6     183    6, 7                  ``u_reg_bank.reply_data[24]``
+7     183    8, 9                  ``u_reg_bank.reply_data[8]``
+8     183    10, 11                ``u_reg_bank.counter[4][8]``
+9     183    12, 13                ``u_port_a.u_fifo.storage[2][0]``
+10    183    14, 15                ``u_reg_bank.counter[6][15]``
+11    183    16, 17                ``u_port_a.u_fifo.storage[1][9]``
+12    183    18, 19                ``u_port_a.u_fifo.storage[5][9]``
+13    182    20                    ``u_tree[8].u_group_tree.high_sum[11]``
+14    182    21                    ``u_tree[9].u_group_tree.high_sum[11]``
+15    182    22                    ``u_tree[1].u_group_tree.low_carry``
+===== ====== ===================== =========================================
+
+The chains hold 2,925 registers, 13 chains of 183 and 3 of 182, so a load
+takes 183 cycles, one more than in release 1.0. The falling-edge heads are
+unchanged. On six chains (9 and 11 to 15) the nearest register lies 0.6 to
+1.1 mm from the new flops, which makes a long scan link but a short path at
+the 40 ns shift clock. The shift test runs on the ECO's final netlist with
+this list (``make eco-check-scan``).
+
 Shift test
 ----------
 
