@@ -65,6 +65,20 @@ $(IMAGE_DIR)/tcc_congestion.png: $(FLOW_WORK)/5_1_grt.def $(FLOW_LEFS) scripts/c
 	  python3 scripts/congestion_map.py --def $< --lefs $(FLOW_LEFS) --report $$report \
 	    --area $(CONGESTION_AREA) --scale 6 --png $@
 
+# The ECO's layout with its added and resized cells marked, over the core
+ECO_IMAGE_AREA = 474 472 1945 1943
+
+.PHONY: eco-images
+
+eco-images: $(IMAGE_DIR)/tcc_eco_changes.png $(IMAGE_DIR)/tcc_eco_route.png
+
+$(IMAGE_DIR)/tcc_eco_route.png: $(ECO_FLOW_WORK)/6_final.def
+
+$(IMAGE_DIR)/tcc_eco_changes.png: $(ECO_FLOW_WORK)/6_final.def $(FLOW_WORK)/6_final.def $(FLOW_LEFS) eco/eco_map.py
+	@mkdir -p $(@D)
+	python3 eco/eco_map.py --start $(FLOW_WORK)/6_final.def --final $(ECO_FLOW_WORK)/6_final.def \
+	  --lefs $(FLOW_LEFS) --area $(ECO_IMAGE_AREA) --pixel 2 --png $@
+
 # Clock tree, routing and the sealed, filled GDS
 CHIP_GDS = $(FLOW_WORK)/tcc_chip.gds
 DIE_SIZE = $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA *= *//p' flow/config.mk))

@@ -208,6 +208,10 @@ Hand-off views
 (``make handoff-views``) and reads them back (``make handoff-check``). Give
 ``HANDOFF_DIR`` to write them elsewhere. ``make handoff-views`` alone writes
 the views from the final layout as it stands, without running a flow stage.
+These are release 1.0's views. ``make eco-handoff`` writes and checks the
+same views of release 1.1, from the ECO's layout, into
+``build/eco/handoff``. Each Liberty corner is written in a session of its
+own, with only that corner's libraries loaded.
 
 ========================== ====================================================
 File                       Contents
