@@ -187,3 +187,26 @@ build of the logic (283 cells against 217 for area, which missed timing by
 3.6 ns in trial eco_1) and the buffers bring the cells added to about 350.
 The ECO's goals in its sign-off configuration bound cells added at 400,
 cells resized at 60, cells moved at 0 and nets routed again at 700.
+
+Result
+------
+
+The ECO's sign-off (run signoff_eco_1, on a clean build) measured against
+the estimate:
+
+=================== =========== ===============================================
+Figure              Measured    Estimate
+=================== =========== ===============================================
+cells added         354         about 280, 350 with the logic built for speed
+cells removed       0           0
+cells resized       0           about 20
+cells moved         0           0
+nets routed again   673         420 before the first edit, 570 with the
+                                router's moves
+=================== =========== ===============================================
+
+The 673 nets are 354 new nets, 176 old nets whose pins changed and 143 old
+nets that the router moved. The worst functional setup slack at the slow
+corner fell from +0.514 to +0.205 ns, on the reply register behind the read
+path, and the compare paths keep 1.45 ns. The run records are in
+``runs/threshold_eco.rst`` and ``runs/release_1_1.rst``.

@@ -16,3 +16,20 @@ tcc,setup_slack_ns,0.514053
 tcc,synth_cells,24724
 tcc,timed_endpoints,34074
 tcc,wire_length_um,1.81214e+06
+tcc_eco,bench_cycles_per_result,3
+tcc_eco,bench_latency_cycles,21.53
+tcc_eco,bench_workload_end_ns,1.2096e+06
+tcc_eco,bench_workload_start_ns,1.17217e+06
+tcc_eco,cell_area_um2,443307
+tcc_eco,core_area_um2,2.16187e+06
+tcc_eco,die_area_um2,5.8564e+06
+tcc_eco,excepted_endpoints,1220
+tcc_eco,exceptions,23
+tcc_eco,hold_slack_ns,0.122932
+tcc_eco,max_delays_ns,8
+tcc_eco,period_ns,8.3167
+tcc_eco,power_mw,54.1663
+tcc_eco,setup_slack_ns,0.205024
+tcc_eco,synth_cells,25015
+tcc_eco,timed_endpoints,34350
+tcc_eco,wire_length_um,1.94942e+06
