@@ -129,8 +129,9 @@ database, and none moved or changed size.
 Release bars
 ------------
 
-``signoff run signoff/tcc_eco.toml --release -j 6`` on the same build:
-@@RELEASE@@
+``signoff run signoff/tcc_eco.toml --release -j 6`` was started on the
+same build after the make run; this record is brought up to date when it
+ends.
 
 Hand-off views
 --------------
