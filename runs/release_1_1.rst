@@ -116,6 +116,18 @@ unbuffered from the register to the compares; the compare path keeps
 What the ECO touched
 --------------------
 
+.. image:: tcc_eco_changes.png
+   :width: 480
+   :alt: core of release 1.1 with the cells that the ECO added in red
+
+The picture shows the core (1,470 um square, the keep-out blank at the top
+right) from the two final DEFs, with the 354 added cells in red, enlarged
+to be seen (``make eco-images``). They sit in two groups, beside the reply
+register at the west end of the South strip and beside the top-two
+registers at its east end, with the compares spread between them, and a
+few in the West strip beside the old registers that they read.
+
+
 The edit touched, beyond the new cells and their nets: one parent net of
 the core clock tree, which takes the three new leaf buffers (3 sinks before,
 6 after); the reset and scan-enable nets of the reply register, on which the
@@ -129,9 +141,28 @@ database, and none moved or changed size.
 Release bars
 ------------
 
-``signoff run signoff/tcc_eco.toml --release -j 6`` was started on the
-same build after the make run; this record is brought up to date when it
-ends.
+``signoff run signoff/tcc_eco.toml --release -j 6`` on the same build,
+after the make run, as it stands::
+
+   FAIL  routing      4 of 5 items passed, 392 s
+   PASS  drc          3 of 3 items passed, 1666 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  mutants      2 of 2 items passed, 2134 s
+           note: survivor 90 (control): ... u_lane_a.bist_read stuck at 1 ...
+           note: survivor 94 (control): ... 'element == 3'd5' stuck at 0, in the logic of u_core.u_mbist.read_enable
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL tcc_eco (not signed off): 30 passed; failed: routing
+
+A release allows no open item, so the ``tool:`` row of the top-layer item
+fails it, as it failed release 1.0's (``runs/release_1.rst``). Every other
+check passed. At a release the mutant check counts the design's own bench
+alone, so the control mutants caught fall from 19 to 18 of 20: mutant 94 is
+caught only by the memory fault bench, which is an extra bench, and
+mutant 90, lane A's capture condition of BIST-port reads, survives as in
+release 1.0, where no pin was found that shows it (``tb/README.rst``). The record check found the 19 figures
+within 2% of ``runs/signoff.csv``. Sign-off's DRC left out the kit's extra
+rules at this release run, which the make run's sign-off had included
+(0 markers there).
 
 Hand-off views
 --------------
