@@ -68,8 +68,10 @@ The threshold register is placed beside the reply register of the ring
 bridge (x 596 to 678 um, y 949 to 1,051 um), because the write data and the
 read path are there. Its 23 outputs then run about 1.1 mm east along the
 South strip to the two compares, which are placed from the old cells that
-they read, and so beside the top-two registers. Buffered, that wire costs
-under 1 ns of the 8.3 ns cycle. No timing exception is needed.
+they read, and so beside the top-two registers. Even unbuffered, as the
+repair left it, that wire costs about 3 ns of the 8.3 ns cycle, and the
+compare paths keep 1.45 ns at the slow corner (run signoff_eco_1). No
+timing exception is needed.
 
 Registers and gates
 -------------------
@@ -83,7 +85,7 @@ read path                   about 25  at the reply register's inputs
 two compares                about 130 beside the top-two registers
 result gating               about 30  at the word register's inputs
 clock leaves                3         beside the reply register
-wire and fanout buffers     about 40  on the threshold wires, reset and scan enable
+wire and fanout buffers     about 40  on the touched nets, the reset and scan enable
 =========================== ========= ==============================================
 
 The logic between the registers, synthesised alone, has 217 cells, so with
