@@ -315,7 +315,8 @@ Address Name             Reset Fields
 0x616   OVERRUNS_A       0     [15:0] count; 0x617 and 0x618 for B and C
 0x619   TAG_MISMATCHES   0     [15:0] crossings whose present words' tags differ
 0x61A   GROUP_THRESHOLD  0     [22:0] lowest group sum that qualifies (rw);
-                               [31:23] read 0, writes ignored. Release 1.1 on
+                               [31:23] read 0, writes ignored. The register is
+                               new in release 1.1.
 ======= ================ ===== ===================================================
 
 Other register addresses read 0 and ignore writes. A write to a read-only
