@@ -1,0 +1,162 @@
+#!/usr/bin/env python3
+"""Spare check on a good DEF and on its planted faults"""
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(HERE)))
+CHECK = os.path.join(ROOT, "scripts", "check_spares.py")
+sys.dont_write_bytecode = True
+sys.path.insert(0, HERE)
+import plant  # noqa: E402
+
+TIE_CASE = "tie_on_metal3"
+TIE_LINE = re.compile(r"spare check: (?:PASS|FAIL) tie net layers: (\d+) of (\d+) tie nets")
+LAYER = re.compile(r"(?:ROUTED|NEW)\s+(\S+)")
+VIA = re.compile(r"\)\s+([A-Za-z]\w*)")
+UPPER_LAYERS = ("TopMetal1", "TopMetal2")
+
+
+def run_check(layout, args, log, pending):
+    command = [sys.executable, CHECK, layout, args.recipe]
+    if args.lef:
+        command.append(args.lef)
+    if pending:
+        command += ["--pending", pending]
+    started = time.time()
+    result = subprocess.run(command, capture_output=True, text=True)
+    with open(log, "w") as log_file:
+        log_file.write(result.stdout + result.stderr)
+    lines = result.stdout.splitlines()
+    return result.returncode, lines, time.time() - started
+
+
+def on_lower_layers(text):
+    if "+ ROUTED" not in text:
+        return False
+    wiring = "ROUTED" + text.split("+ ROUTED", 1)[1]
+    vias = [via for via in VIA.findall(wiring) if via not in ("NEW", "RECT", "VIRTUAL", "MASK")]
+    return set(LAYER.findall(wiring)) <= {"Metal1", "Metal2"} and all(via.startswith("Via1_") for via in vias)
+
+
+# Plant the tie net layer case against the good layout's own count
+def plant_tie_case(good, path, good_line):
+    counts = TIE_LINE.search(good_line or "")
+    if not counts:
+        raise plant.PlantError("the good layout printed no tie net layers line to compare with")
+    passing, total = int(counts.group(1)), int(counts.group(2))
+    layout = plant.Layout(good)
+    case = plant.Case(layout)
+    clean = [net for net in layout.tie_nets if on_lower_layers(layout.text(net))]
+
+    # Give the Metal3 edit a net that the router kept on Metal1 and Metal2, so that one more net offends
+    if clean:
+        layout.tie_nets = clean
+        change = plant.tie_on_metal3(layout, case)
+        pattern = rf"FAIL tie net layers: {passing - 1} of {total} tie nets .* also on .*\bMetal3\b"
+
+    # Add a layer that no tie net uses when every tie net already offends
+    else:
+        layer = next((layer for layer in UPPER_LAYERS if not re.search(rf"\b{layer}\b", good_line)), None)
+        if layer is None:
+            raise plant.PlantError(f"no tie net on Metal1 and Metal2 only, and {' and '.join(UPPER_LAYERS)} "
+                                   f"already used")
+        net = layout.tie_nets[0]
+        text = case.current(net)
+        point = re.search(r"\+ ROUTED \S+ \( (\d+) (\d+)", text)
+        if not point:
+            raise plant.PlantError(f"{net} has no routed wiring")
+        x, y = int(point.group(1)), int(point.group(2))
+        case.replace_net(net, text.rstrip().rstrip(";").rstrip()
+                         + f"\n      NEW {layer} ( {x} {y} ) ( {x + 1920} * ) ;")
+        change = f"{net} given a 1.92 um {layer} wire at ({x / 1000}, {y / 1000}) um"
+        pattern = rf"FAIL tie net layers: {passing} of {total} tie nets .* also on .*\b{layer}\b"
+    case.write(path)
+    return change, pattern
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the spare check on a good DEF and on planted faults.")
+    parser.add_argument("good", help="good routed DEF, which must pass or stand open")
+    parser.add_argument("work", help="folder for the planted DEFs and the logs")
+    parser.add_argument("--recipe", default=os.path.join(ROOT, "eco", "spare_cluster.txt"))
+    parser.add_argument("--lef", help="standard-cell LEF")
+    parser.add_argument("--pending", default=os.path.join(ROOT, "signoff", "pending"),
+                        help="pending file for the good DEF and every case but the tie net layer one")
+    args = parser.parse_args()
+
+    shutil.rmtree(args.work, ignore_errors=True)
+    os.makedirs(args.work)
+    failed = 0
+
+    # Check the good layout first
+    status, lines, seconds = run_check(args.good, args, os.path.join(args.work, "good.log"), args.pending)
+    verdict = lines[-1] if lines else "no output"
+    if status == 0 and verdict in ("SPARE CHECK PASS", "SPARE CHECK OPEN"):
+        print(f"spare cases: ok good layout ended {verdict.split()[-1]} with {args.pending} in {seconds:.1f} s")
+        for line in lines:
+            if line.startswith("spare check: OPEN"):
+                print(f"    {line}")
+    else:
+        print(f"spare cases: FAIL good layout exited {status} with {args.pending}: {verdict}")
+        for line in lines:
+            if line.startswith("spare check: FAIL") or line.startswith("spare check: OPEN"):
+                print(f"    {line}")
+        failed += 1
+    good_line = next((line for line in lines if TIE_LINE.match(line)), None)
+
+    # Plant the faults
+    command = [sys.executable, os.path.join(HERE, "plant.py"), args.good, args.work]
+    if args.lef:
+        command += ["--lef", args.lef]
+    if subprocess.run(command).returncode != 0:
+        print("SPARE CASES FAIL: the faults could not be planted")
+        return 1
+    with open(os.path.join(args.work, "expected.txt")) as expected:
+        cases = [line.rstrip("\n").split("\t") for line in expected if line.strip()]
+
+    # Plant the tie net layer case again, on a net that does not offend in the good layout
+    names = [case[0] for case in cases]
+    at = names.index(TIE_CASE) if TIE_CASE in names else len(cases)
+    del cases[at:at + 1]
+    runs = len(cases) + 2
+    try:
+        change, pattern = plant_tie_case(args.good, os.path.join(args.work, f"{TIE_CASE}.def"), good_line)
+        cases.insert(at, [TIE_CASE, pattern, change])
+        with open(os.path.join(args.work, "expected.txt"), "w") as expected:
+            expected.writelines("\t".join(case) + "\n" for case in cases)
+        print(f"spare cases: wrote {TIE_CASE}.def again, {change}", flush=True)
+    except (OSError, plant.PlantError) as error:
+        print(f"spare cases: FAIL {TIE_CASE} could not be planted: {error}")
+        failed += 1
+
+    # Check each planted layout, which must fail with its own line
+    for name, pattern, change in cases:
+        layout = os.path.join(args.work, f"{name}.def")
+        pending = None if name == TIE_CASE else args.pending
+        status, lines, seconds = run_check(layout, args, os.path.join(args.work, f"{name}.log"), pending)
+        matched = [line for line in lines if re.search(pattern, line)]
+        if status != 0 and lines and lines[-1] == "SPARE CHECK FAIL" and matched:
+            print(f"spare cases: ok {name} ({change}) failed in {seconds:.1f} s: {matched[0]}")
+        else:
+            print(f"spare cases: FAIL {name} ({change}) exited {status}, no line matching '{pattern}'")
+            for line in lines:
+                if line.startswith("spare check: FAIL") or line.startswith("SPARE CHECK"):
+                    print(f"    {line}")
+            failed += 1
+
+    if failed:
+        print(f"SPARE CASES FAIL: {failed} of {runs}")
+        return 1
+    print(f"SPARE CASES PASS: good layout passed or stood open, {len(cases)} planted layouts failed as expected")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
