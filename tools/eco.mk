@@ -186,12 +186,14 @@ ECO_SIGNOFF_CONFIG = signoff/tcc_eco.toml
 ECO_SIGNOFF_OUT = $(SIGNOFF_OUT)/eco
 ECO_OWN = TM2_GDS=$(ECO_GDS) SIGNAL_DEF=$(ECO_FLOW_WORK)/6_final.def GRID_DEF=$(ECO_FLOW_WORK)/6_final.def \
   SIGNOFF_FULL=$(ECO_SIGNOFF_OUT) GRID_WORK=$(ECO_DIR_BUILD)/grid GRID_MAPS=$(ECO_DIR_BUILD)/grid/maps \
-  PINOUT_FINAL_DEF=$(ECO_FLOW_WORK)/6_final.def
+  PINOUT_FINAL_DEF=$(ECO_FLOW_WORK)/6_final.def TM2_REPORT=$(ECO_DIR_BUILD)/tm2_markers.txt \
+  LAYERS_WORK=$(ECO_DIR_BUILD)/layers GRID_CASES=$(ECO_DIR_BUILD)/grid_cases \
+  TIMING_CASES=$(ECO_DIR_BUILD)/timing_cases PINOUT_FINAL_LOG=$(ECO_FLOW_WORK)/check_pinout_final.log
 
 .PHONY: signoff-eco signoff-eco-own eco-function
 
 signoff-eco: eco-gds eco-synth eco-src
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
 	$(MAKE) signoff-eco-own
 
 signoff-eco-own: eco-check-scan eco-xprop eco-equiv
