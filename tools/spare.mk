@@ -30,7 +30,7 @@ SPARE_AVOID = 878.4 806.4 964.8 892.8
 # The plan and the edit are made again when the content of an input changes,
 # not its date.
 SPARE_INPUTS = $(SPARE_BASE_DEF) $(SPARE_BASE_RESULTS)/6_final.odb $(SPARE_BASE_RESULTS)/scan_chains.json \
-  $(SPARE_RECIPE) eco/spare_plan.py eco/spare_edit.tcl
+  $(SPARE_RECIPE) eco/spare_plan.py eco/spare_edit.tcl constraints/tcc_func.sdc
 
 $(SPARE_DIR_BUILD)/inputs.sha256: spare-inputs-checked $(SPARE_INPUTS) $(FLOW_LEFS)
 	@mkdir -p $(@D)
@@ -51,6 +51,7 @@ $(SPARE_RESULTS)/6_1_fill.odb: $(SPARE_DIR_BUILD)/places.txt
 	@rm -f $@
 	@echo "spare edit: logs in $(SPARE_LOGS)"
 	@SPARE_INPUT=$(SPARE_BASE_RESULTS)/6_final.odb SPARE_OUTPUT=$@ SPARE_PLACES=$(abspath $(SPARE_DIR_BUILD)/places.txt) \
+	  SPARE_SDC=$(CURDIR)/constraints/tcc_func.sdc \
 	  SPARE_REPORT_DIR=$(SPARE_REPORT_DIR) \
 	  $(SPARE_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/spare_edit.tcl RUN_LOG_NAME_STEM=6_1_spare_edit \
 	  > $(SPARE_REPORT_DIR)/edit.log 2>&1
@@ -177,3 +178,10 @@ decap-trial: $(SPARE_BASE_RESULTS)/6_final.odb eco/decap_trial.tcl
 	    --mp=4 --no_density --no_offgrid > $(DECAP_TRIAL_DIR)/drc_$$name.log 2>&1 || exit 1; \
 	  grep -h -E 'Total DRC|violations' $(DECAP_TRIAL_DIR)/drc_$$name.log | sed "s|^|decap trial $$name: |"; \
 	done
+
+# The lock and design groups of release 1.2's configuration, for CI; its bench
+# is release 1.1's, which eco-function runs
+.PHONY: spare-function
+
+spare-function: eco-src
+	signoff run $(SPARE_SIGNOFF_CONFIG) --only lock,design --out $(SIGNOFF_OUT)/spare_function
