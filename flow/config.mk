@@ -98,5 +98,8 @@ export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(flow_dir)/route_antennas.tcl
 
 # Detailed route
-# Decap cells break the kit's Metal1 spacing, so the rows get fill cells alone.
+# The rows of releases 1.0 and 1.1 get fill cells alone. Decap cells placed
+# as fill on the routed release 1.1 layout broke no Metal1 or Via1 rule of the
+# kit's deck or of sign-off's (runs/decap_trial.rst); release 1.2 places them
+# by its own edit.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
