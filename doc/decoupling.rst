@@ -1,0 +1,134 @@
+Decoupling capacitance
+======================
+
+The core draws most of its charge in a burst after each rising edge of
+``CLK``, when the clock tree, the registers and all six SRAMs switch
+together. Capacitance between ``VDD`` and ``VSS`` on the die supplies the
+burst, and the pads refill it over the rest of the cycle. Every figure here
+is an estimate from ``scripts/decap_need.py``, on the power of run
+signoff_eco_1 (release 1.1, slow corner, sustained workload). To repeat it,
+set ``PDK_ROOT`` and ``FLOW_HOME``, put ngspice on the path and run::
+
+  python3 scripts/decap_need.py build/signoff/<folder> --run <run>
+
+Charge
+------
+
+Run signoff_eco_1 measured 33.07 mW in the core at 1.08 V and 125 C. The
+standard cells take 18.31 mW (12.75 mW internal, 5.54 mW switching,
+0.02 mW leakage), of which the clock tree takes 4.22 mW, the registers
+10.41 mW and the combinational logic 3.68 mW. The SRAMs take 14.76 mW,
+nearly all internal. The pads' 21.09 mW is left out, as in the grid design.
+In the simple form the core draws 1.25 x 33.07 mW / (1.08 V x 120.24 MHz) =
+318.3 pC a cycle. The table takes the SRAMs from their slow Liberty energy
+instead, on the worst edge, at which every lane reads and every alignment
+buffer writes.
+
+====================== ========================================== ========
+Part                   Basis                                      Charge
+====================== ========================================== ========
+Standard cells         1.25 x 18.31 mW / (1.08 V x 120.24 MHz)    176.2 pC
+Lanes, 3 x 512x32      3 reads of 29.17 pJ / 1.08 V               81.0 pC
+Alignment, 3 x 256x32  3 writes of 28.01 pJ / 1.08 V              77.8 pC
+Total                                                             335.1 pC
+====================== ========================================== ========
+
+The burst is taken as 2.72 ns, 33% of the cycle: the clock arrival at the
+registers (2.28 ns, signoff_eco_1) plus the clock-to-output of
+``sg13g2_sdfrbpq_1`` (0.44 ns, slow Liberty). The SRAMs' data come 5.19 and
+6.45 ns after their clock (datasheets), which give no current waveform, so
+their whole access charge is counted in the burst, as is the combinational
+logic's. The pads carry the mean current, 38.3 mA, or 104.0 pC within the
+burst. Faster help from the package is left out because the project has no
+package model, so the capacitance must supply 231.0 pC. In BIST the six
+SRAMs all write (175.1 pC) while most logic is idle, and at the typical
+corner they draw 9% more against an 11% higher bar, so neither is worse.
+
+Droop bar
+---------
+
+The bar is 5% of 1.08 V, 54 mV, at the bottom of the droop and on top of
+the static drop (3.18 mV at 1.25 x the peak in signoff_eco_1, against the
+specification's 2%). Between the kit's slow libraries at 1.08 V and 1.35 V,
+cell delay changes by 1.71% for each 1% of supply (median of ten common
+cells), so a 54 mV droop slows a cell by 8.6% at its bottom and by about
+half that over a cycle in which the capacitance refills. Timing was signed
+off at a fixed 1.08 V, so this has to fit within the 5% late derate, and
+the 0.205 ns setup slack stays as margin. The need is 231.0 pC / 54 mV =
+**4.28 nF**.
+
+Capacitance already there
+-------------------------
+
+A net that does not switch holds its capacitance between the supplies
+through its driver, but only about half of it couples to the other rail.
+The idle logic is therefore half of the input pin capacitance (Liberty, all
+29,991 placed cells) and wire capacitance (slow extraction, signoff_eco_1)
+of the 86.3% of nets that do not switch in a cycle, a share derived from
+the switching power. The SRAMs give their bit cells and fill capacitors
+(4 and 8 wide), counted in their netlists and simulated with the kit's
+models.
+
+======================= ======================================= =======
+Source                  Basis                                   C
+======================= ======================================= =======
+Idle logic              0.5 x 0.863 x (227.0 + 347.9) pF        248 pF
+SRAM bit cells          3 x (16,384 + 8,192) x 2.01 fF          147.9 pF
+SRAM fill capacitors    3 x 416 x 18.98 + 3 x 162 x 37.31 fF    41.8 pF
+Total                                                           438 pF
+======================= ======================================= =======
+
+Both estimates are weak. The wire figure includes coupling between
+signals, the half is a rule of thumb, cell-internal nodes and N-well
+junctions are left out, and the bit cells have the model's default junction
+sizes, so only half of the total, 219 pF, is counted.
+
+Decap cells
+-----------
+
+Each cell is an NMOS with its gate on ``VDD`` and a PMOS with its gate on
+``VSS``, with source, drain and bulk on the other rail (kit netlist, two
+fingers each in ``sg13g2_decap_8``). The drawn figure is W x L x Cox with
+the oxide thickness of *SG13G2 Process Specification*, Rev. 1.2, section
+2.16 (TGOXPW 2.65 nm for the NMOS, TGOXNW 2.45 nm for the PMOS), 13.03 and
+14.09 fF/um2. The model figure is the cell simulated at its supply with the
+kit's PSP models (oxide parameter ``toxo``), and the count uses its slow
+value. Leakage, nearly all through the gate, is the Liberty's.
+
+============== ========== ========== ====== ======= ============= ====== ==================
+Cell           NMOS W / L PMOS W / L Area   Drawn   Model, slow / Slow   Leakage, slow /
+               (um)       (um)       (um2)  (fF)    typical (fF)  fF/um2 typical / fast (pW)
+============== ========== ========== ====== ======= ============= ====== ==================
+sg13g2_decap_4 0.42 / 1.0 1.0 / 1.0  7.26   19.6    17.1 / 17.9   2.35   99 / 396 / 1,469
+sg13g2_decap_8 0.84 / 1.0 2.0 / 1.0  12.70  39.1    33.8 / 35.5   2.66   197 / 791 / 2,937
+============== ========== ========== ====== ======= ============= ====== ==================
+
+Cells needed
+------------
+
+The cells must give 4.28 - 0.22 = 4.06 nF, or 120,220 ``sg13g2_decap_8`` in
+1.53 mm2. The margin is the uncounted half of the idle capacitance, since
+the charge already carries the factor 1.25 and every SRAM access of the
+worst edge. The rows of release 1.1 have 215,298 free sites in 12,655 runs,
+which at best hold 18,445 ``sg13g2_decap_8`` and 19,018 ``sg13g2_decap_4``
+(0.947 nF), about a quarter of the need. Fill every free site with the mix
+of the two that gives each run the most capacitance, which adds 22 uW of
+leakage at the typical corner (82 uW at the fast). With 1.17 nF counted,
+the droop would reach 198 mV if the pads gave only the mean current, so the
+bar rests on the package. Against the 85 mA step above the mean, the first
+droop stays within 54 mV if the supply loop through the twelve core pads,
+bond wires and package has at most 0.47 nH. Choose the package accordingly.
+
+Placed in release 1.2
+---------------------
+
+======================================= ===========================================
+Figure                                  Release 1.2
+======================================= ===========================================
+``sg13g2_decap_8`` and ``_4`` placed    N and N cells, from run ...
+Capacitance placed (model, slow)        C nF against 4.06 nF needed, from run ...
+Droop, pads at the mean current only    V mV against 54 mV, from run ...
+Largest supply loop for 54 mV           L nH, from run ...
+Decap leakage, typical                  P uW, from run ...
+Free sites left, rows with no room      N sites, regions ..., from run ...
+======================================= ===========================================
