@@ -26,6 +26,9 @@ include tools/bistfault.mk
 # Group threshold ECO on the release 1.0 database
 include tools/eco.mk
 
+# Spare and decap cells on the release 1.1 database
+include tools/spare.mk
+
 .PHONY: floorplan place images
 
 floorplan: flow-floorplan
@@ -77,6 +80,18 @@ $(IMAGE_DIR)/tcc_eco_route.png: $(ECO_FLOW_WORK)/6_final.def
 $(IMAGE_DIR)/tcc_eco_changes.png: $(ECO_FLOW_WORK)/6_final.def $(FLOW_WORK)/6_final.def $(FLOW_LEFS) eco/eco_map.py
 	@mkdir -p $(@D)
 	python3 eco/eco_map.py --start $(FLOW_WORK)/6_final.def --final $(ECO_FLOW_WORK)/6_final.def \
+	  --lefs $(FLOW_LEFS) --area $(ECO_IMAGE_AREA) --pixel 2 --png $@
+
+# Release 1.2's layout with its spare clusters and decap cells marked
+.PHONY: spare-images
+
+spare-images: $(IMAGE_DIR)/tcc_spare_cells.png $(IMAGE_DIR)/tcc_spare_route.png
+
+$(IMAGE_DIR)/tcc_spare_route.png: $(SPARE_FLOW_WORK)/6_final.def
+
+$(IMAGE_DIR)/tcc_spare_cells.png: $(SPARE_FLOW_WORK)/6_final.def $(ECO_FLOW_WORK)/6_final.def $(FLOW_LEFS) eco/spare_map.py
+	@mkdir -p $(@D)
+	python3 eco/spare_map.py --start $(ECO_FLOW_WORK)/6_final.def --final $(SPARE_FLOW_WORK)/6_final.def \
 	  --lefs $(FLOW_LEFS) --area $(ECO_IMAGE_AREA) --pixel 2 --png $@
 
 # Clock tree, routing and the sealed, filled GDS
@@ -227,15 +242,16 @@ signoff-early: flow-place $(PLACED_DEF)
 # checks, equivalence of the placed netlist, and the early sign-off
 .PHONY: ci
 
-ci: signoff-function flow-place-timing equiv-place signoff-early check-floorplan check-floorplan-cases check-scan-cases check-tm2-cases check-grid-cases bist-faults check-pinout check-pinout-cases eco-function
+ci: signoff-function flow-place-timing equiv-place signoff-early check-floorplan check-floorplan-cases check-scan-cases check-tm2-cases check-grid-cases bist-faults check-pinout check-pinout-cases eco-function spare-function
 
 # TopMetal2 spacing of wide lines, on the final GDS, and its own cases
 TM2_GDS ?= $(FLOW_WORK)/tcc_chip.gds
+TM2_REPORT ?= build/tm2_markers.txt
 
 .PHONY: check-tm2 check-tm2-cases
 
 check-tm2:
-	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(TM2_GDS) --report build/tm2_markers.txt
+	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(TM2_GDS) --report $(TM2_REPORT)
 
 check-tm2-cases:
 	@mkdir -p build/tm2
@@ -247,6 +263,7 @@ check-tm2-cases:
 
 # Signal and clock wires on Metal1 to Metal5, on the final DEF, and its own case
 SIGNAL_DEF ?= $(FLOW_WORK)/6_final.def
+LAYERS_WORK ?= build/layers
 
 .PHONY: check-signal-layers check-signal-layers-case
 
@@ -254,10 +271,10 @@ check-signal-layers: $(SIGNAL_DEF)
 	python3 scripts/check_signal_layers.py $(SIGNAL_DEF)
 
 check-signal-layers-case: $(SIGNAL_DEF)
-	@mkdir -p build/layers
+	@mkdir -p $(LAYERS_WORK)
 	@awk '/^NETS /{f=1} f && /ROUTED Metal5/ && !done {sub(/ROUTED Metal5/,"ROUTED TopMetal2"); done=1} {print}' \
-	  $(SIGNAL_DEF) > build/layers/raised.def
-	@if python3 scripts/check_signal_layers.py build/layers/raised.def; then \
+	  $(SIGNAL_DEF) > $(LAYERS_WORK)/raised.def
+	@if python3 scripts/check_signal_layers.py $(LAYERS_WORK)/raised.def; then \
 	  echo "signal layers case: FAIL a wire raised to TopMetal2 passed"; exit 1; fi
 	@echo "signal layers case: PASS"
 
@@ -268,6 +285,7 @@ GRID_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 GRID_PAD_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
 GRID_WORK = build/grid
 GRID_MAPS ?= $(GRID_WORK)/maps
+GRID_CASES ?= build/grid_cases
 GRID_PYTHON = $(or $(PYTHON_EXE),python3)
 GRID_NETS = --net VDD=1.08 --net VSS=0
 GRID_SCALE = 1.25
@@ -294,7 +312,7 @@ check-grid:
 
 check-grid-cases:
 	PYTHON_EXE=$(GRID_PYTHON) GRID_TECH_LEF=$(GRID_TECH_LEF) GRID_PAD_LEF=$(GRID_PAD_LEF) \
-	  tests/cases/grid_current/run_cases.sh build/grid_cases
+	  tests/cases/grid_current/run_cases.sh $(GRID_CASES)
 
 # Pinout table of the final layout, held to the placed DEF in CI and to the
 # final DEF at sign-off, and the timing tables of a full sign-off run
@@ -303,6 +321,8 @@ PINOUT_FINAL_DEF = $(FLOW_WORK)/6_final.def
 PINOUT_CHECK = PINOUT_LEFS="$$(cat $(FLOW_LEFS))" PINOUT_DOC=$(PINOUT_DOC) \
   openroad -no_splash -threads 1 -exit scripts/check_pinout.tcl
 TIMING_DOC = doc/timing.rst
+TIMING_CASES ?= build/timing_cases
+PINOUT_FINAL_LOG ?= $(FLOW_WORK)/check_pinout_final.log
 TIMING_RUN ?=
 TIMING_COMMIT ?=
 
@@ -318,9 +338,9 @@ check-pinout: flow-place $(PLACED_DEF) $(FLOW_LEFS)
 	  exit $$status
 
 check-pinout-final: $(PINOUT_FINAL_DEF) $(FLOW_LEFS)
-	@PINOUT_DEF=$(PINOUT_FINAL_DEF) $(PINOUT_CHECK) > $(FLOW_WORK)/check_pinout_final.log 2>&1; status=$$?; \
-	  grep '^pinout check:\|^PINOUT' $(FLOW_WORK)/check_pinout_final.log \
-	  || tail -n 20 $(FLOW_WORK)/check_pinout_final.log; \
+	@PINOUT_DEF=$(PINOUT_FINAL_DEF) $(PINOUT_CHECK) > $(PINOUT_FINAL_LOG) 2>&1; status=$$?; \
+	  grep '^pinout check:\|^PINOUT' $(PINOUT_FINAL_LOG) \
+	  || tail -n 20 $(PINOUT_FINAL_LOG); \
 	  exit $$status
 
 check-pinout-cases: flow-place $(PLACED_DEF) $(FLOW_LEFS)
@@ -334,18 +354,23 @@ timing-doc:
 	  --doc $(TIMING_DOC)
 
 timing-doc-cases:
-	python3 tests/cases/timing_table/run_cases.py $(SIGNOFF_FULL) build/timing_cases
+	python3 tests/cases/timing_table/run_cases.py $(SIGNOFF_FULL) $(TIMING_CASES)
 
-# Full sign-off: the chip to its sealed GDS, the sign-off command, and the
-# project's own checks of what the command does not measure
-.PHONY: signoff signoff-own
+# Full sign-off: every release to its sealed GDS, the sign-off command on
+# each, and the project's own checks of what the command does not measure.
+# Once release 1.0 is built, its sign-off runs beside the builds of releases
+# 1.1 and 1.2 and their sign-offs, five jobs each.
+.PHONY: signoff signoff-base signoff-own
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 5
 
 signoff: gds $(FLOW_WORK)/6_final.def
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
+	$(MAKE) -j 3 signoff-base signoff-eco signoff-spare
+
+signoff-base: gds $(FLOW_WORK)/6_final.def
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
 	$(MAKE) signoff-own
-	$(MAKE) signoff-eco
 
 signoff-own: check-tm2 check-signal-layers check-signal-layers-case check-scan xprop-final xprop-cases check-grid check-grid-cases check-pinout-final timing-doc-cases

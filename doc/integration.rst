@@ -210,8 +210,12 @@ Hand-off views
 the views from the final layout as it stands, without running a flow stage.
 These are release 1.0's views. ``make eco-handoff`` writes and checks the
 same views of release 1.1, from the ECO's layout, into
-``build/eco/handoff``. Each Liberty corner is written in a session of its
-own, with only that corner's libraries loaded.
+``build/eco/handoff``, and ``make spare-handoff`` those of release 1.2 into
+``build/spare/handoff``. Each Liberty corner is written in a session of its
+own, with only that corner's libraries loaded. Release 1.2's netlist also
+holds the spare cells and their tie cells (``spare_c*``), whose inputs are
+tied low and whose outputs are open, and its GDS the decap cells, which the
+netlist leaves out as physical cells.
 
 ========================== ====================================================
 File                       Contents

@@ -329,3 +329,12 @@ Not covered
 - The chain order follows placement at the time of stitching. Later moves
   by detailed placement and repair are not fed back, and the wire in the
   chain report is an estimate from cell centres.
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells (``doc/spare_cells.rst``) and no register to
+the chains, which stay as in release 1.1. The 130 spare flip-flops are on
+no chain: every input, the scan input and scan enable among them, is tied
+low, so a spare flip-flop stays in reset and never shifts. The shift test
+runs on release 1.2's netlist with release 1.1's chain list.

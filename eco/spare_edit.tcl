@@ -2,10 +2,19 @@
 
 set step "spare edit"
 
+# Read the slow corner, the routed database and the functional constraints,
+# so that the router weighs the slack of the nets that it moves
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
 read_db $::env(SPARE_INPUT)
 set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
+
+set ::clock_tree_built 1
+read_sdc $::env(SPARE_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 set start_insts [dict create]
 foreach inst [$block getInsts] {
@@ -42,124 +51,73 @@ proc new_net { name } {
   return $net
 }
 
-# Read the cluster recipe and places
-set recipe {}
-set file [open $::env(SPARE_RECIPE)]
-foreach line [split [read $file] \n] {
-  set line [string trim $line]
-  if { $line ne "" && ![string match "#*" $line] } {
-    lappend recipe $line
-  }
-}
-close $file
-
-set clusters {}
-set file [open $::env(SPARE_CLUSTERS)]
-foreach line [split [read $file] \n] {
-  if { [lindex $line 0] eq "cluster" } {
-    lappend clusters [lrange $line 1 3]
-  }
-}
-close $file
-puts "$step: [llength $clusters] clusters of [llength $recipe] kinds"
-
-# Build each cluster at its place
-# Every signal input is tied low, the flip-flops' clock and reset too, so a
-# spare flip-flop sits in reset with its clock still. Each tie cell drives at
-# most eight inputs, the library's fanout limit.
-set tie_fanout 8
+# Create the spare, tie and decap cells at their planned sites
+# The plan legalised them into the free sites of the rows, so no old cell
+# moves.
+set file [open $::env(SPARE_PLACES)]
+set clusters 0
 set spares {}
-set ties {}
-set tie_nets {}
-foreach cluster $clusters {
-  lassign $cluster index x y
-  set prefix "spare_c$index"
-  set x_dbu [expr {round($x * $dbu)}]
-  set y_dbu [expr {round($y * $dbu)}]
-  set inputs {}
-  foreach entry $recipe {
-    lassign $entry kind master count
-    for {set i 0} {$i < $count} {incr i} {
-      set inst [new_inst $master "${prefix}_${kind}_$i"]
-      $inst setLocation $x_dbu $y_dbu
-      $inst setPlacementStatus PLACED
-      lappend spares $inst
-      foreach iterm [$inst getITerms] {
-        set mterm [$iterm getMTerm]
-        if { [$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND} } {
-          lappend inputs $iterm
-        }
-      }
-    }
-  }
-  set tie_count [expr {([llength $inputs] + $tie_fanout - 1) / $tie_fanout}]
-  for {set j 0} {$j < $tie_count} {incr j} {
-    set tie [new_inst sg13g2_tielo "${prefix}_tie_$j"]
-    $tie setLocation $x_dbu $y_dbu
-    $tie setPlacementStatus PLACED
-    set net [new_net "${prefix}_tie_$j"]
-    [$tie findITerm L_LO] connect $net
-    foreach iterm [lrange $inputs [expr {$j * $tie_fanout}] [expr {$j * $tie_fanout + $tie_fanout - 1}]] {
-      $iterm connect $net
-    }
-    lappend ties $tie
-    lappend tie_nets $net
-  }
-}
-puts "$step: [llength $spares] spare cells, [llength $ties] tie cells and [llength $tie_nets] tie nets"
-
-# Legalise the new cells with every other cell locked
-# The legaliser takes one cell after the other, largest first, so that a
-# cluster stays round its place.
-set held_status [dict create]
-foreach inst [$block getInsts] {
-  if { [dict exists $start_insts [$inst getName]] } {
-    set status [$inst getPlacementStatus]
-    if { $status eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      dict set held_status [$inst getName] $inst
-    }
-  }
-}
-detailed_placement -use_diamond_legalizer -max_displacement 60
-dict for {name inst} $held_status {
-  $inst setPlacementStatus PLACED
-}
-
-# Report how far each cluster spread
-set worst 0
-foreach cluster $clusters {
-  lassign $cluster index x y
-  set spread 0
-  foreach inst [concat $spares $ties] {
-    if { [string match "spare_c${index}_*" [$inst getName]] } {
-      set box [$inst getBBox]
-      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $y)}]
-      set spread [expr {max($spread, $distance)}]
-    }
-  }
-  set worst [expr {max($worst, $spread)}]
-}
-puts [format "$step: cluster cells lie within %.1f um of their places" $worst]
-
-# Fill the free row space with decap cells, then fill cells
-filler_placement -prefix decap_ $::env(SPARE_DECAP_CELLS)
-filler_placement $::env(FILL_CELLS)
-global_connect
-
+set tie_of [dict create]
 set decaps [dict create]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if { [string match "decap_*" [$inst getName]] } {
-    dict incr decaps $master
+foreach line [split [read $file] \n] {
+  set kind [lindex $line 0]
+  if { $kind eq "cluster" } {
+    incr clusters
+  } elseif { $kind eq "cell" } {
+    lassign $line kind name master x y orient tie
+    set inst [new_inst $master $name]
+    $inst setOrient [dict get {N R0 FS MX S R180 FN MY} $orient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    if { [regexp {^(spare_c[0-9]+)_tie_([0-9]+)$} $name -> prefix index] } {
+      set net [new_net "${prefix}_low_$index"]
+      [$inst findITerm L_LO] connect $net
+    } elseif { [string match "spare_c*" $name] } {
+      lappend spares $inst
+      dict set tie_of $name $tie
+    } else {
+      dict incr decaps $master
+    }
   }
 }
+close $file
+puts "$step: $clusters clusters, [llength $spares] spare cells"
 dict for {master count} $decaps {
   puts "$step: $count $master"
 }
 
-# Route the tie nets on Metal1 and Metal2 with every other net held
-# A metal-only change cuts a spare input from its tie there.
+# Tie every spare input low through the tie cell beside it
+# A spare flip-flop then sits in reset with its clock still. Each tie cell
+# drives at most eight inputs, the library's fanout limit.
+set tie_nets [dict create]
+foreach inst $spares {
+  set tie [dict get $tie_of [$inst getName]]
+  if { ![regexp {^(spare_c[0-9]+)_} [$inst getName] -> prefix] || ![string match "${prefix}_tie_*" $tie] } {
+    error "spare edit: [$inst getName] is planned on $tie, not on a tie cell of its cluster"
+  }
+  set net [[[$block findInst $tie] findITerm L_LO] getNet]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if { [$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND} } {
+      $iterm connect $net
+    }
+  }
+  dict set tie_nets $tie $net
+}
+dict for {name net} $tie_nets {
+  if { [llength [$net getITerms]] > 9 } {
+    error "spare edit: tie net $name drives [expr {[llength [$net getITerms]] - 1}] inputs"
+  }
+}
+set tie_nets [dict values $tie_nets]
+puts "$step: [llength $tie_nets] tie nets"
+
+# Fill the narrow gaps that are left and join the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Route the tie nets with every other net held
 set held {}
 foreach net [$block getNets] {
   if { [dict exists $start_nets [$net getName]] && [$net getSigType] in {SIGNAL CLOCK} && ![$net isDoNotTouch] } {
@@ -167,15 +125,20 @@ foreach net [$block getNets] {
     lappend held $net
   }
 }
+# Hold the tie nets' global route to Metal1 and Metal2, so that a metal-only
+# change can cut a spare input there, and set the signal layers back before
+# the detailed route, which would otherwise route every net with wire above
+# Metal2 anew. The router still takes most tie nets onto Metal3 and above,
+# which the spare check reports.
 set_routing_layers -signal Metal1-Metal2
-global_route -end_incremental
-detailed_route -first_nets [lmap net $tie_nets { $net getName }] -no_timing \
+global_route -end_incremental -allow_congestion
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -first_nets [lmap net $tie_nets { $net getName }] \
   -output_drc $::env(SPARE_REPORT_DIR)/edit_drc.rpt -verbose 1
 foreach net $held {
   $net setDoNotTouch 0
 }
 
-check_placement -verbose
 check_antennas -report_file $::env(SPARE_REPORT_DIR)/edit_antennas.rpt
 
 set added 0
