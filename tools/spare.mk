@@ -29,12 +29,13 @@ SPARE_AVOID = 878.4 806.4 964.8 892.8
 # Stamp of the edit's inputs
 # The plan and the edit are made again when the content of an input changes,
 # not its date.
-SPARE_INPUTS = $(SPARE_BASE_DEF) $(SPARE_BASE_RESULTS)/6_final.odb $(SPARE_BASE_RESULTS)/scan_chains.json \
+# The chain list comes with release 1.1's database, so it has no rule of its own.
+SPARE_INPUTS = $(SPARE_BASE_DEF) $(SPARE_BASE_RESULTS)/6_final.odb \
   $(SPARE_RECIPE) eco/spare_plan.py eco/spare_edit.tcl constraints/tcc_func.sdc
 
 $(SPARE_DIR_BUILD)/inputs.sha256: spare-inputs-checked $(SPARE_INPUTS) $(FLOW_LEFS)
 	@mkdir -p $(@D)
-	@sha256sum $(SPARE_INPUTS) $$(cat $(FLOW_LEFS)) > $@.new
+	@sha256sum $(SPARE_INPUTS) $(SPARE_BASE_RESULTS)/scan_chains.json $$(cat $(FLOW_LEFS)) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "spare: inputs changed"; fi
 
 spare-inputs-checked:
