@@ -14,7 +14,7 @@ ECO_FLOW_WORK = $(abspath $(ECO_DIR_BUILD)/flow)
 ECO_RESULTS = $(ECO_FLOW_WORK)/results/ihp-sg13g2/tcc/eco
 ECO_LOGS = $(ECO_FLOW_WORK)/logs/ihp-sg13g2/tcc/eco
 ECO_REPAIR_DIR = $(ECO_FLOW_WORK)/repair
-ECO_FLOW_MAKE = $(MAKE) --no-print-directory -C $(ECO_FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+ECO_FLOW_MAKE = $(MAKE) -j 1 --no-print-directory -C $(ECO_FLOW_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_FLOW_WORK) FLOW_VARIANT=eco \
   OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(ECO_DIR_BUILD)/synth/tcc_chip.v) SDC_FILE=$(abspath $(FLOW_SDC))
@@ -194,7 +194,7 @@ ECO_OWN = TM2_GDS=$(ECO_GDS) SIGNAL_DEF=$(ECO_FLOW_WORK)/6_final.def GRID_DEF=$(
 
 signoff-eco: eco-gds eco-synth eco-src
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
-	$(MAKE) signoff-eco-own
+	$(MAKE) -j 1 signoff-eco-own
 
 signoff-eco-own: eco-check-scan eco-xprop eco-equiv
 	@$(MAKE) --no-print-directory check-tm2 check-signal-layers check-signal-layers-case check-grid \

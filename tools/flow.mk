@@ -16,7 +16,7 @@ FLOW_LEFS = $(FLOW_WORK)/lefs.txt
 # The stock flow would run synthesis again on every call unless make takes
 # its netlist and SDC as old (-o, full paths). The copies below are made here
 # instead, and every later stage is removed whenever they change.
-FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+FLOW_MAKE = $(MAKE) -j 1 --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \

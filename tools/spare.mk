@@ -11,7 +11,7 @@ SPARE_FLOW_WORK = $(abspath $(SPARE_DIR_BUILD)/flow)
 SPARE_RESULTS = $(SPARE_FLOW_WORK)/results/ihp-sg13g2/tcc/spare
 SPARE_LOGS = $(SPARE_FLOW_WORK)/logs/ihp-sg13g2/tcc/spare
 SPARE_REPORT_DIR = $(SPARE_FLOW_WORK)/edit
-SPARE_FLOW_MAKE = $(MAKE) --no-print-directory -C $(SPARE_FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+SPARE_FLOW_MAKE = $(MAKE) -j 1 --no-print-directory -C $(SPARE_FLOW_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(SPARE_FLOW_WORK) FLOW_VARIANT=spare \
   OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(ECO_DIR_BUILD)/synth/tcc_chip.v) SDC_FILE=$(abspath $(FLOW_SDC))
@@ -143,7 +143,7 @@ SPARE_OWN = TM2_GDS=$(SPARE_GDS) SIGNAL_DEF=$(SPARE_FLOW_WORK)/6_final.def GRID_
 
 signoff-spare: spare-gds eco-synth eco-src
 	signoff run $(SPARE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SPARE_SIGNOFF_OUT)
-	$(MAKE) signoff-spare-own
+	$(MAKE) -j 1 signoff-spare-own
 
 signoff-spare-own: check-spares check-spares-cases spare-check-scan spare-xprop spare-equiv
 	@$(MAKE) --no-print-directory check-tm2 check-signal-layers check-signal-layers-case check-grid \
@@ -158,7 +158,7 @@ spare-handoff: spare-gds spare-route-timing
 DECAP_TRIAL_DIR = $(abspath build/decap_trial)
 DECAP_TRIAL_WORK = $(DECAP_TRIAL_DIR)/flow
 DECAP_TRIAL_RESULTS = $(DECAP_TRIAL_WORK)/results/ihp-sg13g2/tcc/trial
-DECAP_TRIAL_FLOW_MAKE = $(MAKE) --no-print-directory -C $(DECAP_TRIAL_WORK) -f $(FLOW_HOME)/Makefile \
+DECAP_TRIAL_FLOW_MAKE = $(MAKE) -j 1 --no-print-directory -C $(DECAP_TRIAL_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(DECAP_TRIAL_WORK) FLOW_VARIANT=trial \
   OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_THREADS)
 KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
