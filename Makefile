@@ -94,6 +94,13 @@ $(IMAGE_DIR)/tcc_spare_cells.png: $(SPARE_FLOW_WORK)/6_final.def $(ECO_FLOW_WORK
 	python3 eco/spare_map.py --start $(ECO_FLOW_WORK)/6_final.def --final $(SPARE_FLOW_WORK)/6_final.def \
 	  --lefs $(FLOW_LEFS) --area $(ECO_IMAGE_AREA) --pixel 2 --png $@
 
+# Decap cells of release 1.2 by region and beside the SRAMs, the clock tree and
+# the output stage, with their estimated capacitance
+.PHONY: decap-report
+
+decap-report: $(SPARE_FLOW_WORK)/6_final.def $(FLOW_LEFS)
+	python3 scripts/decap_report.py $(SPARE_FLOW_WORK)/6_final.def --lef $$(cat $(FLOW_LEFS))
+
 # Clock tree, routing and the sealed, filled GDS
 CHIP_GDS = $(FLOW_WORK)/tcc_chip.gds
 DIE_SIZE = $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA *= *//p' flow/config.mk))
@@ -371,6 +378,6 @@ signoff: gds $(FLOW_WORK)/6_final.def
 
 signoff-base: gds $(FLOW_WORK)/6_final.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
-	$(MAKE) signoff-own
+	$(MAKE) -j 1 signoff-own
 
 signoff-own: check-tm2 check-signal-layers check-signal-layers-case check-scan xprop-final xprop-cases check-grid check-grid-cases check-pinout-final timing-doc-cases
