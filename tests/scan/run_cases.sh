@@ -38,6 +38,7 @@ check broken scan_small_broken.v scan_small.json FAIL '^chain 5 position 2: hold
 check stale scan_small.v scan_small_stale.json FAIL 'u_chain_2_old'
 check fanout scan_small.v scan_small.json FAIL 'over the limit of 4' --fanout-limit 4
 check late scan_small_late.v scan_small_late.json FAIL '^chain 3 position 3: holds'
+check spare_chained scan_small.v scan_small.json FAIL 'spare flop inputs are not tied low' --spare 'u_chain_2_1'
 
 echo "cases: $passed passed, $failed failed"
 if [ "$failed" -eq 0 ]; then

@@ -2,6 +2,7 @@
 """Scan shift test"""
 
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -35,12 +36,28 @@ def parse_netlist(path):
     return cells
 
 
-def check_structure(cells, chains, fanout_limit):
+def check_structure(cells, chains, fanout_limit, spare_patterns=()):
     problems = []
     scan_flops = {name for name, (master, _) in cells.items() if SCAN_FLOP.match(master)}
     listed = []
     for chain in chains:
         listed.extend(chain["registers"])
+
+    # spare flops stand in no chain, held in reset with every input tied low
+    spares = {name for name in scan_flops if any(fnmatch.fnmatchcase(name, pattern) for pattern in spare_patterns)}
+    if spares:
+        tied_low = {pins.get("L_LO") for master, pins in cells.values() if master == "sg13g2_tielo"}
+        untied = []
+        for name in sorted(spares):
+            pins = cells[name][1]
+            untied += [f"{name}/{pin}" for pin in ("CLK", "D", "RESET_B", "SCD", "SCE") if pins.get(pin) not in tied_low]
+        chained = sorted(spares & set(listed))
+        if untied:
+            problems.append(f"{len(untied)} spare flop inputs are not tied low, such as {untied[0]}")
+        if chained:
+            problems.append(f"{len(chained)} spare flops are in a chain, such as {chained[0]}")
+        print(f"spare flops: {len(spares)} out of the chains, {len(untied)} inputs not tied low")
+        scan_flops -= spares
     missing = [name for name in listed if name not in scan_flops]
     unlisted = scan_flops - set(listed)
     duplicated = len(listed) - len(set(listed))
@@ -138,6 +155,8 @@ def main():
     parser.add_argument("--chains", default=str(RESULTS / "scan_chains.json"))
     parser.add_argument("--build", default=str(REPO / "build/scan/shift"))
     parser.add_argument("--fanout-limit", type=int, default=8, help="0 skips the enable fanout check")
+    parser.add_argument("--spare", action="append", default=[],
+                        help="name pattern of spare flops, which stand in no chain with every input tied low")
     parser.add_argument("--extra-cycles", type=int, default=256, help="random cycles after the two loads")
     args = parser.parse_args()
 
@@ -178,7 +197,7 @@ def main():
 
     print(f"netlist: {args.netlist}")
     cells = parse_netlist(args.netlist)
-    problems += check_structure(cells, chains, args.fanout_limit)
+    problems += check_structure(cells, chains, args.fanout_limit, args.spare)
     for problem in problems + order_problems:
         print(f"error: {problem}")
     if problems:
