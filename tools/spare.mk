@@ -114,7 +114,7 @@ spare-equiv: $(ECO_SRC)/inputs.sha256 $(SPARE_RESULTS)/6_final.odb
 	  EQUIV_PLACE_DIR=$(SPARE_DIR_BUILD)/equiv SYNTH_SOURCES="$(addprefix $(ECO_SRC)/,$(SYNTH_SOURCES))"
 
 spare-check-scan: $(SPARE_RESULTS)/6_final.odb
-	python3 tests/scan/run_shift.py --netlist $(SPARE_NETLIST) \
+	python3 tests/scan/run_shift.py --netlist $(SPARE_NETLIST) --spare 'spare_c*' \
 	  --chains $(SPARE_RESULTS)/scan_chains.json --build $(SPARE_DIR_BUILD)/scan
 
 spare-xprop: $(SPARE_RESULTS)/6_final.odb
