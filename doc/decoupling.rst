@@ -122,13 +122,32 @@ bond wires and package has at most 0.47 nH. Choose the package accordingly.
 Placed in release 1.2
 ---------------------
 
-======================================= ===========================================
-Figure                                  Release 1.2
-======================================= ===========================================
-``sg13g2_decap_8`` and ``_4`` placed    N and N cells, from run ...
-Capacitance placed (model, slow)        C nF against 4.06 nF needed, from run ...
-Droop, pads at the mean current only    V mV against 54 mV, from run ...
-Largest supply loop for 54 mV           L nH, from run ...
-Decap leakage, typical                  P uW, from run ...
-Free sites left, rows with no room      N sites, regions ..., from run ...
-======================================= ===========================================
+Release 1.2 fills every free gap of four sites or more with decap cells
+(``doc/spare_cells.rst``). The figures below come from its final DEF in
+run signoff_spare_1 (``make decap-report``) and the per-cell values above,
+and are estimates.
+
+============================================ ==========================================
+Figure                                       Release 1.2
+============================================ ==========================================
+``sg13g2_decap_8`` and ``sg13g2_decap_4``    24,176 and 4,735 cells
+Capacitance placed (model, slow)             0.898 nF, 22% of the 4.06 nF needed
+With the counted idle capacitance            1.117 nF
+Droop, pads at the mean current only         207 mV against the 54 mV bar
+Largest supply loop that keeps 54 mV         0.45 nH
+Decap leakage, slow / typical / fast         5.2 / 21.0 / 78.0 uW
+Rows left to fill cells (gaps under four     3.2% of the West strip's rows, 4.2% of
+sites)                                       the elbow's, 3.9% of the South strip's
+============================================ ==========================================
+
+Every row has decap cells wherever it had room. The SRAMs' pin edges have
+1,297 decap cells within 30 um (0.040 nF), the 584 clock-tree buffers have
+4,941 within 10 um (0.150 nF), of which 10 buffers have none that near, and
+the 68 output-stage registers have 269 within 10 um, 18 of them none. Those
+cells sit in rows that the logic fills. Sign-off counts the decap cells'
+leakage in the chip's power (5.24 uW at the slow corner in run
+spare_dev_1).
+
+The bar is not met by the die alone, so the 54 mV rests on the package:
+choose one whose supply loop through the twelve core pads stays under
+0.45 nH, or add decoupling on the package.

@@ -107,18 +107,25 @@ named ``spare_cNN_tie_J`` and their nets ``spare_cNN_low_J``.
 The tie nets were to run on Metal1 and Metal2 only. Their global route was
 held to those layers and they were routed first, but the router still took
 most of them onto Metal3, and some onto Metal4 and Metal5 (tools/README.rst
-has the attempts). Every spare input is reached through a Via1 and a
-Metal2 segment at its pin, where the procedure below cuts it. The check
+has the attempts). The router's lowest layer is Metal2, so it reaches
+every spare input from Metal2 through a Via1, and the procedure below cuts
+the tie there. The check
 ``make check-spares`` reports the layers, and the miss stands as an open
 item (``spare_tie_net_layers``).
 
 Decap cells
 -----------
 
-Once the clusters are legalised, the free row space takes the kit's decap
-cells (``sg13g2_decap_8`` and then ``sg13g2_decap_4``), and the gaps that
-are too narrow for them take fill cells. The need and the capacitance
-placed are derived in the decoupling document.
+Once the clusters are placed, every free gap of four sites or more takes
+the kit's decap cells (``sg13g2_decap_8``, then ``sg13g2_decap_4``), and the
+gaps that are too narrow take fill cells. The need is far above what the
+rows can hold, so no gap is left for later: the rows beside the SRAMs'
+pin edges, the clock-tree buffers and the output stage are filled first
+in the sense that none of them is skipped, and ``make decap-report`` counts
+the decap cells there and in each strip. The decap trial showed that the
+kit's decap cells may abut any routed logic cell (``runs/decap_trial.rst``),
+so no placement rule applies. The need and the capacitance placed are in
+the decoupling document.
 
 Estimate
 --------
@@ -140,6 +147,37 @@ nets routed again                   about 550      about 310 new tie nets and ab
                                                    nets that the router moves to reach the
                                                    spare pins
 =================================== ============== =============================================
+
+How the checks see the spare cells
+----------------------------------
+
+The spare and tie cells are in the final netlist and the layout, and the
+decap cells in the layout only, as physical cells. In release 1.2's dev
+sign-off (run spare_dev_1) they showed up as follows.
+
+=================== ===========================================================
+Check               What it reports of the spare cells
+=================== ===========================================================
+frozen              ``clock_tree`` and ``logic`` list the 130 spare flip-flops
+                    as added registers. The configuration excepts
+                    ``spare_c*`` with that reason, and every other cell, net
+                    and place of release 1.1 must be unchanged.
+goals               ``cells_added`` counts the 845 spare and 325 tie cells,
+                    not the decap cells, which the spare check counts.
+equiv, rtl          pass; a spare has no path to an output or a register of
+                    the design, so nothing is compared for it.
+structure           passes; the spares' open outputs and tied inputs raise no
+                    item (no undriven pin, no loop, no constant output).
+placement, lvs      pass with every spare, tie and decap cell in place and in
+                    the extracted layout.
+power               counts the spare flip-flops as registers, with no
+                    activity; the decap cells add their leakage.
+=================== ===========================================================
+
+The spare check (``make check-spares``) covers what sign-off does not
+judge: the recipe in every cluster, the ties, the open outputs, no spare on
+a clock or scan net, the coverage for each kind and the decap count.
+
 Metal-only change
 -----------------
 

@@ -12,79 +12,96 @@ SRAMs left out), and area the standard-cell area of the final DEF without
 fill, as sign-off's ``cell_area_um2`` reports it. n/r: not reported by that
 run.
 
-============= ================================ ========= ========= ======== ========= ==== ============ ======= =========
-Run           Change                           Stage     WNS (ns)  TNS (ns) Hold (ns) DRC  Overflow     Cells   Area
-                                                                                                                (um2)
-============= ================================ ========= ========= ======== ========= ==== ============ ======= =========
-place_1       first full-size netlist,         3_5       -1.764    n/r      n/r       n/r  GPL 0.0997   22,349  n/r
-              NUM_GROUPS 10
-place_2       3-operand final add in the trees 3_5       -2.174    n/r      n/r       n/r  GPL 0.0997   22,396  n/r
-place_3       add split across both tree       3_5       -6.909    -25.242  -0.042    n/r  GPL 0.0990   n/r     n/r
-              stages, synthesis for speed
-              with a 1 ns margin
-place_4       post-place timing repair         3_6       +0.422    0.000    +0.084    n/r  GPL 0.0990   n/r     n/r
-place_5       scan links bounded as crossings  3_6       +0.151    0.000    +0.084    n/r  GPL 0.0990   22,621  n/r
-route_1       clock tree to sealed GDS, from   final     +0.263    0.000    +0.023    0    GRT 15 edges 22,621  n/r
-              place_5
-place_6       elbow spread (density 0.1 above  3_6       +0.370    0.000    +0.086    n/r  n/r          22,621  n/r
-              the least), port and ring
-              clocks cut from OUT_CLK_PORT in
-              the flow
-signoff_1     full sign-off of the sealed GDS  final     +0.409    n/r      -0.018    33   GRT 18 edges 22,621  440,065
-              of place_6's flow; scan -0.247
-route_2       strong ends on the balance       final     +0.291    n/r      +0.122    n/r  n/r          22,621  442,342
-              chains, repair on the routed
-              layout; sign-off slack, clocks
-              and electrical only
-route_3       pad links as fingers of at most  final     +0.317    0.000    +0.123    n/r  GRT 21 edges 22,621  442,345
-              28 um; sign-off slack, clocks
-              and electrical only
-signoff_2     full sign-off of route_3's       final     +0.317    0.000    +0.123    27   GRT 21 edges 22,621  442,345
-              sealed GDS; no front-end fill
-signoff_3     front-end fill in the GDS; full  final     +0.317    0.000    +0.123    0    GRT 21 edges 22,621  442,345
-              sign-off with --record
-signoff_4     full sign-off after the rows     final     +0.317    0.000    +0.123    0    GRT 21 edges 22,621  442,345
-              were removed: SIGNOFF OPEN
-scan_order    falling-edge registers at the    final     -0.076    -0.076   +0.114    n/r  GRT 168      22,621  447,456
-              chain heads; sign-off slack                                                  edges
-              only
-route_4       no rows in the channel beside    final     +0.441    0.000    +0.120    n/r  GRT 0        22,621  n/r
-              lane A, functional setup repair
-              on the routed layout
-route_6       route_5 with the bond pads 5 um  final     n/r       n/r      n/r       n/r  GRT 1 edge   22,621  n/r
-              out and bridged: final
-              extraction refused (RCX-0577)
-route_5       channel, scan order and repair   final     +0.514    0.000    +0.141    n/r  GRT 0        22,621  438,784
-              margins 0.5 and 0.08 ns
-signoff_5     full sign-off of route_5 on a    final     +0.514    0.000    +0.123    0    GRT 0        22,621  438,818
-              clean checkout: slew on an SRAM
-              pin 0.726 of 0.595 ns
-signoff_6     SRAM input drivers kept by the   final     +0.514    0.000    +0.123    0    GRT 0        22,621  438,818
-              hold pass; clean checkout,
-              --record: SIGNOFF OPEN
-signoff_7     release 1.0, clean checkout of   final     +0.514    0.000    +0.123    0    GRT 0        22,621  438,818
-              fd58a77: SIGNOFF OPEN; release
-              bars: FAIL on the tool: row
-eco_1         group threshold ECO on           final     -3.590    -94.326  n/r       n/r  incremental  22,961  n/r
-              signoff_7's layout, logic built
-              for area (repair-pass figures)
-eco_2         logic built for speed, wires     final     +0.503    0.000    +0.126    n/r  incremental  22,961  n/r
-              buffered every 400 um
-eco_3         no wire-length limit; sign-off   final     +0.508    0.000    +0.123    0    incremental  22,961  443,305
-              of layout, logic and timing
-eco_4         old cells held in the edit       final     +0.503    0.000    +0.126    n/r  incremental  22,961  443,323
-eco_5         untouched nets held in the       final     +0.507    0.000    +0.126    n/r  incremental  22,961  n/r
-              route, no global-route antenna
-              repair
-eco_6         old cells held through the       final     +0.504    0.000    +0.126    n/r  incremental  22,961  n/r
-              repair passes
-eco_7         functional pass at 0.2 ns        final     +0.205    0.000    +0.126    n/r  incremental  22,961  n/r
-signoff_8     release 1.0 rebuilt by make      final     +0.514    0.000    +0.123    0    GRT 0        22,621  438,818
-              signoff on a clean checkout of
-              bb047d5: SIGNOFF OPEN
-signoff_eco_1 release 1.1, the ECO of the      final     +0.205    0.000    +0.123    0    incremental  22,961  443,307
-              same make run: SIGNOFF OPEN
-============= ================================ ========= ========= ======== ========= ==== ============ ======= =========
+=============== ================================ ========= ========= ======== ========= ==== ============ ======= =========
+Run             Change                           Stage     WNS (ns)  TNS (ns) Hold (ns) DRC  Overflow     Cells   Area
+                                                                                                                  (um2)
+=============== ================================ ========= ========= ======== ========= ==== ============ ======= =========
+place_1         first full-size netlist,         3_5       -1.764    n/r      n/r       n/r  GPL 0.0997   22,349  n/r
+                NUM_GROUPS 10
+place_2         3-operand final add in the trees 3_5       -2.174    n/r      n/r       n/r  GPL 0.0997   22,396  n/r
+place_3         add split across both tree       3_5       -6.909    -25.242  -0.042    n/r  GPL 0.0990   n/r     n/r
+                stages, synthesis for speed
+                with a 1 ns margin
+place_4         post-place timing repair         3_6       +0.422    0.000    +0.084    n/r  GPL 0.0990   n/r     n/r
+place_5         scan links bounded as crossings  3_6       +0.151    0.000    +0.084    n/r  GPL 0.0990   22,621  n/r
+route_1         clock tree to sealed GDS, from   final     +0.263    0.000    +0.023    0    GRT 15 edges 22,621  n/r
+                place_5
+place_6         elbow spread (density 0.1 above  3_6       +0.370    0.000    +0.086    n/r  n/r          22,621  n/r
+                the least), port and ring
+                clocks cut from OUT_CLK_PORT in
+                the flow
+signoff_1       full sign-off of the sealed GDS  final     +0.409    n/r      -0.018    33   GRT 18 edges 22,621  440,065
+                of place_6's flow; scan -0.247
+route_2         strong ends on the balance       final     +0.291    n/r      +0.122    n/r  n/r          22,621  442,342
+                chains, repair on the routed
+                layout; sign-off slack, clocks
+                and electrical only
+route_3         pad links as fingers of at most  final     +0.317    0.000    +0.123    n/r  GRT 21 edges 22,621  442,345
+                28 um; sign-off slack, clocks
+                and electrical only
+signoff_2       full sign-off of route_3's       final     +0.317    0.000    +0.123    27   GRT 21 edges 22,621  442,345
+                sealed GDS; no front-end fill
+signoff_3       front-end fill in the GDS; full  final     +0.317    0.000    +0.123    0    GRT 21 edges 22,621  442,345
+                sign-off with --record
+signoff_4       full sign-off after the rows     final     +0.317    0.000    +0.123    0    GRT 21 edges 22,621  442,345
+                were removed: SIGNOFF OPEN
+scan_order      falling-edge registers at the    final     -0.076    -0.076   +0.114    n/r  GRT 168      22,621  447,456
+                chain heads; sign-off slack                                                  edges
+                only
+route_4         no rows in the channel beside    final     +0.441    0.000    +0.120    n/r  GRT 0        22,621  n/r
+                lane A, functional setup repair
+                on the routed layout
+route_6         route_5 with the bond pads 5 um  final     n/r       n/r      n/r       n/r  GRT 1 edge   22,621  n/r
+                out and bridged: final
+                extraction refused (RCX-0577)
+route_5         channel, scan order and repair   final     +0.514    0.000    +0.141    n/r  GRT 0        22,621  438,784
+                margins 0.5 and 0.08 ns
+signoff_5       full sign-off of route_5 on a    final     +0.514    0.000    +0.123    0    GRT 0        22,621  438,818
+                clean checkout: slew on an SRAM
+                pin 0.726 of 0.595 ns
+signoff_6       SRAM input drivers kept by the   final     +0.514    0.000    +0.123    0    GRT 0        22,621  438,818
+                hold pass; clean checkout,
+                --record: SIGNOFF OPEN
+signoff_7       release 1.0, clean checkout of   final     +0.514    0.000    +0.123    0    GRT 0        22,621  438,818
+                fd58a77: SIGNOFF OPEN; release
+                bars: FAIL on the tool: row
+eco_1           group threshold ECO on           final     -3.590    -94.326  n/r       n/r  incremental  22,961  n/r
+                signoff_7's layout, logic built
+                for area (repair-pass figures)
+eco_2           logic built for speed, wires     final     +0.503    0.000    +0.126    n/r  incremental  22,961  n/r
+                buffered every 400 um
+eco_3           no wire-length limit; sign-off   final     +0.508    0.000    +0.123    0    incremental  22,961  443,305
+                of layout, logic and timing
+eco_4           old cells held in the edit       final     +0.503    0.000    +0.126    n/r  incremental  22,961  443,323
+eco_5           untouched nets held in the       final     +0.507    0.000    +0.126    n/r  incremental  22,961  n/r
+                route, no global-route antenna
+                repair
+eco_6           old cells held through the       final     +0.504    0.000    +0.126    n/r  incremental  22,961  n/r
+                repair passes
+eco_7           functional pass at 0.2 ns        final     +0.205    0.000    +0.126    n/r  incremental  22,961  n/r
+signoff_8       release 1.0 rebuilt by make      final     +0.514    0.000    +0.123    0    GRT 0        22,621  438,818
+                signoff on a clean checkout of
+                bb047d5: SIGNOFF OPEN
+signoff_eco_1   release 1.1, the ECO of the      final     +0.205    0.000    +0.123    0    incremental  22,961  443,307
+                same make run: SIGNOFF OPEN
+decap_trial     decap cells as the platform's    final     n/r       n/r      n/r       0    n/r          22,961  n/r
+                fill on release 1.1's layout;
+                Metal1, Via1 and sign-off DRC
+spare_dev_1     spare and decap edit on          final     +0.181    0.000    +0.124    0    incremental  22,961  460,997
+                signoff_eco_1's layout, tie
+                nets routed without timing
+spare_dev_2     tie nets routed with the slow    final     +0.199    0.000    n/r       n/r  incremental  22,961  n/r
+                corner loaded (OpenROAD's
+                extraction)
+signoff_9       release 1.0, make signoff on a   final     +0.514    0.000    +0.123    0    GRT 0        22,621  438,818
+                clean checkout of a1afd2d:
+                SIGNOFF OPEN
+signoff_eco_2   release 1.1 of the same run:     final     +0.205    0.000    +0.123    0    incremental  22,961  443,307
+                SIGNOFF OPEN
+signoff_spare_1 release 1.2 of the same run:     final     +0.199    0.000    +0.124    0    incremental  22,961  460,997
+                SIGNOFF OPEN; its scan shift
+                stopped make (spare flops)
+=============== ================================ ========= ========= ======== ========= ==== ============ ======= =========
 
 The eco runs edit signoff_7's routed layout and route only the changed nets
 incrementally, so they have no global-route overflow figure. Their timing
@@ -101,7 +118,10 @@ signoff_2), ``signoff_3.rst`` (signoff_3 and signoff_4),
 overflow), ``signoff_5.rst`` (signoff_5 and signoff_6), ``release_1.rst``
 (signoff_7 and the release bars), ``kit_drc.rst`` (the kit's own pad and pin-grid rules),
 ``threshold_eco.rst`` (eco_1 to eco_7, the trial edits of the group threshold ECO) and
-``release_1_1.rst`` (signoff_8 and signoff_eco_1, with the ECO's release bars).
+``release_1_1.rst`` (signoff_8 and signoff_eco_1, with the ECO's release bars),
+``decap_trial.rst`` (decap_trial) and ``release_1_2.rst`` (spare_dev_1,
+spare_dev_2, signoff_9, signoff_eco_2, signoff_spare_1 and the later clean
+run, with release 1.2's release bars).
 ``grid_1.rst``, ``grid_2.rst`` and ``grid_3.rst`` hold the grid's current
 and drop on the tables of signoff_1, signoff_2 and signoff_6. ``signoff.csv`` holds the figures of the
 last full run made with the sign-off command's ``--record`` option; later

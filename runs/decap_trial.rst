@@ -33,8 +33,8 @@ Checks
 Check                                      Release 1.1       Trial
 ========================================== ================= ==============
 Kit's ``run_drc.py``, tables ``metal1``    0 markers, 89 s   0 markers, 104 s
-and ``via1`` (``--no_density
---no_offgrid``)
+and ``via1``, without density and
+off-grid rules
 Sign-off's drc check on a trial            (signoff_eco_1:   0 spacing,
 configuration (862 rules)                  0 markers)        width or area
                                                              markers
