@@ -148,6 +148,28 @@ nets routed again                   about 550      about 310 new tie nets and ab
                                                    spare pins
 =================================== ============== =============================================
 
+Result
+------
+
+Release 1.2's sign-off (run signoff_spare_1, and signoff_spare_2 with the
+same figures) measured against the estimate:
+
+=================== ============ ==============================================
+Figure              Measured     Estimate
+=================== ============ ==============================================
+spare cells         845          about 870
+tie cells           325          about 310
+decap cells         28,911       about 29,000
+moved, resized,     0, 0, 0      0
+removed
+nets routed again   580          about 550 (the 580 are 325 tie nets and 255
+                                 old nets that the router moved)
+=================== ============ ==============================================
+
+Every logic cell has each kind within 149.0 um (the buffer's worst case),
+and the functional setup slack at the slow corner went from +0.205 to
++0.199 ns. The run record is ``runs/release_1_2.rst``.
+
 How the checks see the spare cells
 ----------------------------------
 

@@ -101,6 +101,14 @@ signoff_eco_2   release 1.1 of the same run:     final     +0.205    0.000    +0
 signoff_spare_1 release 1.2 of the same run:     final     +0.199    0.000    +0.124    0    incremental  22,961  460,997
                 SIGNOFF OPEN; its scan shift
                 stopped make (spare flops)
+signoff_10      make signoff on a clean          final     +0.514    0.000    +0.123    0    GRT 0        22,621  438,818
+                checkout of 89e908a, release
+                1.0: SIGNOFF OPEN
+signoff_eco_3   release 1.1 of the same run:     final     +0.205    0.000    +0.123    0    incremental  22,961  443,307
+                SIGNOFF OPEN
+signoff_spare_2 release 1.2 of the same run:     final     +0.199    0.000    +0.124    0    incremental  22,961  460,997
+                SIGNOFF OPEN, every own check
+                passed or open on its row
 =============== ================================ ========= ========= ======== ========= ==== ============ ======= =========
 
 The eco runs edit signoff_7's routed layout and route only the changed nets
@@ -120,8 +128,8 @@ overflow), ``signoff_5.rst`` (signoff_5 and signoff_6), ``release_1.rst``
 ``threshold_eco.rst`` (eco_1 to eco_7, the trial edits of the group threshold ECO) and
 ``release_1_1.rst`` (signoff_8 and signoff_eco_1, with the ECO's release bars),
 ``decap_trial.rst`` (decap_trial) and ``release_1_2.rst`` (spare_dev_1,
-spare_dev_2, signoff_9, signoff_eco_2, signoff_spare_1 and the later clean
-run, with release 1.2's release bars).
+spare_dev_2, signoff_9 to signoff_10, signoff_eco_2 and signoff_eco_3,
+signoff_spare_1 and signoff_spare_2, with release 1.2's release bars).
 ``grid_1.rst``, ``grid_2.rst`` and ``grid_3.rst`` hold the grid's current
 and drop on the tables of signoff_1, signoff_2 and signoff_6. ``signoff.csv`` holds the figures of the
 last full run made with the sign-off command's ``--record`` option; later

@@ -75,6 +75,14 @@ Two clean runs of ``make signoff`` stopped before the sign-offs of releases
   release 1.2's own checks ran in the same build with ``make
   signoff-spare-own`` at commit 89e908a. The figures below are of this run.
 
+The run that the README gives, commit 89e908a (runs signoff_10,
+signoff_eco_3 and signoff_spare_2): ``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=3`` on a clean checkout with an empty
+build folder ended with exit 0 in 85 min 20 s, beside the release bars of
+signoff_spare_1 and a CI run. Every figure of its three reports equals
+the first run's, and every own check of the three releases passed, the
+spare check as SPARE CHECK OPEN on its pending row.
+
 Verdicts
 --------
 
@@ -188,3 +196,32 @@ Layout
 ``runs/tcc_spare_cells.png`` marks the spare cells red, the tie cells
 orange and the decap cells green over release 1.2's core (2 um a pixel);
 no old cell moved. ``runs/tcc_spare_route.png`` is the routed chip.
+
+Hand-off views and release bars
+-------------------------------
+
+``make spare-handoff`` in the build of signoff_spare_1 wrote release 1.2's
+views into ``build/spare/handoff`` (sealed GDS, LEF, netlist, OpenROAD's
+SPEF and a Liberty model at the slow and fast corners, each corner in a
+session of its own, and the resolved SDC of each mode) and read them back:
+HANDOFF CHECK PASS, and the Liberty check failed on each planted copy. It
+took 3.6 min.
+
+``signoff run signoff/tcc_spare.toml --release -j 4`` on the same build
+(52 min)::
+
+   FAIL  routing      4 of 5 items passed
+           fail top_layer: 68 nets above Metal5: A_CLK on TopMetal2 at 105.000 1331.000 um, ...
+   PASS  mutants      2 of 2 items passed
+           note: survivor 90 (control): ... u_lane_a.bist_read stuck at 1 ...
+           note: survivor 94 (control): ... 'element == 3'd5' stuck at 0 ...
+   PASS  record       19 of 19 items passed
+   SIGNOFF FAIL tcc_spare (not signed off): 30 passed; failed: routing
+
+A release allows no open item, so the ``tool:`` row fails it, as it did
+release 1.0 and release 1.1. The record (19 figures within 2% of
+``runs/signoff.csv``) and the goals pass. The control mutants are 18 of 20
+by the project's own bench at a release, as for release 1.1: 94 is caught
+by the memory fault bench, which is an extra bench, and 90 by none. Its
+DRC left out the kit's extra rules at release, which the full run
+included (0 markers).

@@ -33,3 +33,20 @@ tcc_eco,setup_slack_ns,0.205024
 tcc_eco,synth_cells,25015
 tcc_eco,timed_endpoints,34350
 tcc_eco,wire_length_um,1.94942e+06
+tcc_spare,bench_cycles_per_result,3
+tcc_spare,bench_latency_cycles,21.53
+tcc_spare,bench_workload_end_ns,1.2096e+06
+tcc_spare,bench_workload_start_ns,1.17217e+06
+tcc_spare,cell_area_um2,460997
+tcc_spare,core_area_um2,2.16187e+06
+tcc_spare,die_area_um2,5.8564e+06
+tcc_spare,excepted_endpoints,1220
+tcc_spare,exceptions,23
+tcc_spare,hold_slack_ns,0.124388
+tcc_spare,max_delays_ns,8
+tcc_spare,period_ns,8.3167
+tcc_spare,power_mw,54.1759
+tcc_spare,setup_slack_ns,0.199422
+tcc_spare,synth_cells,25015
+tcc_spare,timed_endpoints,34350
+tcc_spare,wire_length_um,1.95697e+06
