@@ -116,12 +116,18 @@ modes = ["capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
-# Memories
+# Memories, on the kit's models with the March C- monitor bound to their
+# BIST pins, so that every simulation of RTL or netlist checks the BIST's
+# accesses while the bench itself stays at the chip's pins
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+         "tb/tcc_march_monitor.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
 
 # Memory BIST with a planted fault in each SRAM, on SRAM models of its own
 [[extra_bench]]
@@ -129,7 +135,8 @@ top = "tcc_bist_fault_tb"
 files = ["tests/cases/sram_fault/sram_fault_pkg.sv", "tests/cases/sram_fault/sram_fault_model.sv",
          "tests/cases/sram_fault/sram_fault_256x32.sv", "tests/cases/sram_fault/sram_fault_512x32.sv",
          "model/tcc_model_pkg.sv", "tb/tcc_tb_pkg.sv", "tb/tcc_port_driver.sv", "tb/tcc_ring_driver.sv",
-         "tb/tcc_ring_monitor.sv", "tb/tcc_pin_assertions.sv", "tb/tcc_bist_fault_tb.sv"]
+         "tb/tcc_ring_monitor.sv", "tb/tcc_pin_assertions.sv", "tb/tcc_march_monitor.sv",
+         "tb/tcc_bist_fault_tb.sv"]
 plusargs = ["+test=faults +seed=1"]
 timescale = "1ns/1ps"
 

@@ -144,12 +144,18 @@ modes = ["capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
-# Memories
+# Memories, on the kit's models with the March C- monitor bound to their
+# BIST pins, so that every simulation of RTL or netlist checks the BIST's
+# accesses while the bench itself stays at the chip's pins
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+         "build/eco/src/tb/tcc_march_monitor.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
 
 # Memory BIST with a planted fault in each SRAM, on SRAM models of its own
 [[extra_bench]]
@@ -161,7 +167,7 @@ files = ["build/eco/src/tests/cases/sram_fault/sram_fault_pkg.sv",
          "build/eco/src/model/tcc_model_pkg.sv", "build/eco/src/tb/tcc_tb_pkg.sv",
          "build/eco/src/tb/tcc_port_driver.sv", "build/eco/src/tb/tcc_ring_driver.sv",
          "build/eco/src/tb/tcc_ring_monitor.sv", "build/eco/src/tb/tcc_pin_assertions.sv",
-         "build/eco/src/tb/tcc_bist_fault_tb.sv"]
+         "build/eco/src/tb/tcc_march_monitor.sv", "build/eco/src/tb/tcc_bist_fault_tb.sv"]
 plusargs = ["+test=faults +seed=1"]
 timescale = "1ns/1ps"
 
