@@ -19,7 +19,7 @@ BISTFAULT_FILES = \
   $(BISTFAULT_CASES)/sram_fault_256x32.sv \
   $(BISTFAULT_CASES)/sram_fault_512x32.sv \
   model/tcc_model_pkg.sv tb/tcc_tb_pkg.sv tb/tcc_port_driver.sv tb/tcc_ring_driver.sv \
-  tb/tcc_ring_monitor.sv tb/tcc_pin_assertions.sv tb/tcc_bist_fault_tb.sv
+  tb/tcc_ring_monitor.sv tb/tcc_pin_assertions.sv tb/tcc_march_monitor.sv tb/tcc_bist_fault_tb.sv
 BISTFAULT_BENCH = $(BISTFAULT_DIR)/obj/tcc_bist_fault_tb
 
 # The sign-off's bench options, so that the runs compare
