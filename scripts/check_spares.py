@@ -68,6 +68,7 @@ class Report:
         self.figures = {}
         self.pending = {}
         self.pending_path = None
+        self.used = None
 
     def note(self, text):
         print(f"spare check: {text}", flush=True)
@@ -117,6 +118,23 @@ def read_pending(path):
                 raise ReadError(f"{path} line {number} is not '<key>  <reason>': {line.strip()[:80]}")
             rows[key] = reason.strip()
     return rows
+
+
+# Read the used spares, one '<instance> <master> <role>' a line
+def read_used(path):
+    entries = []
+    unparsed = []
+    with open(path) as used:
+        for number, line in enumerate(used, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            fields = text.split(None, 2)
+            if len(fields) < 3:
+                unparsed.append(f"{path} line {number} is not '<instance> <master> <role>': {text[:80]}")
+                continue
+            entries.append((number, fields[0], fields[1], fields[2]))
+    return entries, unparsed
 
 
 def read_recipe(path):
@@ -451,6 +469,8 @@ class Design:
                               for kind, cells in kinds.items() for cell in cells}
         self.spare_cells = {name: cell for name, cell in self.cluster_cells.items() if cell[1] != TIE_KIND}
         self.tie_cells = {name: cell for name, cell in self.cluster_cells.items() if cell[1] == TIE_KIND}
+        self.used = {}
+        self.tied_pins = {}
         self.tie_nets = {}
         self.candidates = {net for net in layout.net_pins if TIE_NET.match(net)}
         self.candidates |= {layout.instance_pins[name][TIE_PIN] for name in self.tie_cells
@@ -458,6 +478,19 @@ class Design:
 
     def net_of(self, instance, pin):
         return self.layout.instance_pins.get(instance, {}).get(pin)
+
+    def loads(self, instance, pin):
+        net = self.net_of(instance, pin)
+        return len(self.layout.net_pins.get(net, [])) - 1 if net else 0
+
+    def unused_spares(self):
+        return {name: cell for name, cell in self.spare_cells.items() if name not in self.used}
+
+    def used_note(self, what):
+        if not self.used:
+            return ""
+        cells = "spare" if len(self.used) == 1 else "spares"
+        return f", {what} of {len(self.used)} used {cells} not checked"
 
 
 def check_clusters(design, report, expected):
@@ -536,6 +569,63 @@ def check_regions(design, report, recipe, region):
     report.result("regions", not problems, f"{len(design.cluster_cells)} cluster cells, {text}", problems)
 
 
+def check_used(design, report, recipe, entries, unparsed):
+    problems = list(unparsed)
+    seen = set()
+    for number, name, master, role in entries:
+        cell = design.cluster_cells.get(name)
+        if name in seen:
+            problems.append(f"{name} is listed twice (line {number})")
+            continue
+        seen.add(name)
+        if name not in design.layout.components:
+            problems.append(f"{name} is not in the layout")
+        elif cell is None:
+            problems.append(f"{name} ({design.layout.components[name][0]}) is not a spare cluster cell")
+        elif cell[1] == TIE_KIND:
+            # A tie cell is listed only to hold a design pin low, named as 'tie INSTANCE/PIN'
+            tied = re.fullmatch(r"tie (\S+)/(\S+)\b.*", role)
+            if master != TIE_MASTER or not tied:
+                problems.append(f"{name} is a tie cell, listed without 'tie INSTANCE/PIN' as its role")
+            elif tied.group(2) not in design.layout.instance_pins.get(tied.group(1), {}):
+                problems.append(f"{name} ties {tied.group(1)}/{tied.group(2)}, which the layout does not have")
+            else:
+                design.tied_pins.setdefault(name, set()).add((tied.group(1), tied.group(2)))
+                report.note(f"used {name} {master}: {role}")
+        elif cell[2] != master:
+            problems.append(f"{name} is {cell[2]}, listed as {master}")
+        elif not any(design.loads(name, pin) for pin in design.macros[master].signal_pins("OUTPUT", "INOUT")):
+            problems.append(f"{name} is listed as used but its output drives nothing")
+        else:
+            design.used[name] = cell
+            report.note(f"used {name} {master}: {role}")
+
+    # Count the used spares by cluster and kind
+    by_cluster = {}
+    by_kind = dict.fromkeys(recipe, 0)
+    for name, (cluster, kind, _, _) in sorted(design.used.items(), key=lambda item: list(by_kind).index(item[1][1])):
+        counts = by_cluster.setdefault(f"c{cluster:02d}", {})
+        counts[kind] = counts.get(kind, 0) + 1
+        by_kind[kind] += 1
+    for cluster, counts in sorted(by_cluster.items()):
+        report.note(f"used in {cluster}: " + ", ".join(f"{kind} {count}" for kind, count in counts.items()))
+        report.figures[f"used_{cluster}"] = ", ".join(f"{kind} {count}" for kind, count in counts.items())
+    for kind, count in by_kind.items():
+        report.figures[f"used_{kind}"] = count
+    report.figures["used_spares"] = len(design.used)
+    report.used = {"by_cluster": by_cluster, "by_kind": by_kind,
+                   "cells": [{"instance": name, "master": master, "role": role, "line": number}
+                             for number, name, master, role in entries if name in design.used]}
+
+    kinds = ", ".join(f"{kind} {count}" for kind, count in by_kind.items() if count)
+    clusters = "cluster" if len(by_cluster) == 1 else "clusters"
+    text = f"{len(design.used)} of {len(entries)} listed names are used spare cells in {len(by_cluster)} " \
+           f"{clusters}" + (f" ({kinds})" if kinds else "")
+    if problems:
+        text += f", {len(problems)} wrong"
+    report.result("used spares", not problems, text, problems, pendable=False)
+
+
 def check_tie_nets(design, report):
     problems = []
     reaching = 0
@@ -556,7 +646,7 @@ def check_tie_nets(design, report):
         # Check the other pins
         others = []
         for instance, pin in pins:
-            if instance == drivers[0]:
+            if instance == drivers[0] or (instance, pin) in design.tied_pins.get(drivers[0], ()):
                 continue
             cell = design.spare_cells.get(instance)
             if cell is None or design.macros[cell[2]].pins.get(pin) != "INPUT":
@@ -585,7 +675,7 @@ def check_tie_inputs(design, report):
     counts = {"floating": 0, "on another cluster's tie net": 0, "on another net": 0}
     problems = []
     inputs = 0
-    for name, (cluster, _, master, _) in sorted(design.spare_cells.items()):
+    for name, (cluster, _, master, _) in sorted(design.unused_spares().items()):
         for pin in design.macros[master].signal_pins("INPUT"):
             inputs += 1
             net = design.net_of(name, pin)
@@ -606,6 +696,7 @@ def check_tie_inputs(design, report):
     text = f"{inputs - len(problems)} of {inputs} spare input pins on a tie net of their own cluster"
     if problems:
         text += ", " + ", ".join(f"{count} {reason}" for reason, count in counts.items() if count)
+    text += design.used_note("the inputs")
     report.result("tie inputs", not problems, text, problems)
 
 
@@ -619,17 +710,28 @@ def check_tie_fanout(design, report):
         fanout[name] = len(design.layout.net_pins[net]) - 1 if net else 0
     loads = sorted(fanout.values())
     over = [f"{name} drives {load}" for name, load in sorted(fanout.items()) if load > TIE_FANOUT]
-    idle = loads.count(0)
     report.figures["tie_fanout_max"] = loads[-1]
-    report.result("tie fanout", not over,
-                  f"{len(fanout)} tie cells, {loads[0]} to {loads[-1]} spare inputs each, limit {TIE_FANOUT}"
-                  + (f", {idle} drive nothing" if idle else ""), over)
+
+    # A tie cell left without a load is accepted only where a used spare of its cluster took the loads
+    used_clusters = {cell[0] for cell in design.used.values()}
+    idle = [name for name, load in sorted(fanout.items()) if load == 0]
+    freed = [name for name in idle if design.tie_cells[name][0] in used_clusters]
+    stray = [f"{name} drives nothing, and no spare of c{design.tie_cells[name][0]:02d} is used"
+             for name in idle if name not in freed]
+    if idle or design.used:
+        report.figures["tie_cells_idle"] = len(idle)
+    text = f"{len(fanout)} tie cells, {loads[0]} to {loads[-1]} spare inputs each, limit {TIE_FANOUT}"
+    if freed:
+        text += f", {len(freed)} drive nothing in a cluster with used spares ({', '.join(freed[:5])})"
+    if stray:
+        text += f", {len(stray)} drive nothing in a cluster without used spares"
+    report.result("tie fanout", not over and not stray, text, over + stray)
 
 
 def check_outputs(design, report):
     outputs = 0
     problems = []
-    for name, (_, _, master, _) in sorted(design.spare_cells.items()):
+    for name, (_, _, master, _) in sorted(design.unused_spares().items()):
         for pin in design.macros[master].signal_pins("OUTPUT", "INOUT"):
             outputs += 1
             net = design.net_of(name, pin)
@@ -640,15 +742,17 @@ def check_outputs(design, report):
         return
     report.result("spare outputs", not problems,
                   f"{outputs - len(problems)} of {outputs} spare output pins open"
-                  + (f", {len(problems)} connected" if problems else ""), problems)
+                  + (f", {len(problems)} connected" if problems else "") + design.used_note("the outputs"),
+                  problems)
 
 
 def check_clock_and_scan(design, report):
-    scan_nets, port_found, scan_flops = find_scan_nets(design.layout, design.macros, design.cluster_cells, report)
+    unused = {name for name in design.cluster_cells if name not in design.used}
+    scan_nets, port_found, scan_flops = find_scan_nets(design.layout, design.macros, unused, report)
     clock_nets = {net for net, use in design.layout.net_use.items() if use == "CLOCK"}
     problems = []
     on_clock = on_scan = 0
-    for name in sorted(design.cluster_cells):
+    for name in sorted(unused):
         for pin, net in sorted(design.layout.instance_pins.get(name, {}).items()):
             if net in clock_nets:
                 on_clock += 1
@@ -666,7 +770,8 @@ def check_clock_and_scan(design, report):
         pins = "pin" if on_scan == 1 else "pins"
         report.result("clock and scan nets", not problems,
                       f"{on_scan} cluster {pins} on scan nets and {on_clock} on clock nets "
-                      f"({len(scan_nets)} scan nets, {len(clock_nets)} clock nets)", problems)
+                      f"({len(scan_nets)} scan nets, {len(clock_nets)} clock nets)" + design.used_note("the pins"),
+                      problems)
 
 
 def check_tie_layers(design, report):
@@ -677,8 +782,12 @@ def check_tie_layers(design, report):
     unrouted = 0
     off_layers = set()
     shapes = 0
+    empty = 0
     for net in sorted(design.candidates):
         layers, via_names = design.layout.wiring.get(net, ([], []))
+        if not layers and len(design.layout.net_pins[net]) < 2:
+            empty += 1
+            continue
         if not layers:
             unrouted += 1
             problems.append(f"{net} has no routed wiring")
@@ -693,8 +802,11 @@ def check_tie_layers(design, report):
         if outside:
             off_layers |= outside
             problems.append(f"{net} on {', '.join(sorted(outside))}")
-    text = f"{len(design.candidates) - len(problems)} of {len(design.candidates)} tie nets routed on " \
+    routable = len(design.candidates) - empty
+    text = f"{routable - len(problems)} of {routable} tie nets routed on " \
            f"{', '.join(TIE_LAYERS)} only ({shapes} wires and vias)"
+    if empty:
+        text += f", {empty} with no load and no wiring not counted"
     if off_layers:
         text += f", {len(problems) - unrouted} also on {', '.join(sorted(off_layers))}"
     if unrouted:
@@ -707,7 +819,8 @@ def check_coverage(design, report, recipe, limit):
     logic = []
     unplaced = []
     for name, (master, place) in design.layout.components.items():
-        if name in design.cluster_cells or DECAP.match(name) or master not in design.standard_cells:
+        unused = name in design.cluster_cells and name not in design.used
+        if unused or DECAP.match(name) or master not in design.standard_cells:
             continue
         macro = design.macros[master]
         if not macro.kind.startswith("CORE") or macro.kind in ("CORE SPACER", "CORE ANTENNACELL"):
@@ -717,7 +830,8 @@ def check_coverage(design, report, recipe, limit):
             continue
         logic.append((name,) + centre(place, macro, units))
     report.figures["logic_cells"] = len(logic)
-    report.note(f"coverage of {len(logic)} logic cells, centre to centre")
+    report.note(f"coverage of {len(logic)} logic cells, centre to centre"
+                + (f", by the {len(design.unused_spares())} spare cells not used" if design.used else ""))
     if unplaced or not logic:
         report.result("coverage", False, f"{len(logic)} logic cells placed, {len(unplaced)} not placed", unplaced)
         return
@@ -726,8 +840,8 @@ def check_coverage(design, report, recipe, limit):
 
     for kind in recipe:
         places = [(name,) + centre(cell[3], design.macros[cell[2]], units)
-                  for name, cell in sorted(design.spare_cells.items()) if cell[1] == kind and cell[3]]
-        name = f"coverage {kind}"
+                  for name, cell in sorted(design.unused_spares().items()) if cell[1] == kind and cell[3]]
+        name = f"coverage after use {kind}" if design.used else f"coverage {kind}"
         if not places:
             report.result(name, False, f"no placed spare {kind} in the layout")
             continue
@@ -796,6 +910,9 @@ def run(args, report):
     recipe = read_recipe(args.recipe)
     report.note(f"recipe {args.recipe}: " + ", ".join(f"{kind} {master} x{count}"
                                                         for kind, (master, count) in recipe.items()))
+    if args.used:
+        entries, unparsed = read_used(args.used)
+        report.note(f"used spares {args.used}: {len(entries)} listed")
     macros, sites, vias = {}, {}, {}
     read_lef(args.lef, macros, sites, vias)
     standard_cells = set(macros)
@@ -823,6 +940,8 @@ def run(args, report):
     check_clusters(design, report, args.clusters)
     check_recipe(design, report, recipe)
     check_regions(design, report, recipe, region)
+    if args.used:
+        check_used(design, report, recipe, entries, unparsed)
     check_tie_nets(design, report)
     check_tie_inputs(design, report)
     check_tie_fanout(design, report)
@@ -842,6 +961,8 @@ def write_summary(path, args, report, verdict):
             writer = csv.writer(summary)
             writer.writerow(["name", "status", "value", "pending"])
             writer.writerow(["verdict", verdict, args.layout, args.pending or ""])
+            if args.used:
+                writer.writerow(["used_file", "", args.used, ""])
             for check in report.checks:
                 row = f"open {check['open']}" if "open" in check else \
                     f"stale {check['stale']}" if "stale" in check else ""
@@ -851,11 +972,14 @@ def write_summary(path, args, report, verdict):
         return
     opened = [{"check": check["check"], "pending": check["open"], "reason": report.pending[check["open"]]}
               for check in report.checks if "open" in check]
+    contents = {"layout": args.layout, "recipe": args.recipe, "coverage_limit_um": args.limit,
+                "pending_file": args.pending, "verdict": verdict, "open": opened,
+                "checks": report.checks, "figures": report.figures}
+    if args.used:
+        contents["used_file"] = args.used
+        contents["used"] = report.used
     with open(path, "w") as summary:
-        json.dump({"layout": args.layout, "recipe": args.recipe, "coverage_limit_um": args.limit,
-                   "pending_file": args.pending, "verdict": verdict, "open": opened,
-                   "checks": report.checks, "figures": report.figures},
-                  summary, indent=2)
+        json.dump(contents, summary, indent=2)
         summary.write("\n")
 
 
@@ -879,6 +1003,7 @@ def main():
     parser.add_argument("--clusters", type=int, help="expected number of clusters")
     parser.add_argument("--pending", help="pending file whose spare_<check> rows hold failed checks open")
     parser.add_argument("--summary", help="figures for the run record, JSON or (.csv) CSV")
+    parser.add_argument("--used", help="spares that a change has used, '<instance> <master> <role>' a line")
     args = parser.parse_args()
 
     report = Report()

@@ -4,7 +4,7 @@ set -uo pipefail
 
 here="$(cd "$(dirname "$0")" && pwd)"
 cases="$here/../cases/scan_small"
-build="$here/../../build/scan/cases"
+build="${1:-$here/../../build/scan/cases}"
 passed=0
 failed=0
 
@@ -39,6 +39,17 @@ check stale scan_small.v scan_small_stale.json FAIL 'u_chain_2_old'
 check fanout scan_small.v scan_small.json FAIL 'over the limit of 4' --fanout-limit 4
 check late scan_small_late.v scan_small_late.json FAIL '^chain 3 position 3: holds'
 check spare_chained scan_small.v scan_small.json FAIL 'spare flop inputs are not tied low' --spare 'u_chain_2_1'
+
+# take chain 2 for spare flops, and list all, all but the last, or a flop of another chain as used
+printf 'u_chain_2_%s sg13g2_sdfrbpq_1 register\n' 0 1 2 3 > "$build/used_all.txt"
+head -n 3 "$build/used_all.txt" > "$build/used_part.txt"
+{ cat "$build/used_all.txt"; echo 'u_chain_3_0 sg13g2_sdfrbpq_1 register'; } > "$build/used_other.txt"
+check used_all scan_small.v scan_small.json PASS '^chains: 16 passed, 0 failed' \
+  --spare 'u_chain_2_*' --used "$build/used_all.txt"
+check used_part scan_small.v scan_small.json FAIL 'spare flops are in a chain, such as u_chain_2_3' \
+  --spare 'u_chain_2_*' --used "$build/used_part.txt"
+check used_other scan_small.v scan_small.json FAIL 'used spare u_chain_3_0 is not a spare cell' \
+  --spare 'u_chain_2_*' --used "$build/used_other.txt"
 
 echo "cases: $passed passed, $failed failed"
 if [ "$failed" -eq 0 ]; then

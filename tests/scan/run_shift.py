@@ -36,15 +36,57 @@ def parse_netlist(path):
     return cells
 
 
-def check_structure(cells, chains, fanout_limit, spare_patterns=()):
+def read_used(path):
+    entries = []
+    problems = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        fields = text.split(None, 2)
+        if len(fields) < 3:
+            problems.append(f"{path} line {number} is not '<instance> <master> <role>': {text[:80]}")
+        else:
+            entries.append(fields)
+    return entries, problems
+
+
+def is_spare(name, spare_patterns):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in spare_patterns)
+
+
+# a used spare must be a spare cell of the netlist, and a used spare flop is an ordinary register
+def check_used(cells, used, spare_patterns):
+    problems = []
+    flops = set()
+    seen = set()
+    for name, master, role in used:
+        if name in seen:
+            problems.append(f"used spare {name} is listed twice")
+        elif name not in cells or not is_spare(name, spare_patterns):
+            problems.append(f"used spare {name} is not a spare cell of the netlist")
+        elif cells[name][0] != master:
+            problems.append(f"used spare {name} is {cells[name][0]}, listed as {master}")
+        elif SCAN_FLOP.match(master):
+            flops.add(name)
+            print(f"used spare flop {name}: {role}")
+        seen.add(name)
+    print(f"used spares: {len(used)} listed, {len(flops)} flops among them shift as ordinary registers")
+    return flops, problems
+
+
+def check_structure(cells, chains, fanout_limit, spare_patterns=(), used=None):
     problems = []
     scan_flops = {name for name, (master, _) in cells.items() if SCAN_FLOP.match(master)}
     listed = []
     for chain in chains:
         listed.extend(chain["registers"])
+    used_flops = set()
+    if used is not None:
+        used_flops, problems = check_used(cells, used, spare_patterns)
 
     # spare flops stand in no chain, held in reset with every input tied low
-    spares = {name for name in scan_flops if any(fnmatch.fnmatchcase(name, pattern) for pattern in spare_patterns)}
+    spares = {name for name in scan_flops if is_spare(name, spare_patterns)} - used_flops
     if spares:
         tied_low = {pins.get("L_LO") for master, pins in cells.values() if master == "sg13g2_tielo"}
         untied = []
@@ -157,6 +199,7 @@ def main():
     parser.add_argument("--fanout-limit", type=int, default=8, help="0 skips the enable fanout check")
     parser.add_argument("--spare", action="append", default=[],
                         help="name pattern of spare flops, which stand in no chain with every input tied low")
+    parser.add_argument("--used", help="spares that a change has used, '<instance> <master> <role>' a line")
     parser.add_argument("--extra-cycles", type=int, default=256, help="random cycles after the two loads")
     args = parser.parse_args()
 
@@ -164,7 +207,7 @@ def main():
     args.chains = str(Path(args.chains).resolve())
     build = Path(args.build).resolve()
     build.mkdir(parents=True, exist_ok=True)
-    for path in (args.netlist, args.chains):
+    for path in (args.netlist, args.chains) + ((args.used,) if args.used else ()):
         if not Path(path).is_file():
             print(f"missing {path}")
             print("FAIL")
@@ -197,7 +240,12 @@ def main():
 
     print(f"netlist: {args.netlist}")
     cells = parse_netlist(args.netlist)
-    problems += check_structure(cells, chains, args.fanout_limit, args.spare)
+    used = None
+    if args.used:
+        print(f"used spares: {args.used}")
+        used, unparsed = read_used(args.used)
+        problems += unparsed
+    problems += check_structure(cells, chains, args.fanout_limit, args.spare, used)
     for problem in problems + order_problems:
         print(f"error: {problem}")
     if problems:

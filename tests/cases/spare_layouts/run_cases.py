@@ -23,12 +23,14 @@ VIA = re.compile(r"\)\s+([A-Za-z]\w*)")
 UPPER_LAYERS = ("TopMetal1", "TopMetal2")
 
 
-def run_check(layout, args, log, pending):
+def run_check(layout, args, log, pending, used=None):
     command = [sys.executable, CHECK, layout, args.recipe]
     if args.lef:
         command.append(args.lef)
     if pending:
         command += ["--pending", pending]
+    if used:
+        command += ["--used", used]
     started = time.time()
     result = subprocess.run(command, capture_output=True, text=True)
     with open(log, "w") as log_file:
@@ -81,30 +83,19 @@ def plant_tie_case(good, path, good_line):
     return change, pattern
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Run the spare check on a good DEF and on planted faults.")
-    parser.add_argument("good", help="good routed DEF, which must pass or stand open")
-    parser.add_argument("work", help="folder for the planted DEFs and the logs")
-    parser.add_argument("--recipe", default=os.path.join(ROOT, "eco", "spare_cluster.txt"))
-    parser.add_argument("--lef", help="standard-cell LEF")
-    parser.add_argument("--pending", default=os.path.join(ROOT, "signoff", "pending"),
-                        help="pending file for the good DEF and every case but the tie net layer one")
-    args = parser.parse_args()
-
-    shutil.rmtree(args.work, ignore_errors=True)
-    os.makedirs(args.work)
+# Check a good layout and the planted faults of plant.py, all with the same used list
+def run_set(good, work, args, used, label):
     failed = 0
-
-    # Check the good layout first
-    status, lines, seconds = run_check(args.good, args, os.path.join(args.work, "good.log"), args.pending)
+    with_list = f" and {used}" if used else ""
+    status, lines, seconds = run_check(good, args, os.path.join(work, "good.log"), args.pending, used)
     verdict = lines[-1] if lines else "no output"
     if status == 0 and verdict in ("SPARE CHECK PASS", "SPARE CHECK OPEN"):
-        print(f"spare cases: ok good layout ended {verdict.split()[-1]} with {args.pending} in {seconds:.1f} s")
+        print(f"spare cases: ok {label} ended {verdict.split()[-1]} with {args.pending}{with_list} in {seconds:.1f} s")
         for line in lines:
             if line.startswith("spare check: OPEN"):
                 print(f"    {line}")
     else:
-        print(f"spare cases: FAIL good layout exited {status} with {args.pending}: {verdict}")
+        print(f"spare cases: FAIL {label} exited {status} with {args.pending}{with_list}: {verdict}")
         for line in lines:
             if line.startswith("spare check: FAIL") or line.startswith("spare check: OPEN"):
                 print(f"    {line}")
@@ -112,13 +103,13 @@ def main():
     good_line = next((line for line in lines if TIE_LINE.match(line)), None)
 
     # Plant the faults
-    command = [sys.executable, os.path.join(HERE, "plant.py"), args.good, args.work]
+    command = [sys.executable, os.path.join(HERE, "plant.py"), good, work]
     if args.lef:
         command += ["--lef", args.lef]
     if subprocess.run(command).returncode != 0:
-        print("SPARE CASES FAIL: the faults could not be planted")
-        return 1
-    with open(os.path.join(args.work, "expected.txt")) as expected:
+        print(f"spare cases: FAIL the faults could not be planted in {label}")
+        return failed + 1, 1
+    with open(os.path.join(work, "expected.txt")) as expected:
         cases = [line.rstrip("\n").split("\t") for line in expected if line.strip()]
 
     # Plant the tie net layer case again, on a net that does not offend in the good layout
@@ -127,9 +118,9 @@ def main():
     del cases[at:at + 1]
     runs = len(cases) + 2
     try:
-        change, pattern = plant_tie_case(args.good, os.path.join(args.work, f"{TIE_CASE}.def"), good_line)
+        change, pattern = plant_tie_case(good, os.path.join(work, f"{TIE_CASE}.def"), good_line)
         cases.insert(at, [TIE_CASE, pattern, change])
-        with open(os.path.join(args.work, "expected.txt"), "w") as expected:
+        with open(os.path.join(work, "expected.txt"), "w") as expected:
             expected.writelines("\t".join(case) + "\n" for case in cases)
         print(f"spare cases: wrote {TIE_CASE}.def again, {change}", flush=True)
     except (OSError, plant.PlantError) as error:
@@ -138,23 +129,76 @@ def main():
 
     # Check each planted layout, which must fail with its own line
     for name, pattern, change in cases:
-        layout = os.path.join(args.work, f"{name}.def")
+        layout = os.path.join(work, f"{name}.def")
         pending = None if name == TIE_CASE else args.pending
-        status, lines, seconds = run_check(layout, args, os.path.join(args.work, f"{name}.log"), pending)
-        matched = [line for line in lines if re.search(pattern, line)]
-        if status != 0 and lines and lines[-1] == "SPARE CHECK FAIL" and matched:
-            print(f"spare cases: ok {name} ({change}) failed in {seconds:.1f} s: {matched[0]}")
-        else:
-            print(f"spare cases: FAIL {name} ({change}) exited {status}, no line matching '{pattern}'")
-            for line in lines:
-                if line.startswith("spare check: FAIL") or line.startswith("SPARE CHECK"):
-                    print(f"    {line}")
-            failed += 1
+        status, lines, seconds = run_check(layout, args, os.path.join(work, f"{name}.log"), pending, used)
+        failed += not expect_failure(name, change, pattern, status, lines, seconds)
+    return failed, runs
 
+
+def expect_failure(name, change, pattern, status, lines, seconds):
+    matched = [line for line in lines if re.search(pattern, line)]
+    if status != 0 and lines and lines[-1] == "SPARE CHECK FAIL" and matched:
+        print(f"spare cases: ok {name} ({change}) failed in {seconds:.1f} s: {matched[0]}")
+        return True
+    print(f"spare cases: FAIL {name} ({change}) exited {status}, no line matching '{pattern}'")
+    for line in lines:
+        if line.startswith("spare check: FAIL") or line.startswith("SPARE CHECK"):
+            print(f"    {line}")
+    return False
+
+
+# Plant the layout with used spares and its own cases, then the first faults again on it
+def run_used(args):
+    work = os.path.join(args.work, "used")
+    os.makedirs(work)
+    command = [sys.executable, os.path.join(HERE, "plant.py"), args.good, work, "--used-cases"]
+    if args.lef:
+        command += ["--lef", args.lef]
+    if args.used:
+        command += ["--used", args.used]
+    if subprocess.run(command).returncode != 0:
+        print("spare cases: FAIL the used spare layouts could not be planted")
+        return 1, 1
+    with open(os.path.join(work, "expected.txt")) as expected:
+        cases = [line.rstrip("\n").split("\t") for line in expected if line.strip()]
+    failed = 0
+    for name, pattern, change, used in cases[1:]:
+        used = os.path.join(work, used) if used else None
+        status, lines, seconds = run_check(os.path.join(work, f"{name}.def"), args, os.path.join(work, f"{name}.log"),
+                                           args.pending, used)
+        failed += not expect_failure(name, change, pattern, status, lines, seconds)
+
+    print(f"spare cases: the first faults again, on the used layout ({cases[0][2]}) with its list")
+    folder = os.path.join(work, "faults")
+    os.makedirs(folder)
+    more_failed, runs = run_set(os.path.join(work, "used_good.def"), folder, args,
+                                os.path.join(work, "used_good.txt"), "used layout")
+    return failed + more_failed, len(cases) - 1 + runs
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the spare check on a good DEF and on planted faults.")
+    parser.add_argument("good", help="good routed DEF, which must pass or stand open")
+    parser.add_argument("work", help="folder for the planted DEFs and the logs")
+    parser.add_argument("--recipe", default=os.path.join(ROOT, "eco", "spare_cluster.txt"))
+    parser.add_argument("--lef", help="standard-cell LEF")
+    parser.add_argument("--pending", default=os.path.join(ROOT, "signoff", "pending"),
+                        help="pending file for the good DEF and every case but the tie net layer one")
+    parser.add_argument("--used", help="spares that the good DEF uses, '<instance> <master> <role>' a line")
+    args = parser.parse_args()
+
+    shutil.rmtree(args.work, ignore_errors=True)
+    os.makedirs(args.work)
+    failed, runs = run_set(args.good, args.work, args, args.used, "good layout")
+    used_failed, used_runs = run_used(args)
+
+    failed += used_failed
     if failed:
-        print(f"SPARE CASES FAIL: {failed} of {runs}")
+        print(f"SPARE CASES FAIL: {failed} of {runs + used_runs}")
         return 1
-    print(f"SPARE CASES PASS: good layout passed or stood open, {len(cases)} planted layouts failed as expected")
+    print(f"SPARE CASES PASS: good layout and used layout passed or stood open, {runs + used_runs - 2} planted "
+          f"layouts failed as expected")
     return 0
 
 
