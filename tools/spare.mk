@@ -93,21 +93,25 @@ endif
 spare-gds: $(SPARE_GDS) $(SPARE_FLOW_WORK)/6_final.def
 
 # Own checks of the spare cells, on the final DEF and on planted bad layouts
+# SPARE_USED names the list of spares that a metal-only change uses. Release 1.2
+# uses none, so it is empty.
+SPARE_USED ?=
+SPARE_USED_OPTION = $(if $(SPARE_USED),--used $(SPARE_USED))
 
 .PHONY: check-spares check-spares-cases
 
 check-spares: $(SPARE_FLOW_WORK)/6_final.def
 	python3 scripts/check_spares.py $(SPARE_FLOW_WORK)/6_final.def $(SPARE_RECIPE) $(SPARE_CELL_LEF) \
-	  --pending signoff/pending --summary $(SPARE_DIR_BUILD)/spares.json
+	  --pending signoff/pending --summary $(SPARE_DIR_BUILD)/spares.json $(SPARE_USED_OPTION)
 
 check-spares-cases: $(SPARE_FLOW_WORK)/6_final.def
 	python3 tests/cases/spare_layouts/run_cases.py $(SPARE_FLOW_WORK)/6_final.def $(SPARE_DIR_BUILD)/cases \
-	  --recipe $(SPARE_RECIPE) --lef $(SPARE_CELL_LEF) --pending signoff/pending
+	  --recipe $(SPARE_RECIPE) --lef $(SPARE_CELL_LEF) --pending signoff/pending $(SPARE_USED_OPTION)
 
 # Checks of the release 1.2 netlist, as release 1.1's
 SPARE_NETLIST = $(SPARE_RESULTS)/6_final.v
 
-.PHONY: spare-equiv spare-check-scan spare-xprop
+.PHONY: spare-equiv spare-check-scan spare-check-scan-cases spare-xprop
 
 spare-equiv: $(ECO_SRC)/inputs.sha256 $(SPARE_RESULTS)/6_final.odb
 	@$(MAKE) --no-print-directory equiv-place EQUIV_PLACE_NETLIST=$(SPARE_NETLIST) \
@@ -115,7 +119,12 @@ spare-equiv: $(ECO_SRC)/inputs.sha256 $(SPARE_RESULTS)/6_final.odb
 
 spare-check-scan: $(SPARE_RESULTS)/6_final.odb
 	python3 tests/scan/run_shift.py --netlist $(SPARE_NETLIST) --spare 'spare_c*' \
-	  --chains $(SPARE_RESULTS)/scan_chains.json --build $(SPARE_DIR_BUILD)/scan
+	  --chains $(SPARE_RESULTS)/scan_chains.json --build $(SPARE_DIR_BUILD)/scan $(SPARE_USED_OPTION)
+
+# The shift test on copies of the netlist with a used spare flop
+spare-check-scan-cases: $(SPARE_RESULTS)/6_final.odb
+	tests/scan/run_used_cases.sh $(SPARE_NETLIST) $(SPARE_RESULTS)/scan_chains.json $(SPARE_DIR_BUILD)/scan_cases \
+	  $(SPARE_USED)
 
 spare-xprop: $(SPARE_RESULTS)/6_final.odb
 	@$(MAKE) --no-print-directory xprop-final xprop-cases XPROP_NETLIST=$(SPARE_NETLIST) \
@@ -145,7 +154,7 @@ signoff-spare: spare-gds eco-synth eco-src
 	signoff run $(SPARE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SPARE_SIGNOFF_OUT)
 	$(MAKE) -j 1 signoff-spare-own
 
-signoff-spare-own: check-spares check-spares-cases spare-check-scan spare-xprop spare-equiv
+signoff-spare-own: check-spares check-spares-cases spare-check-scan spare-check-scan-cases spare-xprop spare-equiv
 	@$(MAKE) --no-print-directory check-tm2 check-signal-layers check-signal-layers-case check-grid \
 	  check-grid-cases check-pinout-final timing-doc-cases $(SPARE_OWN)
 
