@@ -363,6 +363,20 @@ timing-doc:
 timing-doc-cases:
 	python3 tests/cases/timing_table/run_cases.py $(SIGNOFF_FULL) $(TIMING_CASES)
 
+# Latency at the pins in ns: the bench's cycles with the port, crossing and
+# output paths of a final layout on a sign-off run's parasitics, slow and fast
+LATENCY_LAYOUT ?= $(SPARE_RESULTS)/6_final.v
+LATENCY_PARASITICS ?= $(SPARE_SIGNOFF_OUT)/parasitics
+LATENCY_REPORT ?= $(dir $(patsubst %/,%,$(LATENCY_PARASITICS)))report.json
+LATENCY_SDC ?= constraints/tcc_func.sdc
+LATENCY_WORK ?= build/latency
+
+.PHONY: latency-ns
+
+latency-ns:
+	python3 scripts/latency_paths.py --layout $(LATENCY_LAYOUT) --parasitics $(LATENCY_PARASITICS) \
+	  --report $(LATENCY_REPORT) --sdc $(LATENCY_SDC) --lefs $(FLOW_LEFS) --logs $(LATENCY_WORK)
+
 # Full sign-off: every release to its sealed GDS, the sign-off command on
 # each, and the project's own checks of what the command does not measure.
 # Once release 1.0 is built, its sign-off runs beside the builds of releases
