@@ -157,6 +157,14 @@ module tcc_xprop_tb;
   a_idle_ring: assert property (@(edge CLK) disable iff (!released) RING_DOUT === 1'b0)
     else flag($sformatf("RING_DOUT is %b with no frame sent", $sampled(RING_DOUT)));
 
+`ifdef XPROP_WATCH
+  // Watch one internal register of the netlist as well, from the first CLK
+  // edge of the reset on
+  always @(posedge CLK)
+    if ((in_reset || released) && $isunknown(`XPROP_WATCH))
+      flag($sformatf("the watched register is %b", `XPROP_WATCH));
+`endif
+
   // Count edges after the release
   always @(edge CLK)
     if (released)
@@ -188,6 +196,9 @@ module tcc_xprop_tb;
     RST_N = 1'b0;
     RING_RST_N = 1'b0;
     $display("xprop: RST_N and RING_RST_N low, release at %0.3f ns", release_at);
+`ifdef XPROP_WATCH
+    $display("xprop: one internal register watched as well");
+`endif
 
     // Judge the reset values from one CLK period on, because every flop starts unknown
     #(CLK_PERIOD);
