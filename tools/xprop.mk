@@ -23,7 +23,12 @@ XPROP_MODELS = \
 # -nospecify removes the cells' zero-delay paths and timing checks, and
 # FUNCTIONAL selects the SRAM models' behavioural core without its delayed nets.
 # The netlist has no timescale of its own.
-XPROP_OPTIONS = -DFUNCTIONAL -nospecify --timescale 1ns/10ps
+XPROP_OPTIONS = -DFUNCTIONAL -nospecify --timescale 1ns/10ps $(if $(XPROP_WATCH),-DXPROP_WATCH=$(XPROP_WATCH))
+
+# An internal net of the netlist that must be known from reset on, and the
+# flip-flop that drives it, whose reset the planted case floats
+XPROP_WATCH ?=
+XPROP_WATCH_FLOP ?=
 
 # Rebuild the netlist only when it is missing or older than the final database,
 # because flow-final also merges the GDS again
@@ -79,3 +84,11 @@ xprop-cases: $(XPROP_NETLIST)
 	  $(XPROP_DIR)/planted_out_data.v
 	$(call xprop_run,planted_out_data,$(XPROP_DIR)/planted_out_data.v,FAIL)
 	@echo "xprop cases: PASS, every planted netlist failed"
+
+.PHONY: xprop-watch-case
+
+xprop-watch-case: $(XPROP_NETLIST)
+	@test -n "$(XPROP_WATCH)" -a -n "$(XPROP_WATCH_FLOP)" || { echo "xprop: XPROP_WATCH and XPROP_WATCH_FLOP are not set"; exit 1; }
+	@python3 tests/xprop/plant_x.py --kind reset --flop $(XPROP_WATCH_FLOP) $(XPROP_NETLIST) \
+	  $(XPROP_DIR)/planted_watch.v
+	$(call xprop_run,planted_watch,$(XPROP_DIR)/planted_watch.v,FAIL)
