@@ -223,3 +223,105 @@ the specification and the frozen RTL. Findings 15 to 21 are that review's.
      - low
      - The rule refers to the ``OUT_CLK`` rising edge that launches the word.
      - ``threshold`` (mid-traffic write)
+
+Lost-crossing flag by metal alone
+---------------------------------
+
+The plan of release 1.3 (the lost-crossing flag and the metal revision,
+made on release 1.2's spare cells) was reviewed before the first edit, by
+a reviewer who had no part in it and had the requirements, the change and
+the project's files, and the plan's first edit list was reviewed again by
+a second reviewer before the release's sign-off. Findings 22 to 26 are the
+first review's, 27 to 29 the second's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 22
+     - Clock leaves, reset and scan-enable nets are built to 8 loads, the
+       library's limit, and a metal-only change can create no buffer. The
+       flag's flip-flop on a leaf that already has 8 sinks gives 9 and fails
+       the electrical check.
+     - high
+     - The plan lists the load count of every net that the edit taps before
+       the edit and takes only nets with 7 loads or fewer (the clock leaf
+       has 7, the reset net 4, the scan-enable net 2); no spare buffer
+       splits a clock or reset net.
+     - the plan's tap table; ``electrical`` of the release 1.3
+       configuration
+   * - 23
+     - The chains are 182 and 183 long and the shift test fails on a spread
+       beyond one; it and the spare check take every spare flip-flop as
+       tied and chainless, and a used gate whose output reaches an ``SCD``
+       pin fails the spare check.
+     - high
+     - The flag is stitched by metal into chain 13 (182), between two
+       rising-edge registers, through the cluster's ``buf_4`` where the link
+       is long, and both checks take the plan's list of used spares.
+     - shift test and spare check on release 1.3, each with its planted
+       layouts (a used flop left out of the chains, one in a chain of 183,
+       an unlisted gate on a scan link, a listed cell that is no spare)
+   * - 24
+     - ``STATUS[13]`` and ``ID[9:8]`` change the next value of
+       ``reply_data[13]``, ``[9]`` and ``[8]``, in the path family of the
+       chip's worst setup slack (``run`` to ``reply_data[19]``, +0.199 ns),
+       with fixed drive-1 spares up to 120 um away and no resizing.
+     - high
+     - The terms join on the read multiplexer's data side, on nets that no
+       bridge control reaches, found by simulation of the routed netlist;
+       the plan estimates the slack at each join on release 1.2's
+       extracted wires before the edit. Bit 8 needs no cell: the ID decode
+       input of one term of its read tree is tied low.
+     - the plan's slack estimate; ``slack`` of the release 1.3
+       configuration in ``func`` and ``bist``
+   * - 25
+     - The router routes every changed net whole, tie nets on Metal4 and
+       Metal5 included, and without a diode its only antenna fix is a layer
+       change, so a frozen hold on Metal4 or Metal5 fails for the router's
+       reasons.
+     - medium
+     - ``[frozen]`` holds the base layers and TopVia1, TopMetal1, TopVia2
+       and TopMetal2; the plan estimates the changed area of Metal1 to
+       Metal5 and their vias, and the edit runs no antenna repair.
+     - ``frozen`` of the release 1.3 configuration; the mask comparison
+       with its planted GDS
+   * - 26
+     - With the clear winning, an overrun of one port in the cycle of a
+       write to another port's ``OVERRUNS`` register vanishes from the only
+       bit that the slow control reads.
+     - medium
+     - The set wins: the flag can read 1 while every counter reads 0, as
+       the interface document says.
+     - bench case of an overrun in the cycle of the write
+   * - 27
+     - The patch changed only the RTL: the model still read ``ID`` as
+       0x7CC001 and ``STATUS`` without bit 13, so ``reset_chip`` and
+       ``ring`` fail on the new ``ID`` and no run sets, reads or clears
+       the flag.
+     - high
+     - The patch carries the model and the bench: ``ID_CODE`` 0x7CC002,
+       the flag in the model with the set winning, and the
+       ``lost_crossing`` cases, each seen to fail on a planted RTL.
+     - ``lost_crossing`` and ``registers``; the bench and mutant checks of
+       the release 1.3 configuration
+   * - 28
+     - The estimate timed setup alone. The flag's D and scan paths, the
+       1.4 mm scan link and the eighth sink of the clock leaf were not
+       estimated for hold at the fast corner.
+     - low
+     - The estimate also runs at the fast corner for hold, with a row for
+       the scan pin that moves.
+     - the plan's hold estimate; hold of the release 1.3 configuration
+   * - 29
+     - The edit checked that no cell was added, moved or resized only
+       before the route, so a diode or cell added by the router would pass
+       the script.
+     - low
+     - The check runs again after the route and the antenna check.
+     - ``make metal-edit``; ``frozen`` (placement, base layers)

@@ -301,8 +301,10 @@ Address Name             Reset Fields
 0x606   STATUS           n/a   [0] datapath running; [1] BIST_MODE as seen by
                                the core; [2] BIST busy; [3] BIST done; [9:4] BIST
                                fail of alignment A, B, C and table A, B, C; [12:10]
-                               pop schedule started, ports A, B, C (ro)
-0x607   ID               n/a   [31:8] 0x7CC001, [7:0] NUM_GROUPS (ro)
+                               pop schedule started, ports A, B, C; [13] lost
+                               crossing, reset 0, new in release 1.3 (ro)
+0x607   ID               n/a   [31:8] 0x7CC002 from release 1.3 (0x7CC001 before),
+                               [7:0] NUM_GROUPS (ro)
 0x608   BIST_ADDR_A      0     [8:0] first failing address of alignment A (ro);
                                0x609 and 0x60A for alignment B and C, 0x60B to
                                0x60D for tables A to C
@@ -330,6 +332,19 @@ when it sets ``run`` while the BIST is busy, or sets ``run`` and
 ``bist_start`` together. Requests reach the registers one
 at a time in the order in which the chip receives them, so of two writes to
 one register the later one stands.
+
+``STATUS[13]``, the lost-crossing flag, is set in the cycle after any
+port's overrun event, that is, in the cycle after each event that
+``OVERRUNS_A``, ``OVERRUNS_B`` or ``OVERRUNS_C`` counts, and also when that
+counter already stands at 0xFFFF. Any write to one of the three ``OVERRUNS``
+registers clears it. Where an overrun of any port falls in the cycle of such a
+write, the set wins: the flag reads 1 afterwards, while the written counter
+reads 0 because its clear wins over its count. The flag can therefore read 1
+while every ``OVERRUNS`` counter reads 0. Its next value is the OR of the
+three overrun events, or the flag itself when no ``OVERRUNS`` register is
+written. ``RST_N`` clears it, and ``RING_RST_N`` and the port soft resets
+leave it as it is. Poll ``STATUS`` and read the three counters only when the
+flag is 1.
 
 A write to ``GROUP_THRESHOLD`` may come at any time, also while ``run`` is
 1, and is never refused. Each output word is built with one threshold, the

@@ -201,3 +201,17 @@ release 1.0. Release 1.1 is made as an ECO on release 1.0's routed
 database, with its RTL change as a patch, as the group threshold ECO
 document describes.
 
+Release 1.3
+-----------
+
+Release 1.3 adds the lost-crossing flag ``STATUS[13]`` and reads the metal
+revision 0x7CC002 in ``ID[31:8]``. The flag is set in the cycle after any
+port's overrun event, also at a counter of 0xFFFF, and cleared by ``RST_N``
+and by a write to any ``OVERRUNS`` register, where a set in the cycle of that
+write wins. ``RING_RST_N`` and the port soft resets keep it. The slow control
+polls ``STATUS``, so a lost crossing shows without reading the three
+counters. The interface document gives the register and the same-cycle
+outcome. Nothing else changes at the pins, in the pipeline or in the
+latency. Release 1.3 is made by metal alone on release 1.2's routed
+database, with its spare cells, and its RTL change is a second patch applied
+after release 1.1's, as the metal-only ECO document describes.
