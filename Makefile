@@ -29,6 +29,9 @@ include tools/eco.mk
 # Spare and decap cells on the release 1.1 database
 include tools/spare.mk
 
+# Lost-crossing flag, by metal alone on the release 1.2 database
+include tools/metal.mk
+
 .PHONY: floorplan place images
 
 floorplan: flow-floorplan
@@ -93,6 +96,21 @@ $(IMAGE_DIR)/tcc_spare_cells.png: $(SPARE_FLOW_WORK)/6_final.def $(ECO_FLOW_WORK
 	@mkdir -p $(@D)
 	python3 eco/spare_map.py --start $(ECO_FLOW_WORK)/6_final.def --final $(SPARE_FLOW_WORK)/6_final.def \
 	  --lefs $(FLOW_LEFS) --area $(ECO_IMAGE_AREA) --pixel 2 --png $@
+
+# Release 1.3's layout with its used spares and changed nets marked, over
+# the part of the L that the edit reaches
+METAL_IMAGE_AREA = 540 650 1560 1500
+
+.PHONY: metal-images
+
+metal-images: $(IMAGE_DIR)/tcc_metal_changes.png $(IMAGE_DIR)/tcc_metal_route.png
+
+$(IMAGE_DIR)/tcc_metal_route.png: $(METAL_FLOW_WORK)/6_final.def
+
+$(IMAGE_DIR)/tcc_metal_changes.png: $(METAL_FLOW_WORK)/6_final.def $(FLOW_LEFS) eco/metal_map.py
+	@mkdir -p $(@D)
+	python3 eco/metal_map.py --final $< --used $(METAL_USED) --changed $(METAL_REPORT_DIR)/changed_nets.txt \
+	  --lefs $(FLOW_LEFS) --area $(METAL_IMAGE_AREA) --pixel 1 --png $@
 
 # Decap cells of release 1.2 by region and beside the SRAMs, the clock tree and
 # the output stage, with their estimated capacitance
@@ -249,7 +267,7 @@ signoff-early: flow-place $(PLACED_DEF)
 # checks, equivalence of the placed netlist, and the early sign-off
 .PHONY: ci
 
-ci: signoff-function flow-place-timing equiv-place signoff-early check-floorplan check-floorplan-cases check-scan-cases check-tm2-cases check-grid-cases bist-faults check-pinout check-pinout-cases eco-function spare-function
+ci: signoff-function flow-place-timing equiv-place signoff-early check-floorplan check-floorplan-cases check-scan-cases check-tm2-cases check-grid-cases bist-faults check-pinout check-pinout-cases eco-function spare-function metal-function
 
 # TopMetal2 spacing of wide lines, on the final GDS, and its own cases
 TM2_GDS ?= $(FLOW_WORK)/tcc_chip.gds
@@ -365,8 +383,8 @@ timing-doc-cases:
 
 # Latency at the pins in ns: the bench's cycles with the port, crossing and
 # output paths of a final layout on a sign-off run's parasitics, slow and fast
-LATENCY_LAYOUT ?= $(SPARE_RESULTS)/6_final.v
-LATENCY_PARASITICS ?= $(SPARE_SIGNOFF_OUT)/parasitics
+LATENCY_LAYOUT ?= $(METAL_RESULTS)/6_final.v
+LATENCY_PARASITICS ?= $(METAL_SIGNOFF_OUT)/parasitics
 LATENCY_REPORT ?= $(dir $(patsubst %/,%,$(LATENCY_PARASITICS)))report.json
 LATENCY_SDC ?= constraints/tcc_func.sdc
 LATENCY_WORK ?= build/latency
@@ -380,15 +398,15 @@ latency-ns:
 # Full sign-off: every release to its sealed GDS, the sign-off command on
 # each, and the project's own checks of what the command does not measure.
 # Once release 1.0 is built, its sign-off runs beside the builds of releases
-# 1.1 and 1.2 and their sign-offs, five jobs each.
+# 1.1, 1.2 and 1.3 and their sign-offs, with SIGNOFF_JOBS jobs each.
 .PHONY: signoff signoff-base signoff-own
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 3
 
 signoff: gds $(FLOW_WORK)/6_final.def
-	$(MAKE) -j 3 signoff-base signoff-eco signoff-spare
+	$(MAKE) -j 4 signoff-base signoff-eco signoff-spare signoff-metal
 
 signoff-base: gds $(FLOW_WORK)/6_final.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
