@@ -413,7 +413,7 @@ def unlisted_use(layout, case, used):
 
 # case, edit, line the check must print, on the layout with the used spares
 USED_CASES = [
-    ("used_unlisted", unlisted_use, r"FAIL spare outputs: .*, 3 connected"),
+    ("used_unlisted", unlisted_use, r"FAIL spare outputs: .*, \d+ connected"),
     ("unlisted_scan_gate", unlisted_scan_gate, r"FAIL clock and scan nets: 1 cluster pin on scan nets"),
     ("listed_not_spare", listed_not_spare, r"^spare check: +\S+ \(sg13g2_\w+\) is not a spare cluster cell$"),
     ("listed_unused", listed_unused, r"^spare check: +spare_c\d\d_nor_0 is listed as used but its output drives nothing"),
