@@ -338,3 +338,21 @@ the chains, which stay as in release 1.1. The 130 spare flip-flops are on
 no chain: every input, the scan input and scan enable among them, is tied
 low, so a spare flip-flop stays in reset and never shifts. The shift test
 runs on release 1.2's netlist with release 1.1's chain list.
+
+Release 1.3
+-----------
+
+Release 1.3 makes one spare flip-flop, ``spare_c38_flop_1``, the
+lost-crossing flag (``doc/metal_eco.rst``) and stitches it by metal into
+chain 13, which had 182 registers, between
+``u_core.u_reg_bank.group_threshold[20]`` and
+``u_core.u_datapath.u_tree[8].u_group_tree.high_sum[11]``, both on the
+rising edge. The later register is 1.4 mm away, so the flag drives that
+link through the cluster's ``buf_4``. The chains then hold 2,926 registers,
+14 chains of 183 and 2 of 182, so a load still takes 183 cycles. The
+edit's plan lists the spares that it uses, and the shift test takes that
+list (``--used``): a listed flip-flop is an ordinary scan register, which
+must be on a chain and shift like any other, while every other spare
+flip-flop must still be off the chains with its inputs tied low. The
+test's planted cases fail on a used flip-flop left off the chains and on
+one stitched into a chain of 183.

@@ -241,5 +241,12 @@ reaches pins and runs the new wires; TopMetal1 and TopMetal2 carry only the
 grid and stay as they are. In the configuration, ``[frozen]`` starts from
 release 1.2's final DEF and keeps ``base_layers`` (the same cells in the
 same places, fill cells too), which proves that no base layer changed, with
-``placement``, ``ports``, ``pins``, ``pin_order`` and ``outline``. No change
-has been made with this procedure in release 1.2.
+``placement``, ``ports``, ``pins``, ``pin_order`` and ``outline``.
+
+Release 1.3 is the first change made with this procedure (the metal-only
+ECO document). Its plan writes the used spares as ``INSTANCE MASTER ROLE``
+lines, and both the spare check and the shift test take that list
+(``--used``). A listed cell leaves the tie, open-output and clock-and-scan
+items, a listed tie cell may hold the one design pin that its role names
+low, and coverage is then counted from the spares that are left, as
+``coverage after use``. Every unlisted spare is still checked as above.
