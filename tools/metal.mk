@@ -144,7 +144,7 @@ metal-gds: $(METAL_GDS) $(METAL_FLOW_WORK)/6_final.def
 METAL_NETLIST = $(METAL_RESULTS)/6_final.v
 METAL_USED = $(METAL_PLAN_DIR)/used_spares.txt
 
-.PHONY: metal-equiv metal-check-scan metal-xprop metal-check-spares metal-check-spares-cases metal-mask-xor \
+.PHONY: metal-equiv metal-check-scan metal-check-scan-cases metal-xprop metal-check-spares metal-check-spares-cases metal-mask-xor \
   metal-mask-xor-cases metal-route-timing
 
 metal-equiv: $(METAL_SRC)/inputs.sha256 $(METAL_RESULTS)/6_final.odb
@@ -158,6 +158,10 @@ metal-check-scan: $(METAL_RESULTS)/6_final.odb
 # The flag is watched as well: it must not be unknown after the reset
 METAL_FLAG_NET = dut.eco_lost_flag
 METAL_FLAG_FLOP = $$(sed -n 's/ .*register u_core.u_reg_bank.lost_crossing$$//p' $(METAL_USED))
+
+metal-check-scan-cases: $(METAL_RESULTS)/6_final.odb
+	tests/scan/run_used_cases.sh $(METAL_NETLIST) $(METAL_RESULTS)/scan_chains.json $(METAL_DIR_BUILD)/scan_cases \
+	  $(METAL_USED)
 
 metal-xprop: $(METAL_RESULTS)/6_final.odb
 	@$(MAKE) --no-print-directory xprop-final xprop-cases xprop-watch-case XPROP_NETLIST=$(METAL_NETLIST) \
@@ -202,7 +206,7 @@ signoff-metal: metal-gds metal-synth metal-src
 	signoff run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(METAL_SIGNOFF_OUT)
 	$(MAKE) -j 1 signoff-metal-own
 
-signoff-metal-own: metal-check-spares metal-check-spares-cases metal-check-scan metal-xprop metal-equiv \
+signoff-metal-own: metal-check-spares metal-check-spares-cases metal-check-scan metal-check-scan-cases metal-xprop metal-equiv \
   metal-mask-xor metal-mask-xor-cases
 	@$(MAKE) --no-print-directory check-tm2 check-signal-layers check-signal-layers-case check-grid \
 	  check-grid-cases check-pinout-final timing-doc-cases $(METAL_OWN)
@@ -215,5 +219,5 @@ metal-handoff: metal-gds metal-route-timing
 	  FLOW_DIR=$(METAL_DIR_BUILD)/flow HANDOFF_DIR=$(METAL_DIR_BUILD)/handoff HANDOFF_CASES=$(METAL_DIR_BUILD)/handoff_cases
 
 # Release 1.2's extracted wires, which the estimate reads
-$(METAL_BASE_WORK)/6_final_slow.spef $(METAL_BASE_WORK)/6_final_fast.spef:
+$(METAL_BASE_WORK)/6_final_slow.spef $(METAL_BASE_WORK)/6_final_fast.spef &:
 	$(MAKE) --no-print-directory spare-route-timing TIMING_MODES=func
