@@ -215,7 +215,11 @@ same views of release 1.1, from the ECO's layout, into
 own, with only that corner's libraries loaded. Release 1.2's netlist also
 holds the spare cells and their tie cells (``spare_c*``), whose inputs are
 tied low and whose outputs are open, and its GDS the decap cells, which the
-netlist leaves out as physical cells.
+netlist leaves out as physical cells. ``make metal-handoff`` writes and
+checks those of release 1.3 into ``build/metal/handoff``. Its netlist uses
+ten of the spares and one of their tie cells for the lost-crossing flag and
+the metal revision (``doc/metal_eco.rst``), with every other spare as in
+release 1.2; its pins, LEF abstract and pin timing arcs are release 1.2's.
 
 ========================== ====================================================
 File                       Contents
