@@ -219,7 +219,7 @@ netlist leaves out as physical cells. ``make metal-handoff`` writes and
 checks those of release 1.3 into ``build/metal/handoff``. Its netlist uses
 ten of the spares and one of their tie cells for the lost-crossing flag and
 the metal revision (``doc/metal_eco.rst``), with every other spare as in
-release 1.2; its pins, LEF abstract and pin timing arcs are release 1.2's.
+release 1.2, and its pins are release 1.2's.
 
 ========================== ====================================================
 File                       Contents
