@@ -57,12 +57,13 @@ METAL_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_
 
 # Stamp of the plan's and the edit's inputs
 # They are made again when the content of an input changes, not its date.
-METAL_INPUTS = $(METAL_BASE_DEF) $(METAL_BASE_RESULTS)/6_final.odb $(METAL_BASE_RESULTS)/scan_chains.json \
+# The chain list comes with release 1.2's database, so it has no rule of its own.
+METAL_INPUTS = $(METAL_BASE_DEF) $(METAL_BASE_RESULTS)/6_final.odb \
   eco/metal_plan.py eco/metal_edit.tcl constraints/tcc_func.sdc
 
 $(METAL_DIR_BUILD)/inputs.sha256: metal-inputs-checked $(METAL_INPUTS)
 	@mkdir -p $(@D)
-	@sha256sum $(METAL_INPUTS) > $@.new
+	@sha256sum $(METAL_INPUTS) $(METAL_BASE_RESULTS)/scan_chains.json > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "metal: inputs changed"; fi
 
 $(METAL_PLAN_DIR)/edits.tcl: $(METAL_DIR_BUILD)/inputs.sha256
@@ -221,3 +222,9 @@ metal-handoff: metal-gds metal-route-timing
 # Release 1.2's extracted wires, which the estimate reads
 $(METAL_BASE_WORK)/6_final_slow.spef $(METAL_BASE_WORK)/6_final_fast.spef &:
 	$(MAKE) --no-print-directory spare-route-timing TIMING_MODES=func
+
+# Planted RTL of release 1.3, each of which the bench must fail
+.PHONY: metal-bench-cases
+
+metal-bench-cases: $(METAL_SRC)/inputs.sha256
+	tests/cases/lost_crossing_rtl/run_cases.sh $(METAL_SRC) $(METAL_DIR_BUILD)/bench_cases
