@@ -219,9 +219,21 @@ metal-handoff: metal-gds metal-route-timing
 	@$(MAKE) --no-print-directory handoff-views handoff-check handoff-check-cases CHIP_GDS=$(METAL_GDS) \
 	  FLOW_DIR=$(METAL_DIR_BUILD)/flow HANDOFF_DIR=$(METAL_DIR_BUILD)/handoff HANDOFF_CASES=$(METAL_DIR_BUILD)/handoff_cases
 
-# Release 1.2's extracted wires, which the estimate reads
-$(METAL_BASE_WORK)/6_final_slow.spef $(METAL_BASE_WORK)/6_final_fast.spef &:
-	$(MAKE) --no-print-directory spare-route-timing TIMING_MODES=func
+# Release 1.2's extracted wires, which the estimate reads, one corner a
+# session, with release 1.2's final DEF built by this make first
+$(METAL_BASE_WORK)/6_final_slow.spef $(METAL_BASE_WORK)/6_final_fast.spef &: $(METAL_BASE_WORK)/6_final.def \
+  $(METAL_BASE_WORK)/lefs.txt
+	@mkdir -p $(METAL_PLAN_DIR)
+	@for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(TIMING_LIBS)"; else libs="$(TIMING_FAST_LIBS)"; fi; \
+	  log=$(METAL_PLAN_DIR)/base_timing_$$corner.log; \
+	  TIMING_LIBS="$$libs" TIMING_CORNER=$$corner TIMING_STAGE=route TIMING_SDC=constraints/tcc_func.sdc \
+	    TIMING_DEF=$(METAL_BASE_WORK)/6_final.def TIMING_LEFS="$$(cat $(METAL_BASE_WORK)/lefs.txt)" \
+	    TIMING_SPEF=$(METAL_BASE_WORK)/6_final_$$corner.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	    openroad -threads $(FLOW_THREADS) -exit flow/route_timing.tcl > $$log 2>&1 \
+	    || { tail -n 30 $$log; exit 1; }; \
+	  grep -E '^route (timing|check):' $$log; \
+	done
 
 # Planted RTL of release 1.3, each of which the bench must fail
 .PHONY: metal-bench-cases
