@@ -106,6 +106,14 @@ def pending_key(name):
     return "spare_" + name.replace(" ", "_")
 
 
+# Keys of the coverage checks that a run with a used list makes
+def after_use_keys(recipe_path):
+    try:
+        return {pending_key(f"coverage after use {kind}") for kind in read_recipe(recipe_path)}
+    except (ReadError, OSError):
+        return set()
+
+
 # Read the spare rows of the pending file
 def read_pending(path):
     rows = {}
@@ -1026,10 +1034,14 @@ def main():
         report.result("run", False, "the check stopped on an internal error", pendable=False)
 
     # Rows for a check that never reported
+    # Coverage after use is checked only with a used list, so its rows are
+    # left aside in a run without one.
     reported = {check.get("key") for check in report.checks}
     for key in sorted(set(report.pending) - reported):
         if stopped:
             report.note(f"pending row {key} not compared, the check stopped early")
+        elif not args.used and key in after_use_keys(args.recipe):
+            report.note(f"pending row {key} is for a layout with used spares, not compared without --used")
         else:
             report.result("pending", False, f"pending row {key} names no check of this script; remove it",
                           pendable=False)
