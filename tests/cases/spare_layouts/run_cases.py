@@ -112,6 +112,15 @@ def run_set(good, work, args, used, label):
     with open(os.path.join(work, "expected.txt")) as expected:
         cases = [line.rstrip("\n").split("\t") for line in expected if line.strip()]
 
+    # The coverage-after-use rows of the pending file are the release's own,
+    # for its used spares; a good layout without used spares takes the file
+    # without them, since the planted spares leave another coverage
+    if args.pending and not args.used:
+        filtered = os.path.join(work, "pending")
+        with open(args.pending) as source, open(filtered, "w") as target:
+            target.writelines(line for line in source if not line.startswith("spare_coverage_after_use_"))
+        args = argparse.Namespace(**{**vars(args), "pending": filtered})
+
     # Plant the tie net layer case again, on a net that does not offend in the good layout
     names = [case[0] for case in cases]
     at = names.index(TIE_CASE) if TIE_CASE in names else len(cases)
@@ -162,6 +171,15 @@ def run_used(args):
         return 1, 1
     with open(os.path.join(work, "expected.txt")) as expected:
         cases = [line.rstrip("\n").split("\t") for line in expected if line.strip()]
+
+    # The coverage-after-use rows of the pending file are the release's own,
+    # for its used spares; a good layout without used spares takes the file
+    # without them, since the planted spares leave another coverage
+    if args.pending and not args.used:
+        filtered = os.path.join(work, "pending")
+        with open(args.pending) as source, open(filtered, "w") as target:
+            target.writelines(line for line in source if not line.startswith("spare_coverage_after_use_"))
+        args = argparse.Namespace(**{**vars(args), "pending": filtered})
     failed = 0
     for name, pattern, change, used in cases[1:]:
         used = os.path.join(work, used) if used else None
