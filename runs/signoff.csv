@@ -33,6 +33,23 @@ tcc_eco,setup_slack_ns,0.205024
 tcc_eco,synth_cells,25015
 tcc_eco,timed_endpoints,34350
 tcc_eco,wire_length_um,1.94942e+06
+tcc_metal,bench_cycles_per_result,3
+tcc_metal,bench_latency_cycles,21.53
+tcc_metal,bench_workload_end_ns,1.2096e+06
+tcc_metal,bench_workload_start_ns,1.17217e+06
+tcc_metal,cell_area_um2,460997
+tcc_metal,core_area_um2,2.16187e+06
+tcc_metal,die_area_um2,5.8564e+06
+tcc_metal,excepted_endpoints,1220
+tcc_metal,exceptions,23
+tcc_metal,hold_slack_ns,0.124414
+tcc_metal,max_delays_ns,8
+tcc_metal,period_ns,8.3167
+tcc_metal,power_mw,54.1815
+tcc_metal,setup_slack_ns,0.18052
+tcc_metal,synth_cells,24898
+tcc_metal,timed_endpoints,34362
+tcc_metal,wire_length_um,1.96071e+06
 tcc_spare,bench_cycles_per_result,3
 tcc_spare,bench_latency_cycles,21.53
 tcc_spare,bench_workload_end_ns,1.2096e+06
