@@ -99,8 +99,9 @@ The plan
 --------
 
 These tables were written by ``make metal-plan metal-estimate`` on release
-1.2's final layout (the build of run signoff_spare_2) before the first
-edit. Distances are from the spare to the nearest pin of what it joins.
+1.2's final layout before the edit, in the dev run and again, with the same
+result, in the clean run of the release (``runs/release_1_3.rst``).
+Distances are from the spare to the nearest pin of what it joins.
 
 Spare cells:
 
@@ -140,25 +141,35 @@ Net                           Signal                         Before After
 ``net7620``                   scan link into the flag        6      6
 ============================= ============================== ====== =====
 
-The two taps at 8 loads (``_15052_``, ``_15054_``) were the nearest copies
-with room; each had 7 loads, which the plan's rule allows. No net needed a
-spare buffer to split it.
+The taps at 8 loads were the nearest copies with room; each had 7 loads,
+which the plan's rule allows. No net needed a spare buffer to split it.
 
-Join points, with the slack at the join's driver in ns:
+Join points and taps, with the slack at the driver in ns: setup at the slow
+corner on release 1.2's extraction, less what the estimate loses with the
+edit made (the expected slack), and hold at the fast corner likewise:
 
-===== ============== ===================== ========= ========== =========
-Bit   Join net       Cell                  Extracted Estimate   Expected
-                                                     loss
-===== ============== ===================== ========= ========== =========
-13    ``_04970_``    ``spare_c38_mux_0``   +1.482    0.385      +1.097
-9     ``_04922_``    ``spare_c42_mux_0``   +2.210    0.588      +1.622
-8     ``_04731_``    (tie of ``B1``)       +1.922    0.066      +1.856
-===== ============== ===================== ========= ========== =========
+=================== ==================== ========= ======== ========= ========
+Point               Driver               Setup     Setup    Hold      Hold
+                                         extracted expected extracted expected
+=================== ==================== ========= ======== ========= ========
+bit 13 join         ``_26689_/Y``        +1.482    +1.097   +0.825    +0.945
+bit 9 join          ``_26641_/Y``        +2.210    +1.622   +0.764    +0.905
+bit 8 tie           ``_26450_/X``        +1.922    +1.856   +0.725    +0.747
+overrun A tap       ``_36771_/X``        +6.011    +5.736   +0.449    +0.457
+overrun B tap       ``rebuffer5660/Y``   +3.770    +3.375   +0.882    +0.940
+overrun C tap       ``_36903_/Y``        +6.545    +5.474   +0.323    +0.345
+clear A tap         ``_36773_/Y``        +2.342    +2.309   +0.555    +0.564
+clear B tap         ``_37007_/Y``        +1.809    +1.374   +0.605    +0.620
+clear C tap         ``_36904_/Y``        +1.516    +1.168   +0.595    +0.612
+STATUS decode tap   ``_26322_/Y``        +1.183    +0.951   +1.526    +1.281
+=================== ==================== ========= ======== ========= ========
 
-The taps lose at most 0.53 ns (``_15184_``, at +6.54); the tightest is the
-``STATUS`` decode at +0.951 expected. Every join keeps more than 0.9 ns, so
-the flag stays in bit 13 and ``ID`` needs no other bit. The chip's worst
-path (``run`` to ``reply_data[19]``, +0.199 ns) has none of these nets.
+On the estimated wires the flag's D pin has +1.218 ns of setup and +0.279
+ns of hold, its scan input +6.099 and +0.480, and the scan pin that moves
+to the flag +6.247 and +0.638. Every join keeps more than 0.9 ns, so the
+flag stays in bit 13 and ``ID`` needs no other bit. The chip's worst path
+(``run`` to ``reply_data[19]``, +0.199 ns) passes through none of these
+nets, and no hold fix was planned.
 
 Scan link: the flag goes into chain 13 (182 registers, which becomes 183,
 so the chains stay 182 and 183 long) between
@@ -175,22 +186,23 @@ nets). At release 1.2's rate of 255 moved neighbours for 325 changed nets,
 about 57 are routed again, which is the goal.
 
 Masks expected to change, as the changed area (XOR) of each layer: the old
-wires of every changed net go and as much comes back, and the new nets run
-at their half perimeter on Metal2 and Metal3 with two Via1 cuts a pin.
+wires of every changed net go and as much comes back, the new nets run at
+their half perimeter on Metal2 and Metal3 with two Via1 cuts a pin, and the
+metal fill around them is drawn again over as much area:
 
-=========== ============== 
-Layer       Estimate, um2
-=========== ==============
-Metal1      0
-Via1        11.6
-Metal2      356.7
-Via2        9.1
-Metal3      375.6
-Via3        1.5
-Metal4      83.1
-Via4        0.9
-Metal5      347.6
-=========== ==============
+=========== ============== ================
+Layer       Wires, um2     Fill, um2
+=========== ============== ================
+Metal1      0              0
+Via1        12.0
+Metal2      403.9          403.9
+Via2        9.5
+Metal3      614.3          614.3
+Via3        2.0
+Metal4      223.4          223.4
+Via4        2.2
+Metal5      648.6          648.6
+=========== ============== ================
 
 Every base layer, TopVia1, TopMetal1, TopVia2 and TopMetal2 stay as they
 are.
@@ -207,3 +219,20 @@ repair runs, because a diode would be a new cell. The script then checks
 that every cell keeps its master, place and orientation, and the flow
 writes the final database, DEF, netlist and GDS, which are sealed and
 filled as release 1.2's.
+
+Result
+------
+
+In the clean run of the release (signoff_metal_1, ``runs/release_1_3.rst``)
+the edit used the planned 10 spares and one tie cell, changed the pins of
+32 nets and routed only those again, with no violation left and no antenna
+violation. Sign-off's ``[frozen]`` check found no change of ports, pins,
+outline, placement, base layers, the four grid layers or the clock tree
+beyond the flag's flip-flop, and its goals no cell added, removed, resized
+or moved. The worst setup slack is +0.181 ns at the slow corner (release
+1.2: +0.199 ns), on the same path, which the new wires' coupling to two of
+its nets slows by 19 ps; hold is unchanged. The final netlist is equivalent
+to the twice-patched RTL. The mask comparison found every base layer and
+the four grid layers equal; Metal2 and Metal3 changed less than the plan
+expected and Via3 to Metal5 more, because the router took the long scan
+link and the re-routed link net onto Metal4 and Metal5.

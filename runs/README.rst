@@ -109,6 +109,27 @@ signoff_eco_3   release 1.1 of the same run:     final     +0.205    0.000    +0
 signoff_spare_2 release 1.2 of the same run:     final     +0.199    0.000    +0.124    0    incremental  22,961  460,997
                 SIGNOFF OPEN, every own check
                 passed or open on its row
+drop_rise       release 1.2's drop rise on VDD:  final     n/r       n/r      n/r       n/r  n/r          22,961  460,997
+                the solver's rails under decap
+                pins; without them 3.183 mV
+metal_dev_1     release 1.3 edit as first        final     n/r       n/r      n/r       0    incremental  22,961  460,997
+                planned: the scan link's buffer
+                moved, equivalence no verdict
+metal_dev_2     release 1.3 edit with the scan   final     +0.181    0.000    +0.124    0    incremental  22,961  460,997
+                pin moved alone, sign-off of
+                the layout; old bench failed
+signoff_11      make signoff on a clean          final     +0.514    0.000    +0.123    0    GRT 0        22,621  438,818
+                checkout of 087e942, release
+                1.0: SIGNOFF OPEN
+signoff_eco_4   release 1.1 of the same run:     final     +0.205    0.000    +0.123    0    incremental  22,961  443,307
+                SIGNOFF OPEN
+signoff_spare_3 release 1.2 of the same run:     final     +0.199    0.000    +0.124    0    incremental  22,961  460,997
+                SIGNOFF OPEN; its spare check
+                stopped make (stale rows)
+signoff_metal_1 release 1.3 of the same run:     final     +0.181    0.000    +0.124    0    incremental  22,961  460,997
+                SIGNOFF OPEN, 32 nets routed
+                again, base and grid masks
+                equal
 =============== ================================ ========= ========= ======== ========= ==== ============ ======= =========
 
 The eco runs edit signoff_7's routed layout and route only the changed nets
@@ -129,7 +150,10 @@ overflow), ``signoff_5.rst`` (signoff_5 and signoff_6), ``release_1.rst``
 ``release_1_1.rst`` (signoff_8 and signoff_eco_1, with the ECO's release bars),
 ``decap_trial.rst`` (decap_trial) and ``release_1_2.rst`` (spare_dev_1,
 spare_dev_2, signoff_9 to signoff_10, signoff_eco_2 and signoff_eco_3,
-signoff_spare_1 and signoff_spare_2, with release 1.2's release bars).
+signoff_spare_1 and signoff_spare_2, with release 1.2's release bars),
+``drop_rise.rst`` (drop_rise) and ``release_1_3.rst`` (metal_dev_1,
+metal_dev_2, signoff_11, signoff_eco_4, signoff_spare_3 and
+signoff_metal_1, with release 1.3's mask comparison and release bars).
 ``grid_1.rst``, ``grid_2.rst`` and ``grid_3.rst`` hold the grid's current
 and drop on the tables of signoff_1, signoff_2 and signoff_6. ``signoff.csv`` holds the figures of the
 last full run made with the sign-off command's ``--record`` option; later
