@@ -60,14 +60,14 @@ Clean run
 087e942 with an empty build folder built the four releases and signed them
 off side by side, three jobs each:
 
-============ ============================ =================================== =========================
-Run          Configuration                Verdict                             Open
-============ ============================ =================================== =========================
-signoff_11   ``signoff/tcc.toml``         SIGNOFF OPEN, 28 passed             routing top layer (tool:)
-signoff_eco_4 ``signoff/tcc_eco.toml``    SIGNOFF OPEN, 29 passed             routing top layer (tool:)
-signoff_spare_3 ``signoff/tcc_spare.toml`` SIGNOFF OPEN, 29 passed            routing top layer (tool:)
-signoff_metal_1 ``signoff/tcc_metal.toml`` SIGNOFF OPEN, 29 passed            routing top layer (tool:)
-============ ============================ =================================== =========================
+=============== ========================== ======================== =========================
+Run             Configuration              Verdict                  Open
+=============== ========================== ======================== =========================
+signoff_11      ``signoff/tcc.toml``       SIGNOFF OPEN, 28 passed  routing top layer (tool:)
+signoff_eco_4   ``signoff/tcc_eco.toml``   SIGNOFF OPEN, 29 passed  routing top layer (tool:)
+signoff_spare_3 ``signoff/tcc_spare.toml`` SIGNOFF OPEN, 29 passed  routing top layer (tool:)
+signoff_metal_1 ``signoff/tcc_metal.toml`` SIGNOFF OPEN, 29 passed  routing top layer (tool:)
+=============== ========================== ======================== =========================
 
 The first clean start (commit 78d93fc) stopped at once, on release 1.2's
 chain list, which has no make rule; the second (f7813a8) stopped 20
@@ -86,7 +86,8 @@ release 1.2 takes the pending file without them (f93ef07); release 1.2's
 own checks were then run again in the same build (``make
 signoff-spare-own``) and all passed or stood open on their rows. Release
 1.3's sign-off and its own checks had gone on in the same make and were
-not affected. The make took @@MAKE_MINUTES@@.
+not affected. The make ran 2 hours 51 minutes (17:34 to 20:25) and ended with
+exit 2, from the spare check's stop.
 
 Every figure of releases 1.0 to 1.2 equals the previous clean run's
 (signoff_10, signoff_eco_3, signoff_spare_2), and so do the mutant
@@ -152,7 +153,7 @@ metal fill of those layers was drawn again around the new wires. Its
 planted GDS (a moved cell, a changed Activ fill tile, a cut TopMetal2
 shape, a moved TopMetal2 text, an unknown layer, a bad estimate, a broken
 and a missing file) all failed, and a metal-only wire passed
-(``make metal-mask-xor-cases``, @@XORCASES@@).
+(``make metal-mask-xor-cases``, nine cases: MASK XOR CASES PASS).
 
 Before and after
 ----------------
