@@ -203,7 +203,31 @@ green, Metal4 magenta, Metal5 brown). The long Metal4 and Metal5 route to
 the south east is the flag's scan link, and the long route along the
 channel the re-routed link net ``net7620``.
 
+Hand-off views and latency
+--------------------------
+
+``make metal-handoff`` in the same build wrote release 1.3's views into
+``build/metal/handoff`` and read them back: HANDOFF CHECK PASS, and its
+planted Liberty cases failed as they must. ``make latency-ns`` on
+signoff_metal_1 gave 186.62 ns at most at the slow corner and 181.57 ns at
+least at the fast one (``doc/timing.rst``), and ``make timing-doc``
+regenerated the timing document from that run.
+
 Release bars
 ------------
 
-@@RELEASE@@
+``signoff run signoff/tcc_metal.toml --release`` on the same build (six
+jobs) ended in SIGNOFF FAIL with 30 checks passed and one failed: the
+routing check's top-layer item, the ``tool:`` row that a release may not
+hold open::
+
+   FAIL  routing      4 of 5 items passed, 2376 s
+           fail top_layer: 68 nets above Metal5: A_CLK on TopMetal2 at 105.000 1331.000 um, ...
+   PASS  mutants      2 of 2 items passed, 4173 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL tcc_metal (not signed off): 30 passed; failed: routing; not applicable: rebuilt, levels, faults
+
+At the release bars the mutant check counts the design's own bench alone,
+and it caught 19 of 20 control mutants (mutant 90 survives), where release
+1.1 and 1.2 caught 18; the record of signoff_metal_1 held within its
+tolerance on all 19 figures, and the goals on all 8.
