@@ -93,7 +93,8 @@
       "+test=drift +seed=1",
       "+test=parity +seed=1",
       "+test=ranking +seed=1",
-      "+test=test_mode +seed=1"
+      "+test=test_mode +seed=1",
+      "+test=registers +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -6,7 +6,7 @@ package tcc_model_pkg;
 
   // output word and identity
   localparam logic [31:0] IDLE_WORD = 32'h001F_C07F;
-  localparam logic [23:0] ID_CODE = 24'h7CC001;
+  localparam logic [23:0] ID_CODE = 24'h7CC100;
   localparam logic [6:0] NO_LOCATION = 7'd127;
 
   // register map
@@ -24,6 +24,7 @@ package tcc_model_pkg;
   localparam logic [10:0] ADDR_UNDERRUNS = 11'h613;
   localparam logic [10:0] ADDR_OVERRUNS = 11'h616;
   localparam logic [10:0] ADDR_TAG_MISMATCHES = 11'h619;
+  localparam logic [10:0] ADDR_GROUP_THRESHOLD = 11'h61A;
 
   // CONTROL and STATUS fields
   localparam int CONTROL_RUN = 0;
@@ -34,6 +35,7 @@ package tcc_model_pkg;
   localparam int STATUS_BIST_DONE = 3;
   localparam int STATUS_BIST_FAIL = 4;
   localparam int STATUS_STARTED = 10;
+  localparam int STATUS_LOST_CROSSING = 13;
 
   // reply reason codes
   localparam logic [31:0] REASON_REFUSED = 32'd1;
@@ -204,12 +206,14 @@ package tcc_model_pkg;
     return result;
   endfunction
 
-  // Largest and second largest present groups, -1 where there is none
-  function automatic void top_two(group_result_t groups, output int first, output int second);
+  // Largest and second largest qualifying groups, -1 where there is none
+  // A group qualifies when it is present and its sum is at least the threshold.
+  function automatic void top_two(group_result_t groups, longint unsigned threshold, output int first,
+                                  output int second);
     first = -1;
     second = -1;
     for (int group = 0; group < NUM_GROUPS; group++) begin
-      if (!groups.present[group])
+      if (!groups.present[group] || groups.sum[group] < threshold)
         continue;
       if (first < 0 || groups.sum[group] > groups.sum[first]) begin
         second = first;
@@ -256,13 +260,14 @@ package tcc_model_pkg;
 
   // Output word of an aligned crossing
   function automatic logic [31:0] crossing_word(aligned_word_t aligned [3], table_set tables,
-                                                int out_shift, output bit unknown_entry);
+                                                int out_shift, output bit unknown_entry,
+                                                input longint unsigned threshold = 0);
     group_result_t groups;
     int first;
     int second;
     logic [2:0] tag;
     groups = group_sums(aligned, tables, unknown_entry);
-    top_two(groups, first, second);
+    top_two(groups, threshold, first, second);
     tag = (aligned[0].kind == ALIGNED_PRESENT) ? port_tag(aligned[0].word) : 3'd0;
     return {tag, crossing_error(aligned), result_field(groups, first, out_shift),
             result_field(groups, second, out_shift)};
@@ -370,6 +375,7 @@ package tcc_model_pkg;
       ADDR_PORT_RESET: return 32'h0000_0007;
       ADDR_DELAY_A, ADDR_DELAY_B, ADDR_DELAY_C: return 32'h0000_00FF;
       ADDR_OUT_SHIFT: return 32'h0000_0007;
+      ADDR_GROUP_THRESHOLD: return 32'h007F_FFFF;
       default: return 32'h0;
     endcase
   endfunction
@@ -380,7 +386,8 @@ package tcc_model_pkg;
 
   // Addresses that hold something: the others read 0 and ignore writes
   function automatic bit register_is_defined(logic [10:0] address);
-    return (address >= ADDR_CONTROL && address <= 11'h60E) || register_is_counter(address);
+    return (address >= ADDR_CONTROL && address <= 11'h60E) || register_is_counter(address) ||
+           address == ADDR_GROUP_THRESHOLD;
   endfunction
 
   // Refusal rules of table access and CONTROL writes
@@ -397,10 +404,26 @@ package tcc_model_pkg;
     return 0;
   endfunction
 
+  function automatic bit register_is_overrun_counter(logic [10:0] address);
+    return address >= ADDR_OVERRUNS && address <= ADDR_OVERRUNS + 11'd2;
+  endfunction
+
+  // Next lost-crossing flag: an overrun sets it and wins over the clear by an OVERRUNS write
+  function automatic bit lost_crossing_next(bit flag, logic [2:0] overrun, bit overrun_write);
+    return |overrun || (flag && !overrun_write);
+  endfunction
+
   function automatic logic [15:0] counter_add(logic [15:0] count, int events);
     longint total;
     total = longint'(count) + events;
     return (total > COUNTER_MAX) ? 16'hFFFF : 16'(total);
+  endfunction
+
+  // Overrun counter and flag after one overrun `offset` cycles after a write that clears that
+  // counter, with no other overrun; a negative offset is an overrun before the write
+  function automatic void overrun_write_outcome(int offset, output logic [15:0] count, output bit flag);
+    count = (offset > 0) ? counter_add(16'd0, 1) : 16'd0;
+    flag = (offset < 0) ? lost_crossing_next(1'b1, 3'b000, 1'b1) : lost_crossing_next(1'b0, 3'b001, offset == 0);
   endfunction
 
   // Register file and tables of a chip seen through the ring
@@ -409,10 +432,12 @@ package tcc_model_pkg;
     logic [31:0] port_reset;
     logic [31:0] delay [3];
     logic [31:0] out_shift;
+    logic [31:0] group_threshold;
     logic [15:0] counter [10];
     logic [31:0] memory [1536];
     bit bist_mode;
     bit bist_busy;
+    bit lost_crossing;
 
     function new();
       reset();
@@ -425,9 +450,11 @@ package tcc_model_pkg;
       port_reset = 0;
       delay = '{0, 0, 0};
       out_shift = 0;
+      group_threshold = 0;
       for (int index = 0; index < 10; index++)
         counter[index] = 0;
       bist_busy = 0;
+      lost_crossing = 0;
     endfunction
 
     function logic [31:0] read_register(logic [10:0] address);
@@ -438,7 +465,8 @@ package tcc_model_pkg;
         ADDR_DELAY_B: return delay[1];
         ADDR_DELAY_C: return delay[2];
         ADDR_OUT_SHIFT: return out_shift;
-        ADDR_STATUS: return {30'd0, bist_mode, control[CONTROL_RUN]};
+        ADDR_GROUP_THRESHOLD: return group_threshold;
+        ADDR_STATUS: return {18'd0, lost_crossing, 11'd0, bist_mode, control[CONTROL_RUN]};
         ADDR_ID: return {ID_CODE, 8'(NUM_GROUPS)};
         default:
           if (register_is_counter(address))
@@ -475,9 +503,13 @@ package tcc_model_pkg;
         ADDR_DELAY_B: delay[1] = masked;
         ADDR_DELAY_C: delay[2] = masked;
         ADDR_OUT_SHIFT: out_shift = masked;
+        ADDR_GROUP_THRESHOLD: group_threshold = masked;
         default:
-          if (register_is_counter(fields.address))
+          if (register_is_counter(fields.address)) begin
             counter[fields.address - ADDR_PARITY_ERRORS] = 0;
+            if (register_is_overrun_counter(fields.address))
+              lost_crossing = lost_crossing_next(lost_crossing, 3'b000, 1'b1);
+          end
       endcase
       return ring_reply(request, 1'b0, fields.data);
     endfunction

@@ -8,6 +8,7 @@ module output_tx
   input  logic [1:0]               phase,
   input  logic                     out_clk,
   input  logic [2:0]               out_shift,
+  input  logic [SUM_BITS-1:0]      group_threshold,
   input  logic [TAG_BITS-1:0]      crossing_tag,
   input  logic                     crossing_error,
   input  logic [SUM_BITS-1:0]      first_sum,
@@ -23,6 +24,8 @@ module output_tx
   logic                 held_error;
   logic [CODE_BITS-1:0] first_code;
   logic [CODE_BITS-1:0] second_code;
+  logic                 first_qualified;
+  logic                 second_qualified;
   logic [31:0]          word_next;
   logic [31:0]          word_flipped;
   logic [31:0]          word;
@@ -52,14 +55,21 @@ module output_tx
     .code (second_code)
   );
 
+  // drop groups below the threshold
+  // Both results are already ranked by sum, so a qualifying group never ranks
+  // below one that does not qualify, and gating each result alone gives the
+  // two largest qualifying groups.
+  assign first_qualified = first_present && first_sum >= group_threshold;
+  assign second_qualified = second_present && second_sum >= group_threshold;
+
   // pack the word
   assign word_next = {
     held_tag,
     held_error,
-    first_code,
-    first_present ? first_location : NO_LOCATION,
-    second_code,
-    second_present ? second_location : NO_LOCATION
+    first_qualified ? first_code : 7'd0,
+    first_qualified ? first_location : NO_LOCATION,
+    second_qualified ? second_code : 7'd0,
+    second_qualified ? second_location : NO_LOCATION
   };
 
   // The kit's only flop with a set input is a scan cell, so this register

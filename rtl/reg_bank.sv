@@ -22,6 +22,7 @@ module reg_bank
   output logic [7:0]  delay_b,
   output logic [7:0]  delay_c,
   output logic [2:0]  out_shift,
+  output logic [SUM_BITS-1:0] group_threshold,
   output logic [2:0]  port_reset,
   // datapath status
   input  logic [2:0]  parity_error,
@@ -72,6 +73,7 @@ module reg_bank
   localparam logic [8:0] BIST_ADDR_TABLE_C = 9'h00D;
   localparam logic [8:0] ALIGNED_TAGS = 9'h00E;
   localparam logic [8:0] FIRST_COUNTER = 9'h010;
+  localparam logic [8:0] GROUP_THRESHOLD = 9'h01A;
   localparam int COUNTERS = 10;
 
   typedef enum logic [2:0] {
@@ -120,6 +122,8 @@ module reg_bank
   logic [15:0]         counter [COUNTERS];
   logic [COUNTERS-1:0] counter_event;
   logic [COUNTERS-1:0] counter_clear;
+  logic                overrun_clear;
+  logic                lost_crossing;
 
   // request toggle into the core clock
   sync_2ff u_request_sync (
@@ -273,6 +277,7 @@ module reg_bank
       delay_b <= '0;
       delay_c <= '0;
       out_shift <= '0;
+      group_threshold <= '0;
     end else if (register_write) begin
       case (offset)
         CONTROL: run <= reply_data[0];
@@ -281,6 +286,7 @@ module reg_bank
         DELAY_B: delay_b <= reply_data[7:0];
         DELAY_C: delay_c <= reply_data[7:0];
         OUT_SHIFT: out_shift <= reply_data[2:0];
+        GROUP_THRESHOLD: group_threshold <= reply_data[SUM_BITS-1:0];
         default: ;
       endcase
     end
@@ -313,6 +319,19 @@ module reg_bank
     end
   end
 
+  // lost crossing flag
+  // An overrun in the cycle of a write to an OVERRUNS register sets the flag,
+  // so that no overrun of one port can vanish by a clear of another's counter.
+  assign overrun_clear = |counter_clear[8:6];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_crossing <= 1'b0;
+    end else begin
+      lost_crossing <= |overrun || (lost_crossing && !overrun_clear);
+    end
+  end
+
   // register read
   always_comb begin
     read_value = '0;
@@ -323,7 +342,7 @@ module reg_bank
       DELAY_B: read_value[7:0] = delay_b;
       DELAY_C: read_value[7:0] = delay_c;
       OUT_SHIFT: read_value[2:0] = out_shift;
-      STATUS: read_value[12:0] = {started, bist_fail, bist_done, bist_busy, bist_mode, run_active};
+      STATUS: read_value[13:0] = {lost_crossing, started, bist_fail, bist_done, bist_busy, bist_mode, run_active};
       ID: read_value = {CHIP_ID, 8'(NUM_GROUPS)};
       BIST_ADDR_ALIGN_A: read_value[8:0] = bist_fail_address[0];
       BIST_ADDR_ALIGN_B: read_value[8:0] = bist_fail_address[1];
@@ -342,6 +361,7 @@ module reg_bank
       9'h017: read_value[15:0] = counter[7];
       9'h018: read_value[15:0] = counter[8];
       9'h019: read_value[15:0] = counter[9];
+      GROUP_THRESHOLD: read_value[SUM_BITS-1:0] = group_threshold;
       default: read_value = '0;
     endcase
   end

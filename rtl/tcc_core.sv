@@ -47,6 +47,7 @@ module tcc_core (
   logic [7:0]  delay_b;
   logic [7:0]  delay_c;
   logic [2:0]  out_shift;
+  logic [tcc_pkg::SUM_BITS-1:0] group_threshold;
   logic [2:0]  port_reset;
   logic [15:0] datapath_out_data;
   logic [5:0]  sram_bist_en;
@@ -220,6 +221,7 @@ module tcc_core (
     .delay_b       (delay_b),
     .delay_c       (delay_c),
     .out_shift     (out_shift),
+    .group_threshold(group_threshold),
     .a_clk         (a_clock),
     .b_clk         (b_clock),
     .c_clk         (c_clock),
@@ -283,6 +285,7 @@ module tcc_core (
     .delay_b           (delay_b),
     .delay_c           (delay_c),
     .out_shift         (out_shift),
+    .group_threshold   (group_threshold),
     .port_reset        (port_reset),
     .parity_error      (parity_error),
     .underrun          (underrun),
