@@ -4,7 +4,7 @@ PLACE_NETLIST = $(FLOW_WORK)/3_6_place_repair_timing.v
 EQUIV_PLACE_NETLIST ?= $(PLACE_NETLIST)
 EQUIV_PLACE_DIR ?= $(FLOW_DIR)/equiv
 
-.PHONY: place-netlist equiv-place
+.PHONY: place-netlist equiv-place equiv-final
 
 place-netlist: $(PLACE_NETLIST)
 
@@ -51,3 +51,10 @@ equiv-place: $(EQUIV_PLACE_NETLIST)
 	  *) echo "equiv-place: no verdict (exit $$status), log in $$work/eqcheck.out" ;; \
 	esac; \
 	exit $$status
+
+# The final netlist, with the same job
+FINAL_EQUIV_NETLIST = $(FLOW_RESULTS)/6_final.v
+
+equiv-final: $(FINAL_EQUIV_NETLIST)
+	@$(MAKE) --no-print-directory equiv-place EQUIV_PLACE_NETLIST=$(FINAL_EQUIV_NETLIST) \
+	  EQUIV_PLACE_DIR=$(FLOW_DIR)/equiv_final
