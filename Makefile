@@ -23,15 +23,6 @@ include tools/xprop.mk
 # Memory BIST with planted SRAM faults
 include tools/bistfault.mk
 
-# Group threshold ECO on the release 1.0 database
-include tools/eco.mk
-
-# Spare and decap cells on the release 1.1 database
-include tools/spare.mk
-
-# Lost-crossing flag, by metal alone on the release 1.2 database
-include tools/metal.mk
-
 .PHONY: floorplan place images
 
 floorplan: flow-floorplan
@@ -70,54 +61,6 @@ $(IMAGE_DIR)/tcc_congestion.png: $(FLOW_WORK)/5_1_grt.def $(FLOW_LEFS) scripts/c
 	  echo "images: congestion report $$report"; \
 	  python3 scripts/congestion_map.py --def $< --lefs $(FLOW_LEFS) --report $$report \
 	    --area $(CONGESTION_AREA) --scale 6 --png $@
-
-# The ECO's layout with its added and resized cells marked, over the core
-ECO_IMAGE_AREA = 474 472 1945 1943
-
-.PHONY: eco-images
-
-eco-images: $(IMAGE_DIR)/tcc_eco_changes.png $(IMAGE_DIR)/tcc_eco_route.png
-
-$(IMAGE_DIR)/tcc_eco_route.png: $(ECO_FLOW_WORK)/6_final.def
-
-$(IMAGE_DIR)/tcc_eco_changes.png: $(ECO_FLOW_WORK)/6_final.def $(FLOW_WORK)/6_final.def $(FLOW_LEFS) eco/eco_map.py
-	@mkdir -p $(@D)
-	python3 eco/eco_map.py --start $(FLOW_WORK)/6_final.def --final $(ECO_FLOW_WORK)/6_final.def \
-	  --lefs $(FLOW_LEFS) --area $(ECO_IMAGE_AREA) --pixel 2 --png $@
-
-# Release 1.2's layout with its spare clusters and decap cells marked
-.PHONY: spare-images
-
-spare-images: $(IMAGE_DIR)/tcc_spare_cells.png $(IMAGE_DIR)/tcc_spare_route.png
-
-$(IMAGE_DIR)/tcc_spare_route.png: $(SPARE_FLOW_WORK)/6_final.def
-
-$(IMAGE_DIR)/tcc_spare_cells.png: $(SPARE_FLOW_WORK)/6_final.def $(ECO_FLOW_WORK)/6_final.def $(FLOW_LEFS) eco/spare_map.py
-	@mkdir -p $(@D)
-	python3 eco/spare_map.py --start $(ECO_FLOW_WORK)/6_final.def --final $(SPARE_FLOW_WORK)/6_final.def \
-	  --lefs $(FLOW_LEFS) --area $(ECO_IMAGE_AREA) --pixel 2 --png $@
-
-# Release 1.3's layout with its used spares and changed nets marked, over
-# the part of the L that the edit reaches
-METAL_IMAGE_AREA = 540 650 1560 1500
-
-.PHONY: metal-images
-
-metal-images: $(IMAGE_DIR)/tcc_metal_changes.png $(IMAGE_DIR)/tcc_metal_route.png
-
-$(IMAGE_DIR)/tcc_metal_route.png: $(METAL_FLOW_WORK)/6_final.def
-
-$(IMAGE_DIR)/tcc_metal_changes.png: $(METAL_FLOW_WORK)/6_final.def $(FLOW_LEFS) eco/metal_map.py
-	@mkdir -p $(@D)
-	python3 eco/metal_map.py --final $< --used $(METAL_USED) --changed $(METAL_REPORT_DIR)/changed_nets.txt \
-	  --lefs $(FLOW_LEFS) --area $(METAL_IMAGE_AREA) --pixel 1 --png $@
-
-# Decap cells of release 1.2 by region and beside the SRAMs, the clock tree and
-# the output stage, with their estimated capacitance
-.PHONY: decap-report
-
-decap-report: $(SPARE_FLOW_WORK)/6_final.def $(FLOW_LEFS)
-	python3 scripts/decap_report.py $(SPARE_FLOW_WORK)/6_final.def --lef $$(cat $(FLOW_LEFS))
 
 # Clock tree, routing and the sealed, filled GDS
 CHIP_GDS = $(FLOW_WORK)/tcc_chip.gds
@@ -267,7 +210,15 @@ signoff-early: flow-place $(PLACED_DEF)
 # checks, equivalence of the placed netlist, and the early sign-off
 .PHONY: ci
 
-ci: signoff-function flow-place-timing equiv-place signoff-early check-floorplan check-floorplan-cases check-scan-cases check-tm2-cases check-grid-cases bist-faults check-pinout check-pinout-cases eco-function spare-function metal-function
+# The bench build takes most of the time, so the function checks run beside
+# the layout's checks
+ci:
+	$(MAKE) -j 2 --no-print-directory --output-sync=recurse signoff-function ci-layout
+
+.PHONY: ci-layout
+
+ci-layout: flow-place-timing equiv-place signoff-early check-floorplan check-floorplan-cases check-scan-cases \
+  check-tm2-cases check-grid-cases bist-faults check-pinout check-pinout-cases
 
 # TopMetal2 spacing of wide lines, on the final GDS, and its own cases
 TM2_GDS ?= $(FLOW_WORK)/tcc_chip.gds
@@ -383,8 +334,8 @@ timing-doc-cases:
 
 # Latency at the pins in ns: the bench's cycles with the port, crossing and
 # output paths of a final layout on a sign-off run's parasitics, slow and fast
-LATENCY_LAYOUT ?= $(METAL_RESULTS)/6_final.v
-LATENCY_PARASITICS ?= $(METAL_SIGNOFF_OUT)/parasitics
+LATENCY_LAYOUT ?= $(FLOW_RESULTS)/6_final.v
+LATENCY_PARASITICS ?= $(SIGNOFF_FULL)/parasitics
 LATENCY_REPORT ?= $(dir $(patsubst %/,%,$(LATENCY_PARASITICS)))report.json
 LATENCY_SDC ?= constraints/tcc_func.sdc
 LATENCY_WORK ?= build/latency
@@ -395,21 +346,17 @@ latency-ns:
 	python3 scripts/latency_paths.py --layout $(LATENCY_LAYOUT) --parasitics $(LATENCY_PARASITICS) \
 	  --report $(LATENCY_REPORT) --sdc $(LATENCY_SDC) --lefs $(FLOW_LEFS) --logs $(LATENCY_WORK)
 
-# Full sign-off: every release to its sealed GDS, the sign-off command on
-# each, and the project's own checks of what the command does not measure.
-# Once release 1.0 is built, its sign-off runs beside the builds of releases
-# 1.1, 1.2 and 1.3 and their sign-offs, with SIGNOFF_JOBS jobs each.
-.PHONY: signoff signoff-base signoff-own
+# Full sign-off: the sealed GDS, the sign-off command, and the project's own
+# checks of what the command does not measure
+.PHONY: signoff signoff-own
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 3
+SIGNOFF_JOBS ?= 4
 
 signoff: gds $(FLOW_WORK)/6_final.def
-	$(MAKE) -j 4 signoff-base signoff-eco signoff-spare signoff-metal
-
-signoff-base: gds $(FLOW_WORK)/6_final.def
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL)
 	$(MAKE) -j 1 signoff-own
 
-signoff-own: check-tm2 check-signal-layers check-signal-layers-case check-scan xprop-final xprop-cases check-grid check-grid-cases check-pinout-final timing-doc-cases
+signoff-own: check-tm2 check-signal-layers check-signal-layers-case check-scan xprop-final xprop-cases check-grid \
+  check-grid-cases check-pinout-final timing-doc-cases equiv-final
