@@ -6,6 +6,7 @@ module align_buffer
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic [1:0]             phase,
+  input  logic                   scan_en,
   input  logic                   run_active,
   input  logic [7:0]             delay,
   input  logic [WORD_BITS-1:0]   pop_word,
@@ -37,6 +38,9 @@ module align_buffer
   logic        stored_present;
   logic [31:0] ram_dout;
   logic        bist_read;
+  logic        capture_clk;
+  logic        count_clk;
+  logic        aligned_clk;
 
   // write in phase 0, read in phase 1
   assign write_cycle = run_active && phase == 2'd0;
@@ -66,24 +70,42 @@ module align_buffer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_read <= 1'b0;
-      sram_dout <= '0;
     end else begin
       bist_read <= bist_en && bist_men && bist_ren;
-      if (bist_read) begin
-        sram_dout <= ram_dout;
-      end
+    end
+  end
+
+  clock_gate u_capture_gate (
+    .clk        (clk),
+    .enable     (bist_read),
+    .test_enable(scan_en),
+    .gated_clk  (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_dout <= '0;
+    end else begin
+      sram_dout <= ram_dout;
     end
   end
 
   // count frames since run
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_count_gate (
+    .clk        (clk),
+    .enable     (!run_active || phase == 2'd1),
+    .test_enable(scan_en),
+    .gated_clk  (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_address <= '0;
       wrapped <= 1'b0;
     end else if (!run_active) begin
       write_address <= '0;
       wrapped <= 1'b0;
-    end else if (phase == 2'd1) begin
+    end else begin
       write_address <= write_address + 8'd1;
       wrapped <= wrapped || write_address == 8'd255;
     end
@@ -101,13 +123,20 @@ module align_buffer
   // take the aligned word
   assign stored_present = ram_dout[PRESENT_BIT] && read_written;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_aligned_gate (
+    .clk        (clk),
+    .enable     (run_active && phase == 2'd2),
+    .test_enable(scan_en),
+    .gated_clk  (aligned_clk)
+  );
+
+  always_ff @(posedge aligned_clk or negedge rst_n) begin
     if (!rst_n) begin
       aligned_codes <= '0;
       aligned_tag <= '0;
       aligned_present <= 1'b0;
       aligned_flagged <= 1'b0;
-    end else if (run_active && phase == 2'd2) begin
+    end else begin
       aligned_codes <= ram_dout[WORD_BITS-1:5];
       aligned_tag <= ram_dout[4:2] & {TAG_BITS{stored_present}};
       aligned_present <= stored_present;

@@ -6,6 +6,7 @@ module crossbar
   input  logic                                          clk,
   input  logic                                          rst_n,
   input  logic [1:0]                                    phase,
+  input  logic                                          scan_en,
   input  logic                                          run_active,
   input  logic [2:0][TAG_BITS-1:0]                      aligned_tag,
   input  logic [2:0]                                    aligned_present,
@@ -25,6 +26,8 @@ module crossbar
   logic [2:0]           frame_present;
   logic [TAG_BITS-1:0]  frame_tag;
   logic                 frame_error;
+  logic                 frame_clk;
+  logic                 cell_clk;
 
   // Both the alignment read and the three lane reads must have run, so the
   // crossing lives only if run was active in this frame and the one before.
@@ -35,34 +38,53 @@ module crossbar
                  || (aligned_present[0] && aligned_present[2] && aligned_tag[0] != aligned_tag[2])
                  || (aligned_present[1] && aligned_present[2] && aligned_tag[1] != aligned_tag[2]);
 
-  // take the crossing flags
+  // count tag mismatches
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_mismatch <= 1'b0;
+    end else begin
+      tag_mismatch <= phase == 2'd2 && run_before && mismatch;
+    end
+  end
+
+  // take the crossing flags in phase 2
+  clock_gate u_frame_gate (
+    .clk        (clk),
+    .enable     (phase == 2'd2),
+    .test_enable(scan_en),
+    .gated_clk  (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       run_before <= 1'b0;
       frame_present <= '0;
       frame_tag <= '0;
       frame_error <= 1'b0;
-      tag_mismatch <= 1'b0;
     end else begin
-      tag_mismatch <= phase == 2'd2 && run_before && mismatch;
-      if (phase == 2'd2) begin
-        run_before <= run_active;
-        frame_present <= aligned_present & {3{live}};
-        frame_tag <= aligned_tag[0] & {TAG_BITS{live}};
-        frame_error <= live && (|aligned_flagged || mismatch);
-      end
+      run_before <= run_active;
+      frame_present <= aligned_present & {3{live}};
+      frame_tag <= aligned_tag[0] & {TAG_BITS{live}};
+      frame_error <= live && (|aligned_flagged || mismatch);
     end
   end
 
-  // register the nine cells
-  always_ff @(posedge clk or negedge rst_n) begin
+  // register the nine cells in phase 0
+  clock_gate u_cell_gate (
+    .clk        (clk),
+    .enable     (phase == 2'd0),
+    .test_enable(scan_en),
+    .gated_clk  (cell_clk)
+  );
+
+  always_ff @(posedge cell_clk or negedge rst_n) begin
     if (!rst_n) begin
       energy <= '0;
       group <= '0;
       port_present <= '0;
       crossing_tag <= '0;
       crossing_error <= 1'b0;
-    end else if (phase == 2'd0) begin
+    end else begin
       for (int position = 0; position < CELLS; position++) begin
         energy[position] <= lane_cells[position][ENERGY_BITS-1:0];
         group[position] <= lane_cells[position][ENERGY_BITS+GROUP_BITS-1:ENERGY_BITS];

@@ -25,6 +25,7 @@ module datapath
   input  logic [12:0] b_data,
   input  logic [12:0] c_data,
   input  logic        test_mode,
+  input  logic        scan_en,
   output logic        out_clk,
   output logic [15:0] out_data,
   input  logic [5:0]  sram_bist_en,
@@ -122,6 +123,7 @@ module datapath
     .clk            (clk),
     .rst_n          (rst_n),
     .phase          (phase),
+    .scan_en        (scan_en),
     .run_active     (run_active),
     .delay          (delay_a),
     .pop_word       (pop_word[0]),
@@ -144,6 +146,7 @@ module datapath
     .clk            (clk),
     .rst_n          (rst_n),
     .phase          (phase),
+    .scan_en        (scan_en),
     .run_active     (run_active),
     .delay          (delay_b),
     .pop_word       (pop_word[1]),
@@ -166,6 +169,7 @@ module datapath
     .clk            (clk),
     .rst_n          (rst_n),
     .phase          (phase),
+    .scan_en        (scan_en),
     .run_active     (run_active),
     .delay          (delay_c),
     .pop_word       (pop_word[2]),
@@ -195,6 +199,7 @@ module datapath
     .clk          (clk),
     .rst_n        (rst_n),
     .phase        (phase),
+    .scan_en      (scan_en),
     .run_active   (run_active),
     .aligned_codes(aligned_codes[0]),
     .bist_en      (sram_bist_en[3]),
@@ -213,6 +218,7 @@ module datapath
     .clk          (clk),
     .rst_n        (rst_n),
     .phase        (phase),
+    .scan_en      (scan_en),
     .run_active   (run_active),
     .aligned_codes(aligned_codes[1]),
     .bist_en      (sram_bist_en[4]),
@@ -231,6 +237,7 @@ module datapath
     .clk          (clk),
     .rst_n        (rst_n),
     .phase        (phase),
+    .scan_en      (scan_en),
     .run_active   (run_active),
     .aligned_codes(aligned_codes[2]),
     .bist_en      (sram_bist_en[5]),
@@ -250,6 +257,7 @@ module datapath
     .clk            (clk),
     .rst_n          (rst_n),
     .phase          (phase),
+    .scan_en        (scan_en),
     .run_active     (run_active),
     .aligned_tag    (aligned_tag),
     .aligned_present(aligned_present),
@@ -264,10 +272,12 @@ module datapath
   );
 
   energy_rank u_rank (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .energy(energy),
-    .ahead (ahead)
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .phase  (phase),
+    .scan_en(scan_en),
+    .energy (energy),
+    .ahead  (ahead)
   );
 
   // group trees
@@ -277,6 +287,8 @@ module datapath
     ) u_group_tree (
       .clk         (clk),
       .rst_n       (rst_n),
+      .phase       (phase),
+      .scan_en     (scan_en),
       .energy      (energy),
       .group       (group),
       .port_present(port_present),
@@ -290,6 +302,8 @@ module datapath
   top2_select u_top2 (
     .clk            (clk),
     .rst_n          (rst_n),
+    .phase          (phase),
+    .scan_en        (scan_en),
     .group_sum      (group_sum),
     .group_present  (group_present),
     .group_location (group_location),
@@ -314,6 +328,7 @@ module datapath
     .clk            (clk),
     .rst_n          (rst_n),
     .phase          (phase),
+    .scan_en        (scan_en),
     .out_clk        (out_clk),
     .out_shift      (out_shift),
     .group_threshold(group_threshold),

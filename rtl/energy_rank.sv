@@ -5,6 +5,8 @@ module energy_rank
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic [1:0]                        phase,
+  input  logic                              scan_en,
   input  logic [CELLS-1:0][ENERGY_BITS-1:0] energy,
   output logic [CELLS-1:0][CELLS-1:0]       ahead
 );
@@ -12,13 +14,21 @@ module energy_rank
   localparam int PAIRS = CELLS * (CELLS - 1) / 2;
 
   logic [PAIRS-1:0] pair_ahead;
+  logic             rank_clk;
 
   function automatic int pair_index(int first, int second);
     return first * CELLS - first * (first + 1) / 2 + second - first - 1;
   endfunction
 
-  // compare each pair once
-  always_ff @(posedge clk or negedge rst_n) begin
+  // compare each pair once, in phase 1
+  clock_gate u_rank_gate (
+    .clk        (clk),
+    .enable     (phase == 2'd1),
+    .test_enable(scan_en),
+    .gated_clk  (rank_clk)
+  );
+
+  always_ff @(posedge rank_clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_ahead <= '0;
     end else begin

@@ -1,5 +1,6 @@
 rtl/tcc_pkg.sv
 rtl/sync_2ff.sv
+rtl/clock_gate.sv
 rtl/reset_sync.sv
 rtl/clock_mux.sv
 rtl/clock_div3.sv

@@ -7,6 +7,8 @@ module group_tree
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic [1:0]                        phase,
+  input  logic                              scan_en,
   input  logic [CELLS-1:0][ENERGY_BITS-1:0] energy,
   input  logic [CELLS-1:0][GROUP_BITS-1:0]  group,
   input  logic [2:0]                        port_present,
@@ -41,6 +43,8 @@ module group_tree
   logic [CELLS-1:0]                member_held;
   logic [CELLS-1:0]                largest;
   logic [LOCATION_BITS-1:0]        largest_location;
+  logic                            first_clk;
+  logic                            second_clk;
 
   function automatic logic [SUM_BITS-1:0] carry_save_sum(
     logic [SUM_BITS-1:0] a,
@@ -87,8 +91,15 @@ module group_tree
   // add the low bits in the first stage
   assign low_next = {1'b0, final_sum[LOW_BITS-1:0]} + {1'b0, final_carry[LOW_BITS-1:0]};
 
-  // register the first stage
-  always_ff @(posedge clk or negedge rst_n) begin
+  // register the first stage in phase 1
+  clock_gate u_first_gate (
+    .clk        (clk),
+    .enable     (phase == 2'd1),
+    .test_enable(scan_en),
+    .gated_clk  (first_clk)
+  );
+
+  always_ff @(posedge first_clk or negedge rst_n) begin
     if (!rst_n) begin
       low_sum <= '0;
       low_carry <= 1'b0;
@@ -117,8 +128,15 @@ module group_tree
     end
   end
 
-  // register the second stage
-  always_ff @(posedge clk or negedge rst_n) begin
+  // register the second stage in phase 2
+  clock_gate u_second_gate (
+    .clk        (clk),
+    .enable     (phase == 2'd2),
+    .test_enable(scan_en),
+    .gated_clk  (second_clk)
+  );
+
+  always_ff @(posedge second_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum <= '0;
       present <= 1'b0;

@@ -3,6 +3,7 @@
 module mbist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   output logic        active,
   output logic        busy,
@@ -36,6 +37,7 @@ module mbist (
   logic [5:0] mismatch;
   logic [5:0] mismatch_seen;
   logic [8:0] mismatch_address;
+  logic       engine_clk;
 
   // decode the march element
   // Elements: 0 up (w0), 1 up (r0, w1), 2 up (r1, w0), 3 down (r0, w1),
@@ -53,8 +55,18 @@ module mbist (
   assign memory_enable[2:0] = {SMALL_MEMORIES{active && !address[8]}};
   assign memory_enable[5:3] = {3{active}};
 
+  // The engine's clock runs from the start pulse of the ring write, while it
+  // steps, and until the last compare has drained. The start term comes
+  // straight from the write, since active is still 0 in that cycle.
+  clock_gate u_engine_gate (
+    .clk        (clk),
+    .enable     (start || busy),
+    .test_enable(scan_en),
+    .gated_clk  (engine_clk)
+  );
+
   // step through elements, addresses and operations
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       element <= '0;
@@ -78,7 +90,7 @@ module mbist (
   // hold busy until the last read is checked
   assign busy = active || |drain;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       drain <= '0;
       done <= 1'b0;
@@ -89,7 +101,7 @@ module mbist (
   end
 
   // read in flight
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_read <= 1'b0;
       check_expected <= 1'b0;
@@ -102,7 +114,7 @@ module mbist (
   end
 
   // wait for the word captured beside its SRAM
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_read <= 1'b0;
       compare_expected <= 1'b0;
@@ -121,7 +133,7 @@ module mbist (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       mismatch_seen <= '0;
       mismatch_address <= '0;
@@ -132,7 +144,7 @@ module mbist (
   end
 
   // record the first failure of each memory
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= '0;
       for (int memory = 0; memory < 6; memory++) begin

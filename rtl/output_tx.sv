@@ -6,6 +6,7 @@ module output_tx
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic [1:0]               phase,
+  input  logic                     scan_en,
   input  logic                     out_clk,
   input  logic [2:0]               out_shift,
   input  logic [SUM_BITS-1:0]      group_threshold,
@@ -32,12 +33,20 @@ module output_tx
   logic [15:0]          rise_half;
   logic [15:0]          fall_half;
 
+  // load the word in phase 2
+  clock_gate u_word_gate (
+    .clk        (clk),
+    .enable     (phase == 2'd2),
+    .test_enable(scan_en),
+    .gated_clk  (word_clk)
+  );
+
   // hold tag and error
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_tag <= '0;
       held_error <= 1'b0;
-    end else if (phase == 2'd2) begin
+    end else begin
       held_tag <= crossing_tag;
       held_error <= crossing_error;
     end
@@ -74,10 +83,10 @@ module output_tx
 
   // The kit's only flop with a set input is a scan cell, so this register
   // holds the word XOR the idle word: it resets to 0 and still sends idle words.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_flipped <= '0;
-    end else if (phase == 2'd2) begin
+    end else begin
       word_flipped <= word_next ^ IDLE_WORD;
     end
   end

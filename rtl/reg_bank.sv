@@ -7,6 +7,7 @@ module reg_bank
   input  logic        rst_n,
   input  logic        bridge_rst_n,
   input  logic [1:0]  phase,
+  input  logic        scan_en,
   // ring bridge
   input  logic        request_toggle,
   input  logic        request_write,
@@ -124,6 +125,14 @@ module reg_bank
   logic [COUNTERS-1:0] counter_clear;
   logic                overrun_clear;
   logic                lost_crossing;
+  logic                command_load;
+  logic                command_clk;
+  logic                reply_load;
+  logic                reply_clk;
+  logic [3:0]          setting_load;
+  logic [3:0]          setting_clk;
+  logic [COUNTERS-1:0] counter_load;
+  logic [COUNTERS-1:0] counter_clk;
 
   // request toggle into the core clock
   sync_2ff u_request_sync (
@@ -148,11 +157,20 @@ module reg_bank
   // The ring half holds these fields until the acknowledge returns, and the
   // capture is enabled only by the synchronised toggle. reply_data first holds
   // the write data and is then replaced by the reply.
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign command_load = bridge_state == BRIDGE_IDLE && request_pending;
+
+  clock_gate u_command_gate (
+    .clk        (clk),
+    .enable     (command_load),
+    .test_enable(scan_en),
+    .gated_clk  (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
       command_write <= 1'b0;
       command_address <= '0;
-    end else if (bridge_state == BRIDGE_IDLE && request_pending) begin
+    end else begin
       command_write <= request_write;
       command_address <= request_address;
     end
@@ -213,19 +231,30 @@ module reg_bank
   end
 
   // reply word
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign reply_load = command_load
+                   || (decode_ready && (refused || (!table_selected && !command_write)))
+                   || (bridge_state == BRIDGE_READ && !command_write);
+
+  clock_gate u_reply_gate (
+    .clk        (clk),
+    .enable     (reply_load),
+    .test_enable(scan_en),
+    .gated_clk  (reply_clk)
+  );
+
+  always_ff @(posedge reply_clk or negedge rst_n) begin
     if (!rst_n) begin
       reply_data <= '0;
       reply_status <= 1'b0;
-    end else if (bridge_state == BRIDGE_IDLE && request_pending) begin
+    end else if (command_load) begin
       reply_data <= request_data;
       reply_status <= 1'b0;
     end else if (decode_ready && refused) begin
       reply_data <= REFUSED;
       reply_status <= 1'b1;
-    end else if (decode_ready && !table_selected && !command_write) begin
+    end else if (decode_ready) begin
       reply_data <= read_value;
-    end else if (bridge_state == BRIDGE_READ && !command_write) begin
+    end else begin
       reply_data <= lane_word;
     end
   end
@@ -268,27 +297,66 @@ module reg_bank
     end
   end
 
-  // configuration registers
+  // control registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run <= 1'b0;
       port_reset <= '0;
-      delay_a <= '0;
-      delay_b <= '0;
-      delay_c <= '0;
       out_shift <= '0;
-      group_threshold <= '0;
     end else if (register_write) begin
       case (offset)
         CONTROL: run <= reply_data[0];
         PORT_RESET: port_reset <= reply_data[2:0];
-        DELAY_A: delay_a <= reply_data[7:0];
-        DELAY_B: delay_b <= reply_data[7:0];
-        DELAY_C: delay_c <= reply_data[7:0];
         OUT_SHIFT: out_shift <= reply_data[2:0];
-        GROUP_THRESHOLD: group_threshold <= reply_data[SUM_BITS-1:0];
         default: ;
       endcase
+    end
+  end
+
+  // delays and threshold, each loaded by its own write
+  assign setting_load[0] = register_write && offset == DELAY_A;
+  assign setting_load[1] = register_write && offset == DELAY_B;
+  assign setting_load[2] = register_write && offset == DELAY_C;
+  assign setting_load[3] = register_write && offset == GROUP_THRESHOLD;
+
+  for (genvar setting = 0; setting < 4; setting++) begin : u_setting
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (setting_load[setting]),
+      .test_enable(scan_en),
+      .gated_clk  (setting_clk[setting])
+    );
+  end
+
+  always_ff @(posedge setting_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_a <= '0;
+    end else begin
+      delay_a <= reply_data[7:0];
+    end
+  end
+
+  always_ff @(posedge setting_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_b <= '0;
+    end else begin
+      delay_b <= reply_data[7:0];
+    end
+  end
+
+  always_ff @(posedge setting_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_c <= '0;
+    end else begin
+      delay_c <= reply_data[7:0];
+    end
+  end
+
+  always_ff @(posedge setting_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      group_threshold <= '0;
+    end else begin
+      group_threshold <= reply_data[SUM_BITS-1:0];
     end
   end
 
@@ -303,18 +371,24 @@ module reg_bank
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int index = 0; index < COUNTERS; index++) begin
+  // A counter loads on its clear, or on its event below the top count.
+  for (genvar index = 0; index < COUNTERS; index++) begin : u_counter
+    assign counter_load[index] = counter_clear[index] || (counter_event[index] && !(&counter[index]));
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (counter_load[index]),
+      .test_enable(scan_en),
+      .gated_clk  (counter_clk[index])
+    );
+
+    always_ff @(posedge counter_clk[index] or negedge rst_n) begin
+      if (!rst_n) begin
         counter[index] <= '0;
-      end
-    end else begin
-      for (int index = 0; index < COUNTERS; index++) begin
-        if (counter_clear[index]) begin
-          counter[index] <= '0;
-        end else if (counter_event[index] && !(&counter[index])) begin
-          counter[index] <= counter[index] + 16'd1;
-        end
+      end else if (counter_clear[index]) begin
+        counter[index] <= '0;
+      end else begin
+        counter[index] <= counter[index] + 16'd1;
       end
     end
   end

@@ -6,6 +6,7 @@ module table_lane
   input  logic                               clk,
   input  logic                               rst_n,
   input  logic [1:0]                         phase,
+  input  logic                               scan_en,
   input  logic                               run_active,
   input  logic [3*CODE_BITS-1:0]             aligned_codes,
   input  logic                               bist_en,
@@ -25,6 +26,9 @@ module table_lane
   logic [CODE_BITS-1:0] code;
   logic [31:0]          ram_dout;
   logic                 bist_read;
+  logic                 capture_clk;
+  logic                 first_clk;
+  logic                 second_clk;
 
   // pick this phase's code
   always_comb begin
@@ -57,27 +61,55 @@ module table_lane
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_read <= 1'b0;
-      sram_dout <= '0;
     end else begin
       bist_read <= bist_en && bist_men && bist_ren;
-      if (bist_read) begin
-        sram_dout <= ram_dout;
-      end
     end
   end
 
-  // hold cells 0 and 1
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_capture_gate (
+    .clk        (clk),
+    .enable     (bist_read),
+    .test_enable(scan_en),
+    .gated_clk  (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_dout <= '0;
+    end else begin
+      sram_dout <= ram_dout;
+    end
+  end
+
+  // hold cell 0 from phase 1
+  clock_gate u_first_gate (
+    .clk        (clk),
+    .enable     (phase == 2'd1),
+    .test_enable(scan_en),
+    .gated_clk  (first_clk)
+  );
+
+  always_ff @(posedge first_clk or negedge rst_n) begin
     if (!rst_n) begin
       cell_0 <= '0;
+    end else begin
+      cell_0 <= ram_dout[ENTRY_BITS-1:0];
+    end
+  end
+
+  // hold cell 1 from phase 2
+  clock_gate u_second_gate (
+    .clk        (clk),
+    .enable     (phase == 2'd2),
+    .test_enable(scan_en),
+    .gated_clk  (second_clk)
+  );
+
+  always_ff @(posedge second_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cell_1 <= '0;
     end else begin
-      if (phase == 2'd1) begin
-        cell_0 <= ram_dout[ENTRY_BITS-1:0];
-      end
-      if (phase == 2'd2) begin
-        cell_1 <= ram_dout[ENTRY_BITS-1:0];
-      end
+      cell_1 <= ram_dout[ENTRY_BITS-1:0];
     end
   end
 

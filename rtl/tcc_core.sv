@@ -17,9 +17,9 @@ module tcc_core (
   output logic [15:0] out_data,
   input  logic        test_mode,
   input  logic        bist_mode,
+  input  logic        scan_en,
   // scan chains are stitched after synthesis
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic        scan_en,
   input  logic [15:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0] scan_out
@@ -235,6 +235,7 @@ module tcc_core (
     .b_data        (b_data),
     .c_data        (c_data),
     .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .out_clk       (out_clk),
     .out_data      (datapath_out_data),
     .sram_bist_en  (sram_bist_en),
@@ -272,6 +273,7 @@ module tcc_core (
     .rst_n             (core_rst_n),
     .bridge_rst_n      (bridge_rst_n),
     .phase             (phase),
+    .scan_en           (scan_en),
     .request_toggle    (request_toggle),
     .request_write     (request_write),
     .request_address   (request_address),
@@ -317,6 +319,7 @@ module tcc_core (
   mbist u_mbist (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .start        (bist_start),
     .active       (bist_active),
     .busy         (bist_busy),

@@ -5,6 +5,8 @@ module top2_select
 (
   input  logic                                     clk,
   input  logic                                     rst_n,
+  input  logic [1:0]                               phase,
+  input  logic                                     scan_en,
   input  logic [NUM_GROUPS-1:0][SUM_BITS-1:0]      group_sum,
   input  logic [NUM_GROUPS-1:0]                    group_present,
   input  logic [NUM_GROUPS-1:0][LOCATION_BITS-1:0] group_location,
@@ -26,13 +28,22 @@ module top2_select
   logic [LOCATION_BITS-1:0]              first_location_next;
   logic [SUM_BITS-1:0]                   second_sum_next;
   logic [LOCATION_BITS-1:0]              second_location_next;
+  logic                                  rank_clk;
+  logic                                  result_clk;
 
   function automatic int pair_index(int first_group, int second_group);
     return first_group * NUM_GROUPS - first_group * (first_group + 1) / 2 + second_group - first_group - 1;
   endfunction
 
-  // rank each pair of groups
-  always_ff @(posedge clk or negedge rst_n) begin
+  // rank each pair of groups in phase 0
+  clock_gate u_rank_gate (
+    .clk        (clk),
+    .enable     (phase == 2'd0),
+    .test_enable(scan_en),
+    .gated_clk  (rank_clk)
+  );
+
+  always_ff @(posedge rank_clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_ahead <= '0;
     end else begin
@@ -70,7 +81,7 @@ module top2_select
   end
 
   // The tree outputs hold each crossing for three cycles, so this stage
-  // takes sums and locations straight from them, one cycle after the ranking.
+  // takes sums and locations straight from them, in phase 1 after the ranking.
   always_comb begin
     first_sum_next = '0;
     first_location_next = '0;
@@ -84,8 +95,15 @@ module top2_select
     end
   end
 
-  // register the two results
-  always_ff @(posedge clk or negedge rst_n) begin
+  // register the two results in phase 1
+  clock_gate u_result_gate (
+    .clk        (clk),
+    .enable     (phase == 2'd1),
+    .test_enable(scan_en),
+    .gated_clk  (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_sum <= '0;
       first_location <= '0;
