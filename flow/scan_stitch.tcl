@@ -82,6 +82,11 @@ proc scan_clock_sources { iterm } {
         lappend sources $inst
         continue
       }
+      # follow a clock gate's clock alone, since its enable is data
+      if { [$inst findITerm GCLK] ne "NULL" } {
+        lappend next [[$inst findITerm CLK] getNet]
+        continue
+      }
       foreach input [$inst getITerms] {
         if { [$input getIoType] eq "INPUT" && [$input getSigType] eq "SIGNAL" } {
           lappend next [$input getNet]
