@@ -335,6 +335,30 @@ timing-doc:
 timing-doc-cases:
 	python3 tests/cases/timing_table/run_cases.py $(SIGNOFF_FULL) $(TIMING_CASES)
 
+# Clock gates on the final layout: the subtree below each gate held to the
+# fanout limit, the registers it reaches, and the skew of CLK over gated and
+# free-running registers, on the slow corner's extracted wires. The case runs
+# the same layout with a limit of 4 loads, which it must fail.
+GATES_DEF ?= $(FLOW_WORK)/6_final.def
+GATES_SPEF ?= $(SIGNOFF_FULL)/parasitics/slow_1p08V_125C.spef
+GATES_LOG ?= $(FLOW_WORK)/clock_gates.log
+GATES_RUN = GATES_LEFS="$$(cat $(FLOW_LEFS))" GATES_DEF=$(GATES_DEF) GATES_LIBS="$(TIMING_LIBS)" \
+  GATES_SDC=constraints/tcc_func.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+  openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/clock_gates.tcl
+
+.PHONY: check-clock-gates check-clock-gates-case
+
+check-clock-gates: $(GATES_DEF) $(FLOW_LEFS)
+	@test -s $(GATES_SPEF) || { echo "clock gates: FAIL $(GATES_SPEF) is missing"; exit 1; }
+	@GATES_SPEF=$(GATES_SPEF) $(GATES_RUN) > $(GATES_LOG) 2>&1; status=$$?; \
+	  grep -v '^\[' $(GATES_LOG) | sed -n '/^clock gates/,$$p'; exit $$status
+
+check-clock-gates-case: $(GATES_DEF) $(FLOW_LEFS)
+	@GATES_FANOUT_LIMIT=4 GATES_NAME="clock gates case" $(GATES_RUN) > $(GATES_LOG).case 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q 'clock loads, over 4' $(GATES_LOG).case; then \
+	    echo "clock gates case: PASS the limit of 4 loads failed ($$(grep -c 'over 4' $(GATES_LOG).case) nets)"; \
+	  else echo "clock gates case: FAIL a limit of 4 loads passed (exit $$status)"; exit 1; fi
+
 # Latency at the pins in ns: the bench's cycles with the port, crossing and
 # output paths of a final layout on a sign-off run's parasitics, slow and fast
 LATENCY_LAYOUT ?= $(FLOW_RESULTS)/6_final.v
@@ -362,4 +386,4 @@ signoff: gds $(FLOW_WORK)/6_final.def
 	$(MAKE) -j 1 signoff-own
 
 signoff-own: check-tm2 check-signal-layers check-signal-layers-case check-scan xprop-final xprop-cases check-grid \
-  check-grid-cases check-pinout-final timing-doc-cases equiv-final
+  check-grid-cases check-pinout-final timing-doc-cases equiv-final check-clock-gates check-clock-gates-case
