@@ -200,3 +200,9 @@ reason = "an outside pin, held still in test mode; case analysis fixes it in the
 workload = "test=workload,seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Release 2.0's clock gating: power at the peak workload 3.68 mW below release
+# 1.3's 54.18 mW (doc/power.rst)
+[[goal]]
+figure = "power_mw"
+max = 50.5
