@@ -45,6 +45,19 @@ def plant_reset(text, flop):
     return text
 
 
+def plant_gate(text, gate, cell):
+    found = [match for match in instances(text) if match.group(1) == cell and gate in match.group(2)]
+    if len(found) != 1:
+        names = ", ".join(match.group(2).strip() for match in found) or "none"
+        sys.exit(f"plant: expected one {cell} matching {gate}, found {names}")
+    match = found[0]
+    text, old = replace_connection(text, match, "GATE", "")
+    if text is None:
+        sys.exit(f"plant: {match.group(2).strip()} has no named GATE connection")
+    print(f"plant: GATE of {match.group(2).strip()} ({cell}) left floating, was {old}")
+    return text
+
+
 def plant_driver(text, pad):
     by_name = {match.group(2).strip(): match for match in instances(text)}
     if pad not in by_name:
@@ -76,18 +89,25 @@ def main():
     parser = argparse.ArgumentParser(description="Write a netlist copy with one planted unknown value")
     parser.add_argument("netlist", type=Path)
     parser.add_argument("output", type=Path)
-    parser.add_argument("--kind", choices=["reset", "driver"], default="reset",
-                        help="float a divider flop's reset, or tie an output driver's input to x")
+    parser.add_argument("--kind", choices=["reset", "driver", "gate"], default="reset",
+                        help="float a divider flop's reset, tie an output driver's input to x, "
+                             "or float a clock gate's enable")
     parser.add_argument("--flop", default="u_out_clock.high_rise",
                         help="part of the flop's name, for --kind reset")
     parser.add_argument("--pad", default="u_pad_ring_dout",
                         help="output pad whose driver is tied, for --kind driver")
+    parser.add_argument("--gate", default="u_mbist.u_engine_gate",
+                        help="part of the clock gate's name, for --kind gate")
+    parser.add_argument("--gate-cell", default="sg13g2_slgcp_1",
+                        help="clock gate cell, for --kind gate")
     args = parser.parse_args()
 
     print(f"plant: reading {args.netlist}")
     text = args.netlist.read_text()
     if args.kind == "reset":
         planted = plant_reset(text, args.flop)
+    elif args.kind == "gate":
+        planted = plant_gate(text, args.gate, args.gate_cell)
     else:
         planted = plant_driver(text, args.pad)
 

@@ -157,6 +157,31 @@ module tcc_xprop_tb;
   a_idle_ring: assert property (@(edge CLK) disable iff (!released) RING_DOUT === 1'b0)
     else flag($sformatf("RING_DOUT is %b with no frame sent", $sampled(RING_DOUT)));
 
+  // Known clock gate enables from the first CLK edge of the reset on
+  // The enables decode registers with an asynchronous reset, so they are known as soon as
+  // RST_N is low. Each gate is sampled at its own CLK pin, just before the edge.
+  `include "tcc_xprop_gates.svh"
+
+  int gate_edges [GATE_COUNT];
+  int gate_unknown [GATE_COUNT];
+  bit gate_opened [GATE_COUNT];
+
+  for (genvar gate = 0; gate < GATE_COUNT; gate++) begin : g_gate
+    a_known_enable: assert property (@(edge gate_clock[gate])
+                                     (in_reset || released) |-> !$isunknown(gate_enable[gate]))
+      else begin
+        gate_unknown[gate]++;
+        flag($sformatf("clock gate %s enable is %b", gate_name(gate), $sampled(gate_enable[gate])));
+      end
+
+    always @(edge gate_clock[gate])
+      if (released) begin
+        gate_edges[gate]++;
+        if ($sampled(gate_enable[gate]) === 1'b1)
+          gate_opened[gate] = 1'b1;
+      end
+  end
+
 `ifdef XPROP_WATCH
   // Watch one internal register of the netlist as well, from the first CLK
   // edge of the reset on
@@ -188,6 +213,10 @@ module tcc_xprop_tb;
     real release_at;
     real start_cycles;
     int expected_rises;
+    int gates_quiet;
+    int gates_unknown;
+    int gates_opened;
+    int fewest_edges;
 
     if (!$value$plusargs("cycles=%d", cycles))
       cycles = 600;
@@ -196,6 +225,7 @@ module tcc_xprop_tb;
     RST_N = 1'b0;
     RING_RST_N = 1'b0;
     $display("xprop: RST_N and RING_RST_N low, release at %0.3f ns", release_at);
+    $display("xprop: %0d clock gates watched", GATE_COUNT);
 `ifdef XPROP_WATCH
     $display("xprop: one internal register watched as well");
 `endif
@@ -236,8 +266,31 @@ module tcc_xprop_tb;
       flag($sformatf("OUT_CLK rose %0d and fell %0d times in %0d CLK cycles, fewer than %0d",
                      out_rises, out_falls, cycles, expected_rises));
 
+    // Clock gates that never saw an edge, and those with unknown enables
+    gates_quiet = 0;
+    gates_unknown = 0;
+    gates_opened = 0;
+    fewest_edges = clock_edges;
+    for (int gate = 0; gate < GATE_COUNT; gate++) begin
+      if (gate_edges[gate] == 0) begin
+        gates_quiet++;
+        flag($sformatf("clock gate %s saw no CLK edge after the release", gate_name(gate)));
+      end
+      if (gate_unknown[gate] > 0) begin
+        gates_unknown++;
+        $display("xprop: clock gate %s enable unknown at %0d CLK edges", gate_name(gate),
+                 gate_unknown[gate]);
+      end
+      if (gate_opened[gate])
+        gates_opened++;
+      if (gate_edges[gate] < fewest_edges)
+        fewest_edges = gate_edges[gate];
+    end
+
     $display("xprop: %0d CLK edges and %0d OUT_CLK edges sampled after the release",
              clock_edges, out_rises + out_falls);
+    $display("xprop: %0d clock gates watched, at least %0d edges each after the release, %0d enabled at some edge, %0d with an unknown enable, %0d never clocked",
+             GATE_COUNT, fewest_edges, gates_opened, gates_unknown, gates_quiet);
     $display("xprop: failures: %0d during reset, %0d after the release",
              reset_failures, failures - reset_failures);
     if (failures == 0)
