@@ -214,4 +214,24 @@ counters. The interface document gives the register and the same-cycle
 outcome. Nothing else changes at the pins, in the pipeline or in the
 latency. Release 1.3 is made by metal alone on release 1.2's routed
 database, with its spare cells, and its RTL change is a second patch applied
-after release 1.1's, as the metal-only ECO document describes.
+after release 1.1's.
+
+Release 2.0
+-----------
+
+Release 2.0 is the low-power revision, a new base-layer revision laid out
+again from its RTL on release 1.3's floorplan, pads, SRAM sites and grid.
+Both earlier RTL changes, the group threshold and the lost-crossing flag,
+are part of the sources, and ``ID[31:8]`` reads 0x7CC100. Nothing else
+changes at the pins or in the function, so the testbench of release 1.3
+checks it unchanged.
+
+Every register group of 8 or more flip-flops that loads on one enable is
+clocked through a clock gate, the kit's ``sg13g2_slgcp_1`` behind the
+wrapper ``clock_gate``, whose enable is every condition under which any
+register of the group loads. Each datapath stage after the lanes loads in
+the one frame phase in which its input is valid, so the pipeline and the
+latency above stay as they are. The gate's test enable comes from
+``SCAN_EN``, so that scan shift clocks every register and capture uses the
+functional enables. The power document lists the 61 gates, their groups
+and enables, and the saving that they aim at.
