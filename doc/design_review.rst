@@ -325,3 +325,74 @@ first review's, 27 to 29 the second's.
      - low
      - The check runs again after the route and the antenna check.
      - ``make metal-edit``; ``frozen`` (placement, base layers)
+
+Clock gating of release 2.0
+---------------------------
+
+The plan of release 2.0 (the clock gates, laid out again from the RTL) was
+reviewed before the RTL was changed, by a reviewer who had no part in it
+and had the requirements, the plan and the released project's files. It
+worked the gating through the RTL, the bench and the kit's Liberty.
+Findings 30 to 34 are that review's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - The memory BIST engine gated on "running" never starts: the start
+       is a one-cycle pulse of a ring write, in which ``active`` is still
+       0, so the gate stays shut. Gated on ``active`` alone, the drain of
+       the last compares freezes, busy stays 1 and every table access is
+       refused until ``RST_N``.
+     - high
+     - The engine's enable is the start pulse, running, or the drain not
+       empty (``start || busy``), and the start term comes straight from
+       the write, unregistered.
+     - ``bist`` run on the RTL and in gate simulation; the memory fault
+       bench with a planted fault in each SRAM
+   * - 31
+     - A status counter gated on its event keeps its value when the slow
+       control clears it in a cycle without an event. The lost-crossing
+       flag, one flip-flop, would lose a clear by another port's
+       ``OVERRUNS`` write the same way.
+     - high
+     - Each counter's enable is its clear, or its event below the top
+       count. The flag is under 8 bits and keeps its hold multiplexer.
+     - ``parity``, ``drift`` and ``registers`` runs (counter clears and
+       the flag)
+   * - 32
+     - The port FIFO storage is the DDR capture stage. A gate there puts
+       its delay (0.09 to 0.14 ns at the fast corner) into the capture
+       clock of 104 port registers and not of the ``first_half``
+       registers, against a port hold slack of +0.165 ns; a register ahead
+       of the FIFO would add a frame and take the latency to 24.53 cycles.
+     - medium
+     - The port receivers and their FIFO storage stay ungated.
+     - port hold at the fast corner in sign-off's timing; ``latency`` run
+   * - 33
+     - The first power estimate took 3.8 uW a flip-flop for the clock pin
+       alone, more than the 3.56 uW average of all register power, and
+       promised a target that the Liberty does not support.
+     - medium
+     - The estimate is derived from the slow Liberty (0.01756 pJ a cycle
+       with the data held) and the RTL's counts, the BIST read captures
+       are gated, and the target is 50.5 mW (the power document).
+     - sign-off's ``power_mw`` goal at the peak workload, against the
+       power document group by group
+   * - 34
+     - The stages after the lanes load in every cycle in release 1.3, and
+       one shared phase for them would break the top-two select, which
+       takes the sums a cycle after the ranking.
+     - low
+     - Each stage loads in the one phase in which its input is valid:
+       crossbar 0, cell ranking and tree stage 1 phase 1, tree stage 2
+       phase 2, top-two ranking 0, top-two result 1, encoder word 2.
+     - ``latency``, ``workload`` and ``ranking`` runs; the strict load
+       measurement (run activity_2), in which no register changes with its
+       gate shut
