@@ -39,7 +39,8 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 FLOW_STAGE_HOOKS = flow/cts_repair.tcl flow/cts_balance.tcl flow/route_layers.tcl flow/route_antennas.tcl
 FLOW_REPORT_SCRIPTS = flow/place_timing.tcl flow/route_timing.tcl flow/image.tcl flow/write_def.tcl \
   flow/write_netlist.tcl flow/write_views.tcl flow/write_mode_sdc.tcl
-FLOW_SETTINGS = flow/config.mk $(filter-out $(FLOW_REPORT_SCRIPTS) $(FLOW_STAGE_HOOKS) $(ECO_SCRIPTS),$(wildcard flow/*.tcl))
+FLOW_SETTINGS = flow/config.mk flow/spare_plan.py flow/spare_cluster.txt tools/tie_routing.tcl \
+  $(filter-out $(FLOW_REPORT_SCRIPTS) $(FLOW_STAGE_HOOKS) $(ECO_SCRIPTS),$(wildcard flow/*.tcl))
 
 $(FLOW_RESULTS)/settings.stamp: flow-settings-checked
 	@mkdir -p $(@D)
