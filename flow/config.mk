@@ -67,6 +67,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Scan stitching after the first placement needs timing-driven placement off here
 export GPL_TIMING_DRIVEN = 0
 
+# Spare clusters go into the legal rows once the chains are stitched, so that
+# the tree, the repairs and their legalisation place round them. They stay
+# out of release 1.0's crowded gcells at the elbow (SPARE_AVOID, x0 y0 x1 y1
+# in um); release 2.0's tightest area, near (1700, 880), took no spare.
+export POST_DETAIL_PLACE_TCL = $(flow_dir)/spares.tcl
+export SPARE_RECIPE = $(flow_dir)/spare_cluster.txt
+export SPARE_AVOID = 878.4 806.4 964.8 892.8
+
 # Route
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -98,8 +106,17 @@ export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(flow_dir)/route_antennas.tcl
 
 # Detailed route
-# The rows of releases 1.0 and 1.1 get fill cells alone. Decap cells placed
-# as fill on the routed release 1.1 layout broke no Metal1 or Via1 rule of the
-# kit's deck or of sign-off's (runs/decap_trial.rst); release 1.2 places them
-# by its own edit.
+# Decap cells placed as fill on the routed release 1.1 layout broke no Metal1
+# or Via1 rule of the kit's deck or of sign-off's (runs/decap_trial.rst).
+# Here they go in before the detailed route, and the fill stage takes fill
+# cells alone.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Decap cells take the free rows after the last repair and before the
+# detailed route. The fill stage fills the gaps under four sites.
+export PRE_DETAIL_ROUTE_TCL = $(flow_dir)/decap.tcl
+export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+
+# The router can hold a net to a layer range; the hook that asks it stands
+# with the tools' own files
+export TIE_ROUTING_TCL = $(flow_dir)/../tools/tie_routing.tcl

@@ -7,3 +7,8 @@ set_global_routing_layer_adjustment Metal2 0.6
 set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
+
+# Hold the spare tie nets to the lowest layers, where the router can
+if { [info exists ::env(TIE_ROUTING_TCL)] } {
+  source $::env(TIE_ROUTING_TCL)
+}

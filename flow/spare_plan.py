@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-# Spare cluster and decap places
+# Spare cluster places
 
 import argparse
+import bisect
 import math
 import re
 import sys
@@ -11,6 +12,15 @@ import numpy as np
 ROW_HEIGHT = 3.78
 TIE_MASTER = "sg13g2_tielo"
 TIE_FANOUT = 8
+
+# Register bank (with the group thresholds), ring link, BIST controller,
+# output stage and frame counter
+CONTROL = ("u_core.u_reg_bank.", "u_core.u_mbist.", "u_core.u_datapath.u_output.",
+           "u_core.u_ring_link.", "u_core.u_frame_counter.")
+
+
+def progress(text):
+    print(f"spare plan: {text}", flush=True)
 
 
 def read_lefs(paths):
@@ -38,12 +48,12 @@ def read_lefs(paths):
                     pin["direction"] = words[1]
                 elif words[0] == "USE" and pin is not None:
                     pin["use"] = words[1]
-                elif words[0] == "END" and len(words) > 1 and pin is not None and words[1] != macro:
-                    if pin["direction"] == "INPUT" and pin["use"] not in ("POWER", "GROUND"):
-                        cells[macro]["inputs"] += 1
-                    pin = None
                 elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                     macro = None
+                    pin = None
+                elif words[0] == "END" and len(words) > 1 and pin is not None:
+                    if pin["direction"] == "INPUT" and pin["use"] not in ("POWER", "GROUND"):
+                        cells[macro]["inputs"] += 1
                     pin = None
     return cells
 
@@ -51,9 +61,9 @@ def read_lefs(paths):
 def read_def(path):
     rows = []
     components = []
-    units = 1000.0
+    units = None
     in_components = False
-    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
     with open(path) as def_file:
         for line in def_file:
             if line.startswith("UNITS DISTANCE MICRONS"):
@@ -69,106 +79,134 @@ def read_def(path):
             elif in_components:
                 match = pattern.match(line)
                 if match:
-                    name, master, x, y, orient = match.groups()
+                    name, master, x, y, _ = match.groups()
                     components.append((name.replace("\\", ""), master, int(x), int(y)))
+                elif line.strip().startswith("- "):
+                    sys.exit(f"spare plan: unplaced or unparsed component in {path}: {line.strip()[:80]}")
+    if units is None:
+        sys.exit(f"spare plan: no UNITS line in {path}")
     return units, rows, components
 
 
 def read_recipe(path):
     recipe = []
     with open(path) as recipe_file:
-        for line in recipe_file:
+        for number, line in enumerate(recipe_file, 1):
             line = line.strip()
-            if line and not line.startswith("#"):
-                kind, master, count = line.split()
-                recipe.append((kind, master, int(count)))
+            if not line or line.startswith("#"):
+                continue
+            words = line.split()
+            if len(words) != 3 or not words[2].isdigit():
+                sys.exit(f"spare plan: {path} line {number} is not '<kind> <master> <count>'")
+            recipe.append((words[0], words[1], int(words[2])))
     if not recipe:
         sys.exit(f"spare plan: no kinds in {path}")
     return recipe
 
 
-CONTROL = ("u_core.u_reg_bank.", "u_core.u_mbist.", "u_core.u_datapath.u_output.",
-           "u_core.u_ring_link.", "u_core.u_frame_counter.", "eco_threshold_")
-
-
 class Rows:
-    """Free sites of every row, as gaps between the placed cells"""
+    """Rows, the cells placed in them and the blocks taken by spare clusters"""
 
     def __init__(self, units, rows, components, cells):
         self.units = units
-        self.rows = sorted(rows, key=lambda row: (row["y"], row["x"]))
-        self.step = self.rows[0]["step"]
         self.height = round(ROW_HEIGHT * units)
-        occupied = {index: [] for index in range(len(self.rows))}
-        by_y = {}
-        for index, row in enumerate(self.rows):
-            by_y.setdefault(row["y"], []).append(index)
-        row_ys = np.array(sorted(by_y))
-        for name, master, x, y in components:
-            cell = cells.get(master)
-            if cell is None or cell["size"] is None or cell["class"] == "CORE SPACER":
-                continue
-            width = round(cell["size"][0] * units)
-            height = round(cell["size"][1] * units)
-            for row_y in row_ys[(row_ys >= y) & (row_ys < y + height)]:
-                for index in by_y[row_y]:
-                    occupied[index].append((x, x + width))
-        self.gaps = []
-        for index, row in enumerate(self.rows):
-            start = row["x"]
-            end = row["x"] + row["sites"] * row["step"]
-            gaps = []
+        self.segments = {}
+        for row in rows:
+            self.segments.setdefault(row["y"], []).append(
+                (row["x"], row["x"] + row["sites"] * row["step"], row["orient"], row["step"]))
+        self.ys = sorted(self.segments)
+        self.cells = {y: [] for y in self.ys}
+        self.taken = {y: [] for y in self.ys}
+        row_ys = np.array(self.ys)
+        for _, master, x, y in components:
+            width = round(cells[master]["size"][0] * units)
+            height = round(cells[master]["size"][1] * units)
+            for row_y in row_ys[(row_ys > y - self.height) & (row_ys < y + height)]:
+                self.cells[int(row_y)].append((x, x + width))
+        self.starts = {}
+        for y in self.ys:
+            self.cells[y].sort()
+            self.starts[y] = [left for left, _ in self.cells[y]]
+
+    def gaps(self, y):
+        """Free intervals of a row"""
+        for start, end, _, _ in self.segments[y]:
             cursor = start
-            for left, right in sorted(occupied[index]):
-                if right <= start or left >= end:
+            for left, right in self.cells[y]:
+                if right <= cursor or left >= end:
                     continue
                 if left > cursor:
-                    gaps.append([cursor, left])
+                    yield cursor, left
                 cursor = max(cursor, right)
             if cursor < end:
-                gaps.append([cursor, end])
-            self.gaps.append(gaps)
+                yield cursor, end
 
-    def take(self, width, centre_x, centre_y, reach, avoid):
-        """Takes the free place nearest to a point for a cell of this width"""
+    def segment(self, y, left, right):
+        for start, end, orient, step in self.segments[y]:
+            if start <= left and right <= end:
+                return orient, step
+        return None
+
+    def covered(self, y, left, right):
+        """Length of a row interval that placed cells take"""
+        first = max(0, bisect.bisect_left(self.starts[y], left) - 8)
+        total = 0
+        for cell_left, cell_right in self.cells[y][first:]:
+            if cell_left >= right:
+                break
+            total += max(0, min(right, cell_right) - max(left, cell_left))
+        return total
+
+    def block(self, lengths, centre_x, centre_y, reach, avoid):
+        """Takes the place for a block of rows of these lengths, near a point,
+        where it covers the least cell area; the cells there move aside"""
+        count = len(lengths)
+        width = max(lengths)
         best = None
-        for index, row in enumerate(self.rows):
-            row_centre = row["y"] + self.height / 2
-            if abs(row_centre - centre_y) > reach:
+        for first, y in enumerate(self.ys[:len(self.ys) - count + 1]):
+            ys = self.ys[first:first + count]
+            if ys[-1] - ys[0] != (count - 1) * self.height:
                 continue
-            for gap_index, (left, right) in enumerate(self.gaps[index]):
-                if right - left < width:
-                    continue
-                x = centre_x - width / 2
-                x = min(max(x, left), right - width)
-                x = row["x"] + math.ceil((x - row["x"]) / self.step) * self.step
-                if x + width > right:
-                    x -= self.step
-                if x < left:
-                    continue
-                if avoid and avoid[0] <= x + width / 2 <= avoid[2] and avoid[1] <= row_centre <= avoid[3]:
-                    continue
-                cost = abs(x + width / 2 - centre_x) + abs(row_centre - centre_y)
-                if cost > reach:
-                    continue
-                if best is None or cost < best[0]:
-                    best = (cost, index, gap_index, x)
+            block_y = ys[0] + count * self.height / 2
+            if abs(block_y - centre_y) > reach:
+                continue
+            for start, end, _, step in self.segments[y]:
+                left = max(start, centre_x - width / 2 - reach)
+                left = start + math.ceil((left - start) / step) * step
+                while left + width <= min(end, centre_x + width / 2 + reach):
+                    block_x = left + width / 2
+                    distance = abs(block_x - centre_x) + abs(block_y - centre_y)
+                    inside = avoid and avoid[0] <= block_x <= avoid[2] and avoid[1] <= block_y <= avoid[3]
+                    if distance <= reach and not inside and self.free(ys, left, lengths):
+                        cost = sum(self.covered(row_y, left, left + length) for row_y, length in zip(ys, lengths))
+                        cost += distance
+                        if best is None or cost < best[0]:
+                            best = (cost, ys, left)
+                    left += step
         if best is None:
             return None
-        cost, index, gap_index, x = best
-        left, right = self.gaps[index][gap_index]
-        pieces = [[left, x], [x + width, right]]
-        self.gaps[index][gap_index:gap_index + 1] = [piece for piece in pieces if piece[1] > piece[0]]
-        row = self.rows[index]
-        return x, row["y"], row["orient"]
+        _, ys, left = best
+        places = []
+        for row_y, length in zip(ys, lengths):
+            self.taken[row_y].append((left, left + length))
+            places.append((left, row_y, self.segment(row_y, left, left + length)[0]))
+        return places
+
+    def free(self, ys, left, lengths):
+        for row_y, length in zip(ys, lengths):
+            if self.segment(row_y, left, left + length) is None:
+                return False
+            if any(taken_left < left + length and left < taken_right
+                   for taken_left, taken_right in self.taken[row_y]):
+                return False
+        return True
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Place spare clusters and decap cells in the free rows")
+    parser = argparse.ArgumentParser(description="Plan the spare clusters of a placed DEF")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="extend", nargs="+", required=True)
     parser.add_argument("--recipe", required=True)
-    parser.add_argument("--decap", nargs="+", default=["sg13g2_decap_8", "sg13g2_decap_4"])
     parser.add_argument("--out", required=True)
     parser.add_argument("--reach", type=float, default=150.0, help="coverage limit, um, Manhattan")
     parser.add_argument("--spread", type=float, default=10.0, help="allowance for a cluster's own size, um")
@@ -177,32 +215,38 @@ def main():
     parser.add_argument("--avoid", type=float, nargs=4, default=[],
                         help="box (x0 y0 x1 y1, um) kept free of spare cells")
     parser.add_argument("--bin", type=float, default=10.0)
+    parser.add_argument("--cluster-rows", type=int, default=3, help="rows of a cluster's block")
     args = parser.parse_args()
 
     cells = read_lefs(args.lef)
     units, rows, components = read_def(args.def_path)
     recipe = read_recipe(args.recipe)
-    print(f"spare plan: {len(rows)} rows and {len(components)} placed cells in {args.def_path}")
+    progress(f"{len(rows)} rows and {len(components)} placed cells in {args.def_path}")
     if not rows or not components:
         sys.exit("spare plan: no rows or no cells read")
-    for kind, master, count in recipe + [("decap", name, 0) for name in args.decap] + [("tie", TIE_MASTER, 0)]:
+    for _, master, _ in recipe + [("tie", TIE_MASTER, 0)]:
         if master not in cells or cells[master]["size"] is None:
             sys.exit(f"spare plan: no LEF view of {master}")
+    for name, master, _, _ in components:
+        if master not in cells or cells[master]["size"] is None:
+            sys.exit(f"spare plan: no LEF view of {master} ({name})")
+        if re.match(r"spare_", name):
+            sys.exit(f"spare plan: {name} is placed already; the plan starts from a layout without spares")
     avoid = [round(value * units) for value in args.avoid]
 
-    inputs = sum(count * cells[master]["inputs"] for kind, master, count in recipe)
+    inputs = sum(count * cells[master]["inputs"] for _, master, count in recipe)
     ties = math.ceil(inputs / TIE_FANOUT)
-    cluster_area = sum(count * cells[master]["size"][0] * cells[master]["size"][1] for kind, master, count in recipe)
+    cluster_area = sum(count * cells[master]["size"][0] * cells[master]["size"][1] for _, master, count in recipe)
     cluster_area += ties * cells[TIE_MASTER]["size"][0] * cells[TIE_MASTER]["size"][1]
-    print(f"spare plan: a cluster has {sum(count for _, _, count in recipe)} spare cells with {inputs} inputs "
-          f"on {ties} tie cells, {cluster_area:.0f} um2")
+    progress(f"a cluster has {sum(count for _, _, count in recipe)} spare cells with {inputs} inputs "
+             f"on {ties} tie cells, {cluster_area:.0f} um2")
 
     # Index the logic cells and the control registers
     logic = []
     control = []
     for name, master, x, y in components:
-        cell = cells.get(master)
-        if cell is None or cell["class"] != "CORE":
+        cell = cells[master]
+        if cell["class"] != "CORE":
             continue
         centre = (x / units + cell["size"][0] / 2, y / units + cell["size"][1] / 2)
         logic.append(centre)
@@ -210,15 +254,17 @@ def main():
             control.append(centre)
     logic = np.array(logic)
     control = np.array(control)
-    print(f"spare plan: {len(logic)} logic cells, {len(control)} of them control registers")
+    progress(f"{len(logic)} logic cells, {len(control)} of them in the control logic")
+    missing = [prefix for prefix in CONTROL
+               if not any(name.startswith(prefix) for name, _, _, _ in components)]
+    if missing:
+        sys.exit(f"spare plan: no cell of the control logic under {', '.join(missing)}")
 
-    free_rows = Rows(units, rows, components, cells)
+    row_map = Rows(units, rows, components, cells)
 
-    # Candidate places: free row space for two clusters in the 50 um square,
-    # with a gap as wide as the widest spare cell for each of them, so that a
-    # cluster stays compact
-    widest = max(round(cells[master]["size"][0] * units) for _, master, _ in recipe)
-    wide_cells = sum(count for _, master, count in recipe if round(cells[master]["size"][0] * units) == widest)
+    # Find candidate places: free row space for one and a half clusters in
+    # the 50 um square, so that the cells that a cluster covers find room
+    # nearby
     x0 = min(row["x"] for row in rows) / units
     y0 = min(row["y"] for row in rows) / units
     x1 = max(row["x"] + row["sites"] * row["step"] for row in rows) / units
@@ -226,12 +272,9 @@ def main():
     columns = int(np.ceil((x1 - x0) / args.bin))
     lines = int(np.ceil((y1 - y0) / args.bin))
     free = np.zeros((columns, lines))
-    wide_gaps = np.zeros((columns, lines))
-    for index, row in enumerate(free_rows.rows):
-        line = int((row["y"] / units + ROW_HEIGHT / 2 - y0) / args.bin)
-        for left, right in free_rows.gaps[index]:
-            if right - left >= widest:
-                wide_gaps[int(((left + right) / 2 / units - x0) / args.bin), line] += (right - left) // widest
+    for row_y in row_map.ys:
+        line = int((row_y / units + ROW_HEIGHT / 2 - y0) / args.bin)
+        for left, right in row_map.gaps(row_y):
             left /= units
             right /= units
             while left < right:
@@ -240,26 +283,31 @@ def main():
                 free[column, line] += (edge - left) * ROW_HEIGHT
                 left = edge
     room = np.zeros_like(free)
-    wide_room = np.zeros_like(free)
     for shift_x in range(-2, 3):
         for shift_y in range(-2, 3):
             room += np.roll(np.roll(free, shift_x, axis=0), shift_y, axis=1)
-            wide_room += np.roll(np.roll(wide_gaps, shift_x, axis=0), shift_y, axis=1)
     candidates = []
     for column in range(2, columns - 2):
         for line in range(2, lines - 2):
-            if room[column, line] < 1.5 * cluster_area or wide_room[column, line] < wide_cells:
+            if room[column, line] < 1.5 * cluster_area:
                 continue
             centre_x = x0 + (column + 0.5) * args.bin
             centre_y = y0 + (line + 0.5) * args.bin
             if args.avoid and args.avoid[0] <= centre_x <= args.avoid[2] and args.avoid[1] <= centre_y <= args.avoid[3]:
                 continue
             candidates.append((centre_x, centre_y, room[column, line]))
+    if not candidates:
+        sys.exit("spare plan: no place has free rows for a cluster")
     candidates = np.array(candidates)
-    print(f"spare plan: {len(candidates)} candidate places with room for two clusters")
+    progress(f"{len(candidates)} candidate places with room for one and a half clusters")
 
     def reach_table(points, reach):
-        return (np.abs(points[None, :, 0] - candidates[:, 0:1]) + np.abs(points[None, :, 1] - candidates[:, 1:2])) <= reach
+        table = np.empty((len(candidates), len(points)), dtype=bool)
+        for first in range(0, len(candidates), 256):
+            part = candidates[first:first + 256]
+            table[first:first + 256] = (np.abs(points[None, :, 0] - part[:, 0:1])
+                                        + np.abs(points[None, :, 1] - part[:, 1:2])) <= reach
+        return table
 
     def cover(points, chosen, reason, reached):
         uncovered = np.ones(len(points), dtype=bool)
@@ -274,10 +322,10 @@ def main():
             uncovered &= ~reached[best]
         return int(uncovered.sum())
 
-    # Lay a diamond lattice over the core, whose points reach the plane
-    # within the reach in Manhattan distance, and keep the offset that needs
-    # the fewest clusters. Each point moves to the nearest candidate, and a
-    # greedy pass covers what the moves left out.
+    # Lay a diamond lattice over the core and keep the offset that needs the
+    # fewest clusters
+    # Each lattice point moves to the nearest candidate, and a greedy pass
+    # covers what the moves left out.
     reach = args.reach - args.spread
     logic_reached = reach_table(logic, reach)
     best = None
@@ -304,29 +352,29 @@ def main():
     if best is None:
         unreached = ~logic_reached.any(axis=0)
         for x, y in logic[unreached][:10]:
-            print(f"spare plan: no candidate within {reach:.0f} um of the logic cell at ({x:.1f}, {y:.1f})")
+            progress(f"no candidate within {reach:.0f} um of the logic cell at ({x:.1f}, {y:.1f})")
         sys.exit(f"spare plan: no lattice offset reaches every logic cell, {int(unreached.sum())} cells have no candidate")
     chosen = best
     covering = len(chosen)
-    print(f"spare plan: {covering} clusters reach every logic cell within {reach:.0f} um")
+    progress(f"{covering} clusters reach every logic cell within {reach:.0f} um")
     missed = cover(control, chosen, "control", reach_table(control, args.control_reach))
-    print(f"spare plan: {len(chosen) - covering} more clusters reach every control register within "
-          f"{args.control_reach:.0f} um, {missed} out of reach")
+    progress(f"{len(chosen) - covering} more clusters reach every control register within "
+             f"{args.control_reach:.0f} um, {missed} out of reach")
     if missed:
         sys.exit("spare plan: some control registers have no cluster within reach")
 
     places = [(candidates[index, 0], candidates[index, 1], reason) for index, reason in chosen]
     places.sort(key=lambda place: (round(place[1] / 100.0), place[0]))
 
-    # Place each cluster's cells, largest first, in the free sites nearest
-    # its place, and the tie cells last, among them
+    # Place each cluster as a block of rows, a tie cell and the spare cells
+    # that it ties in one row
+    # The block goes where it covers the least cell area near its place,
+    # and the legaliser moves the cells that it covers aside.
     placed = []
     spare_centres = {kind: [] for kind, _, _ in recipe}
     worst_spread = 0.0
 
-    def place_cluster(number, centre_x, centre_y):
-        nonlocal worst_spread
-        prefix = f"spare_c{number:02d}"
+    def cluster_rows(prefix):
         members = []
         for kind, master, count in recipe:
             for index in range(count):
@@ -339,31 +387,39 @@ def main():
                     break
             else:
                 groups.append([member])
+
+        # Put each tie cell in the middle of its group, which shortens the tie net
+        lines = [[] for _ in range(min(args.cluster_rows, len(groups)))]
         for index, group in enumerate(groups):
-            tie = f"{prefix}_tie_{index}"
-            row = [(tie, TIE_MASTER, "tie")] + group
-            widths = [round(cells[master]["size"][0] * units) for _, master, _ in row]
-            block = free_rows.take(sum(widths), centre_x * units, centre_y * units, 25 * units, avoid)
-            places = []
+            tie = (f"{prefix}_tie_{index}", TIE_MASTER, "tie")
+            middle = (len(group) + 1) // 2
+            ordered = [member + (tie[0],) for member in group]
+            line = min(lines, key=lambda line: sum(cells[master]["size"][0] for _, master, _, _ in line))
+            line += ordered[:middle] + [tie + ("-",)] + ordered[middle:]
+        return lines, len(groups)
+
+    def place_cluster(number, centre_x, centre_y):
+        nonlocal worst_spread
+        lines, tie_cells = cluster_rows(f"spare_c{number:02d}")
+        lengths = [sum(round(cells[master]["size"][0] * units) for _, master, _, _ in line) for line in lines]
+        for reach in (10, 30, 60):
+            block = row_map.block(lengths, centre_x * units, centre_y * units, reach * units, avoid)
             if block is not None:
-                x, y, orient = block
-                for width in widths:
-                    places.append((x, y, orient))
-                    x += width
-            else:
-                for width in widths:
-                    place = free_rows.take(width, centre_x * units, centre_y * units, 80 * units, avoid)
-                    if place is None:
-                        sys.exit(f"spare plan: no free site within 80 um of {prefix}'s place")
-                    places.append(place)
-            for (name, master, kind), (x, y, orient) in zip(row, places):
-                cell_x = x / units + cells[master]["size"][0] / 2
+                break
+        else:
+            sys.exit(f"spare plan: no rows within 60 um of cluster {number}'s place at "
+                     f"({centre_x:.1f}, {centre_y:.1f}) take its block")
+        for line, (x, y, orient) in zip(lines, block):
+            for name, master, kind, tie in line:
+                width = round(cells[master]["size"][0] * units)
+                cell_x = (x + width / 2) / units
                 cell_y = y / units + ROW_HEIGHT / 2
                 worst_spread = max(worst_spread, abs(cell_x - centre_x) + abs(cell_y - centre_y))
-                placed.append((name, master, x, y, orient, "-" if kind == "tie" else tie))
+                placed.append((name, master, x, y, orient, tie))
                 if kind in spare_centres:
                     spare_centres[kind].append((cell_x, cell_y))
-        return len(groups)
+                x += width
+        return tie_cells
 
     def nearest_spares():
         nearest = {}
@@ -378,12 +434,12 @@ def main():
         return nearest
 
     tie_count = 0
-    for number, (centre_x, centre_y, reason) in enumerate(places):
+    for number, (centre_x, centre_y, _) in enumerate(places):
         tie_count += place_cluster(number, centre_x, centre_y)
 
     # Add a cluster where a cluster's spread left cells out of reach
     used = {index for index, _ in chosen}
-    for attempt in range(20):
+    for _ in range(20):
         nearest = nearest_spares()
         missed = np.zeros(len(logic), dtype=bool)
         for distance in nearest.values():
@@ -397,47 +453,30 @@ def main():
         if gain[best] == 0:
             sys.exit(f"spare plan: {int(missed.sum())} logic cells are out of reach and no place reaches them")
         places.append((candidates[best, 0], candidates[best, 1], "repair"))
-        print(f"spare plan: {int(missed.sum())} logic cells out of reach, a cluster added at "
-              f"({candidates[best, 0]:.0f}, {candidates[best, 1]:.0f})")
+        progress(f"{int(missed.sum())} logic cells out of reach, a cluster added at "
+                 f"({candidates[best, 0]:.0f}, {candidates[best, 1]:.0f})")
         tie_count += place_cluster(len(places) - 1, candidates[best, 0], candidates[best, 1])
 
     spare_count = len(places) * sum(count for _, _, count in recipe)
-    print(f"spare plan: {len(places)} clusters, {spare_count} spare cells and {tie_count} tie cells, "
-          f"{100.0 * spare_count / len(logic):.2f}% of the logic cells; cells lie within {worst_spread:.1f} um of "
-          f"their cluster's place")
+    progress(f"{len(places)} clusters, {spare_count} spare cells and {tie_count} tie cells, "
+             f"{100.0 * spare_count / len(logic):.2f}% of the logic cells; cell centres lie within "
+             f"{worst_spread:.1f} um of their cluster's place")
 
     # Measure the coverage for each kind
     worst_reach = 0.0
     for kind, distance in nearest_spares().items():
         worst_reach = max(worst_reach, float(distance.max()))
-        print(f"spare plan: every logic cell has a {kind} within {distance.max():.1f} um")
+        progress(f"{kind}: every logic cell has one within {distance.max():.1f} um")
     if worst_reach > args.reach:
         sys.exit(f"spare plan: coverage {worst_reach:.1f} um is beyond {args.reach:.0f} um")
 
-    # Fill the free sites with decap cells, widest first
-    decap_masters = sorted(args.decap, key=lambda master: -cells[master]["size"][0])
-    decap_counts = {master: 0 for master in decap_masters}
-    number = 0
-    for index, row in enumerate(free_rows.rows):
-        for left, right in free_rows.gaps[index]:
-            x = left
-            for master in decap_masters:
-                width = round(cells[master]["size"][0] * units)
-                while x + width <= right:
-                    placed.append((f"decap_{number}", master, x, row["y"], row["orient"], "-"))
-                    decap_counts[master] += 1
-                    number += 1
-                    x += width
-    for master, count in decap_counts.items():
-        print(f"spare plan: {count} {master}")
-
     with open(args.out, "w") as out:
-        out.write(f"# Spare, tie and decap cell places (database units), written by eco/spare_plan.py\n")
+        out.write("# Spare and tie cell places (database units), written by flow/spare_plan.py\n")
         for index, (centre_x, centre_y, reason) in enumerate(places):
             out.write(f"cluster {index:02d} {centre_x:.2f} {centre_y:.2f} {reason}\n")
         for name, master, x, y, orient, tie in placed:
             out.write(f"cell {name} {master} {x} {y} {orient} {tie}\n")
-    print(f"spare plan: written {args.out}")
+    progress(f"wrote {args.out}")
 
 
 if __name__ == "__main__":
