@@ -194,8 +194,29 @@ check-scan-cases:
 	tests/scan/run_cases.sh
 
 check-scan: flow-final
-	python3 tests/scan/run_shift.py --netlist $(FLOW_RESULTS)/6_final.v \
+	python3 tests/scan/run_shift.py --netlist $(FLOW_RESULTS)/6_final.v --spare 'spare_c*' \
 	  --chains $(FLOW_RESULTS)/scan_chains.json --build build/scan/final
+
+# Spare clusters and decap cells of the final layout, and the check on
+# planted bad layouts
+SPARE_DEF ?= $(FLOW_WORK)/6_final.def
+SPARE_RECIPE = flow/spare_cluster.txt
+SPARE_CELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+SPARE_WORK ?= build/spares
+
+.PHONY: check-spares check-spares-cases decap-report
+
+check-spares: $(SPARE_DEF)
+	@mkdir -p $(SPARE_WORK)
+	python3 scripts/check_spares.py $(SPARE_DEF) $(SPARE_RECIPE) $(SPARE_CELL_LEF) \
+	  --pending tb/pending --summary $(SPARE_WORK)/spares.json
+
+check-spares-cases: $(SPARE_DEF)
+	python3 tests/cases/spare_layouts/run_cases.py $(SPARE_DEF) $(SPARE_WORK)/cases \
+	  --recipe $(SPARE_RECIPE) --lef $(SPARE_CELL_LEF) --pending tb/pending
+
+decap-report: $(SPARE_DEF) $(FLOW_LEFS)
+	python3 scripts/decap_report.py $(SPARE_DEF) --lef $$(cat $(FLOW_LEFS))
 
 # Sign-off
 SIGNOFF_CONFIG = signoff/tcc.toml
@@ -386,4 +407,5 @@ signoff: gds $(FLOW_WORK)/6_final.def
 	$(MAKE) -j 1 signoff-own
 
 signoff-own: check-tm2 check-signal-layers check-signal-layers-case check-scan xprop-final xprop-cases check-grid \
-  check-grid-cases check-pinout-final timing-doc-cases equiv-final check-clock-gates check-clock-gates-case
+  check-grid-cases check-pinout-final timing-doc-cases equiv-final check-clock-gates check-clock-gates-case \
+  check-spares check-spares-cases

@@ -1001,7 +1001,7 @@ def verdict_of(report):
 def main():
     parser = argparse.ArgumentParser(description="Check the spare clusters and decap cells of a routed DEF.")
     parser.add_argument("layout", help="routed DEF")
-    parser.add_argument("recipe", nargs="?", default=os.path.join(ROOT, "eco", "spare_cluster.txt"),
+    parser.add_argument("recipe", nargs="?", default=os.path.join(ROOT, "flow", "spare_cluster.txt"),
                         help="spare cluster recipe")
     parser.add_argument("lef", nargs="?", default=os.path.join(LEF_FOLDER, "sg13g2_stdcell.lef"),
                         help="standard-cell LEF")
