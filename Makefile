@@ -197,6 +197,25 @@ check-scan: flow-final
 	python3 tests/scan/run_shift.py --netlist $(FLOW_RESULTS)/6_final.v --spare 'spare_c*' \
 	  --chains $(FLOW_RESULTS)/scan_chains.json --build build/scan/final
 
+# The shift test on a copy of the final netlist in which the BIST engine's
+# clock gate has its test enable on a spare tie net, held low, which it must
+# fail
+SCAN_GATE_CASE = build/scan/gate_case
+SCAN_GATE_PATTERN = (u_mbist\.u_engine_gate\.u_cell\s*\(.*?\.SCE\()[^)]*\)
+
+.PHONY: check-scan-gate-case
+
+check-scan-gate-case: flow-final
+	@mkdir -p $(SCAN_GATE_CASE)
+	@perl -0777 -pe '$$n += s{$(SCAN_GATE_PATTERN)}{$${1}spare_c00_low_0)}s; END { exit($$n == 1 ? 0 : 1) }' \
+	  $(FLOW_RESULTS)/6_final.v > $(SCAN_GATE_CASE)/6_final.v \
+	  || { echo "scan gate case: FAIL the engine gate's SCE pin was not found"; exit 1; }
+	@if python3 tests/scan/run_shift.py --netlist $(SCAN_GATE_CASE)/6_final.v --spare 'spare_c*' \
+	  --chains $(FLOW_RESULTS)/scan_chains.json --build $(SCAN_GATE_CASE)/run > $(SCAN_GATE_CASE)/run.log 2>&1; then \
+	  echo "scan gate case: FAIL the netlist with a gate held shut passed"; exit 1; fi
+	@grep -E 'test pin of|register mismatches' $(SCAN_GATE_CASE)/run.log | grep -v ' 0 register mismatches' | head -n 4
+	@echo "scan gate case: PASS the netlist with a gate held shut failed"
+
 # Spare clusters and decap cells of the final layout, and the check on
 # planted bad layouts
 SPARE_DEF ?= $(FLOW_WORK)/6_final.def
@@ -380,6 +399,25 @@ check-clock-gates-case: $(GATES_DEF) $(FLOW_LEFS)
 	    echo "clock gates case: PASS the limit of 4 loads failed ($$(grep -c 'over 4' $(GATES_LOG).case) nets)"; \
 	  else echo "clock gates case: FAIL a limit of 4 loads passed (exit $$status)"; exit 1; fi
 
+# Masks of a metal-only change against the release it starts from, layer by
+# layer, with the change's estimate of the area on each layer; and the
+# comparison on planted copies of this release's GDS
+MASK_BASE_GDS ?=
+MASK_GDS ?= $(CHIP_GDS)
+MASK_ESTIMATE ?=
+MASK_WORK ?= build/mask_xor
+
+.PHONY: mask-xor mask-xor-cases
+
+mask-xor:
+	@test -n "$(MASK_BASE_GDS)" -a -n "$(MASK_ESTIMATE)" \
+	  || { echo "mask xor: give the earlier release's GDS as MASK_BASE_GDS and the estimate as MASK_ESTIMATE"; exit 1; }
+	$(GDS_PYTHON) scripts/check_mask_xor.py $(MASK_BASE_GDS) $(MASK_GDS) --estimate $(MASK_ESTIMATE) \
+	  --report $(MASK_WORK) --threads $(FLOW_THREADS)
+
+mask-xor-cases: $(CHIP_GDS)
+	$(GDS_PYTHON) tests/cases/mask_xor/run_cases.py $(CHIP_GDS) --work $(MASK_WORK)_cases --threads $(FLOW_THREADS)
+
 # Latency at the pins in ns: the bench's cycles with the port, crossing and
 # output paths of a final layout on a sign-off run's parasitics, slow and fast
 LATENCY_LAYOUT ?= $(FLOW_RESULTS)/6_final.v
@@ -406,6 +444,6 @@ signoff: gds $(FLOW_WORK)/6_final.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL)
 	$(MAKE) -j 1 signoff-own
 
-signoff-own: check-tm2 check-signal-layers check-signal-layers-case check-scan xprop-final xprop-cases check-grid \
+signoff-own: check-tm2 check-signal-layers check-signal-layers-case check-scan check-scan-gate-case xprop-final xprop-cases check-grid \
   check-grid-cases check-pinout-final timing-doc-cases equiv-final check-clock-gates check-clock-gates-case \
   check-spares check-spares-cases

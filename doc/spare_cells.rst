@@ -1,45 +1,59 @@
 Spare and decap cells
 =====================
 
-Release 1.2 is the tapeout database. It adds spare cells, so that a fix
-found after the masks are made needs new metal masks only, and decap
-cells, which hold the supply up over the edge on which every SRAM and the
-output stage switch. Both go into the free row space of the release 1.1
-routed database by a scripted placement ECO (``eco/spare_edit.tcl``). No
-logic cell moves or changes size, and no existing wire is routed again
-except where the router makes way for a tie net.
+The chip carries spare cells, so that a fix found after the masks are made
+needs new metal masks only, and decap cells, which hold the supply up over
+the edge on which every SRAM and the output stage switch. The flow places
+both while it lays the chip out from its RTL. The spare clusters go into the
+rows at the end of detailed placement, after the scan chains are stitched,
+so that the clock tree, the timing repairs and their legalisation place
+their cells round them. The decap cells fill the free rows after the last
+repair and before the detailed route.
 
 Spare clusters
 --------------
 
-The spare cells stand in clusters, each with every kind of cell in the
-recipe (``eco/spare_cluster.txt``) and its own tie cells. ``eco/spare_plan.py``
-chooses the clusters' places on release 1.1's final DEF and legalises every
-new cell into the free sites itself, so the edit only creates cells where
-the plan put them:
+Each cluster holds every kind of cell in the recipe
+(``flow/spare_cluster.txt``, named by ``SPARE_RECIPE``) and its own tie
+cells. The hook ``flow/spares.tcl`` runs at the end of detailed placement
+(``POST_DETAIL_PLACE_TCL``). It writes the legal placement as DEF, and
+``flow/spare_plan.py`` chooses the clusters' places on it:
 
 1. It lays a diamond lattice over the L, whose points reach the whole
    plane within 140 um in Manhattan distance, and moves each point that
    reaches a logic cell to the nearest place whose 50 um square has free
-   row space for one and a half clusters and a gap as wide as a spare
-   flip-flop for each of the cluster's two. The lattice offset that needs
-   the fewest clusters is kept, and a greedy pass covers any cell that the
-   moves left out. The 10 um between the plan's 140 um and the target's
+   row space for one and a half clusters. The lattice offset that needs the
+   fewest clusters is kept, and a greedy pass covers any cell that the
+   moves left out. The 10 um between the plan's 140 um and the limit of
    150 um is left for the cluster's own size.
 2. It adds clusters until every register of the control logic (register
-   bank, ring link, BIST controller, output stage, frame counter and the
-   release 1.1 threshold logic) has one within 120 um, so that clusters
-   stand denser where most fixes are expected.
-3. It places each cluster's cells in groups, a tie cell and the spare cells
-   whose inputs it ties, in one free gap as near the place as it can within
-   25 um, or else cell by cell in the nearest free sites.
+   bank with the group thresholds, ring link, BIST controller, output stage
+   and frame counter) has one within 120 um, so that clusters stand denser
+   where most fixes are expected.
+3. It lays each cluster out as a block of three rows. A row holds one or
+   more groups, each a tie cell between the spare cells whose inputs it
+   ties. The block goes where it covers the least cell area within 10 um
+   of the cluster's place, or within 30 or 60 um where the rows there are
+   cut.
 4. It measures the distance from every logic cell to the nearest spare of
-   each kind, and adds a cluster where a cluster's spread left cells beyond
-   149 um.
+   each kind, and adds a cluster wherever a cell is left beyond 149 um.
 5. It keeps spare cells out of the elbow's crowded gcells, (878, 806) to
-   (965, 893) um: the tightest area of release 1.0's global route, (907.2,
-   835.2) to (936.0, 864.0) um at 101% (run route_5), grown by one gcell on
-   every side. Clusters there stand at the area's edge.
+   (965, 893) um, which ``SPARE_AVOID`` gives. That is release 1.0's
+   tightest area of global route grown by one gcell. Release 2.0's
+   tightest area lies near (1,700, 880) um and took no spare.
+
+The hook then creates the cells at the planned sites, ties their inputs and
+runs the legaliser, which moves the cells that the blocks cover aside. The
+spare and tie cells are FIRM, so no later legalisation moves them. Every
+spare and tie cell is under dont_touch except the spare flip-flops, because
+the tree builder stops on a flip-flop under dont_touch (ODB-0370). The plan
+and the hook stop the stage if a master is missing, if any logic cell is
+left beyond 150 um of a kind, or if a tie cell would drive more than eight
+inputs. You find the plan in ``spare_places.txt`` among the flow's reports.
+
+To change the mix, edit the recipe. The flow's settings stamp holds the
+recipe and ``flow/spare_plan.py``, so a change to either lays the chip out
+again from the floorplan.
 
 Cell mix
 --------
@@ -87,13 +101,13 @@ Elmore wire of 0.2 fF/um).
 Pool size
 ---------
 
-About 2% of the 29,964 logic cells would be 600 spare cells, or about 46
-clusters of 13. The 150 um reach sets more. The SRAMs, their halos and the
-channel beside lane A break up the 588 um strips, and a place needs free
-sites for a cluster within a few microns, so the lattice and its repair
-need 56 clusters to reach every logic cell, and the control logic takes 9
-more. The 65 clusters hold 845 spare cells, 2.8% of the logic cells, and
-325 tie cells.
+About 2% of the logic cells would be some 570 spare cells, or about 44
+clusters of 13. The 150 um reach sets the count: the SRAMs, their halos and
+the channel beside lane A break up the strips, and a cluster needs free
+rows for its block within a few microns of its place. On release 2.0's
+layout the plan takes 49 clusters with 637 spare cells, 2.25% of the 28,309
+logic cells that the spare check counts, and 245 tie cells. Release 1.2
+needed 65 clusters on release 1.1's layout, whose rows were fuller.
 
 Ties and outputs
 ----------------
@@ -104,78 +118,71 @@ output is left open. A spare flip-flop therefore sits in reset with its
 clock held low, and is on no clock tree and no scan chain. Tie cells are
 named ``spare_cNN_tie_J`` and their nets ``spare_cNN_low_J``.
 
-The tie nets were to run on Metal1 and Metal2 only. Their global route was
-held to those layers and they were routed first, but the router still took
-most of them onto Metal3, and some onto Metal4 and Metal5 (tools/README.rst
-has the attempts). The router's lowest layer is Metal2, so it reaches
-every spare input from Metal2 through a Via1, and the procedure below cuts
-the tie there. The check
-``make check-spares`` reports the layers, and the miss stands as an open
-item (``spare_tie_net_layers``).
+The tie nets run on Metal1 and Metal2 only, so that a metal-only change
+cuts a spare input on the lowest layers. The router holds a layer range
+for each net when it is asked before global and before detailed routing;
+``TIE_ROUTING_TCL`` names that hook, which stands with the tools' files
+because the command is the router's own. On release 2.0's layout all 245
+tie nets run on Metal1, Via1 and Metal2. Release 1.2's tie nets, routed by
+an ECO with the layers of the whole design, took Metal3 and above.
 
 Decap cells
 -----------
 
-Once the clusters are placed, every free gap of four sites or more takes
-the kit's decap cells (``sg13g2_decap_8``, then ``sg13g2_decap_4``), and the
-gaps that are too narrow take fill cells. The need is far above what the
-rows can hold, so no gap is left for later: the rows beside the SRAMs'
-pin edges, the clock-tree buffers and the output stage are filled first
-in the sense that none of them is skipped, and ``make decap-report`` counts
-the decap cells there and in each strip. The decap trial showed that the
-kit's decap cells may abut any routed logic cell (``runs/decap_trial.rst``),
-so no placement rule applies. The need and the capacitance placed are in
-the decoupling document.
+The hook ``flow/decap.tcl`` runs before the detailed route
+(``PRE_DETAIL_ROUTE_TCL``), once the repairs of the global route and its
+antenna diodes are placed. It fills every free gap of four sites or more
+with ``sg13g2_decap_8``, then ``sg13g2_decap_4`` (``DECAP_CELLS``), names
+them ``decap_<n>`` and locks them. The fill stage fills the gaps under four
+sites. Because the router draws its Metal1 with the decap cells in place,
+the kit's Metal1 and Via1 rules stay clean.
 
-Estimate
---------
+Locked decap cells stay in the rows when the repair passes on the routed
+layout take the fill cells out, so those passes find room only in the gaps
+under four sites. Note that a pass that must add or upsize many cells
+therefore needs the decap cells near its changes taken out first, and
+``flow/decap.tcl`` run again before its detailed route.
 
-The estimate for the edit, stated before it was first run, from the plan
-on the release 1.1 final layout (62 clusters of 14 spare cells and 5 tie
-cells) and from the decap trial (runs/decap_trial.rst), in which the
-release 1.1 rows took 30,334 decap cells:
+Placed by the flow
+------------------
 
-=================================== ============== =============================================
-Figure                              Estimate       Count
-=================================== ============== =============================================
-spare cells added                   about 870      62 clusters of 14
-tie cells added                     about 310      5 for each cluster
-decap cells added                   about 29,000   the trial's 30,334, less the room of the
-                                                   clusters (about 17,000 um2)
-cells removed, resized, moved       0              fill cells aside; every old cell is locked
-nets routed again                   about 550      about 310 new tie nets and about 250 old
-                                                   nets that the router moves to reach the
-                                                   spare pins
-=================================== ============== =============================================
+Release 2.0's layout (the flow of commit 4bdc798, signed off in run
+signoff_r2_1) and a dev run of the same gated netlist with and without the
+two hooks (run spare_dev_3, before the tie nets were held to Metal2) give
+these figures.
 
-Result
-------
+================================== ===================== ===================== =====================
+Figure                             Release 2.0           spare_dev_3           spare_dev_3 without
+                                                                               the hooks
+================================== ===================== ===================== =====================
+Clusters                           49                    47                    none
+Spare cells, tie cells             637, 245              611, 235              none
+Spare inputs tied                  1,666                 1,598                 none
+Worst distance to a kind           142.7 um (inv) to     139.3 um (inv) to     n/a
+                                   147.5 um (aoi, oai,   146.8 um (xor)
+                                   xor, buf)
+``sg13g2_decap_8``,                25,760 and 4,363      24,469 and 4,541      none
+``sg13g2_decap_4``                 (358,838 um2)         (343,733 um2)
+Decap capacitance (model, slow)    0.945 nF (estimate)   0.905 nF (estimate)   none
+Tie nets on Metal1 and Metal2 only 245 of 245            0 of 235              n/a
+Detailed route violations          0                     0                     0
+Setup WNS at global route, slow    n/r                   +0.378 ns             +0.381 ns
+Hold WNS at global route, fast     n/r                   +0.150 ns             +0.150 ns
+================================== ===================== ===================== =====================
 
-Release 1.2's sign-off (run signoff_spare_1, and signoff_spare_2 with the
-same figures) measured against the estimate:
-
-=================== ============ ==============================================
-Figure              Measured     Estimate
-=================== ============ ==============================================
-spare cells         845          about 870
-tie cells           325          about 310
-decap cells         28,911       about 29,000
-moved, resized,     0, 0, 0      0
-removed
-nets routed again   580          about 550 (the 580 are 325 tie nets and 255
-                                 old nets that the router moved)
-=================== ============ ==============================================
-
-Every logic cell has each kind within 149.0 um (the buffer's worst case),
-and the functional setup slack at the slow corner went from +0.205 to
-+0.199 ns. The run record is ``runs/release_1_2.rst``.
+The clusters cost the global route nothing that shows in its timing, and
+its tightest area went from 97% to 98% of capacity in spare_dev_3. The
+decap cells fill 41 to 48% of the rows of each strip (``make
+decap-report``), against the 4.06 nF that the decoupling document derives
+for release 1.3, so the shortfall stands as before.
 
 How the checks see the spare cells
 ----------------------------------
 
 The spare and tie cells are in the final netlist and the layout, and the
 decap cells in the layout only, as physical cells. In release 1.2's dev
-sign-off (run spare_dev_1) they showed up as follows.
+sign-off (run spare_dev_1), an ECO on a frozen layout, they showed up as
+follows; release 2.0 has no ``frozen`` table, since its layout is new.
 
 =================== ===========================================================
 Check               What it reports of the spare cells
@@ -204,7 +211,7 @@ Metal-only change
 -----------------
 
 A fix after the masks are made uses spare cells and changes metal only.
-Work on a copy of release 1.2's final database, as a scripted ECO of its
+Work on a copy of the release's final database, as a scripted ECO of its
 own with a sign-off configuration of its own.
 
 1. Find the spares by query. In OpenROAD, the spare cells of one kind and
@@ -231,20 +238,23 @@ own with a sign-off configuration of its own.
 3. Route only the changed nets: ``global_route -start_incremental``,
    ``odb::dbWire_destroy`` on every net whose pins changed,
    ``global_route -end_incremental`` and ``detailed_route`` with every
-   other net held under dont_touch, as ``eco/spare_edit.tcl`` does. Create,
-   move or resize no cell, and leave the fill as it is.
+   other net held under dont_touch. Create, move or resize no cell, and
+   leave the fill as it is.
 4. Write the database, DEF, netlist and GDS with the flow's final report,
-   and seal and fill as for release 1.2.
+   and seal and fill as the flow does.
 
 The change touches Metal1 to Metal5 and their vias where the router
 reaches pins and runs the new wires; TopMetal1 and TopMetal2 carry only the
 grid and stay as they are. In the configuration, ``[frozen]`` starts from
-release 1.2's final DEF and keeps ``base_layers`` (the same cells in the
+the release's final DEF and keeps ``base_layers`` (the same cells in the
 same places, fill cells too), which proves that no base layer changed, with
 ``placement``, ``ports``, ``pins``, ``pin_order`` and ``outline``.
 
-Release 1.3 is the first change made with this procedure (the metal-only
-ECO document). Its plan writes the used spares as ``INSTANCE MASTER ROLE``
+Release 1.3 was the first change made with this procedure, on release
+1.2's layout; its scripts stand at its release commit. ``make mask-xor``
+compares two releases' masks layer by layer against the change's estimate,
+and ``make mask-xor-cases`` shows it failing on planted copies of this
+release's GDS. Its plan writes the used spares as ``INSTANCE MASTER ROLE``
 lines, and both the spare check and the shift test take that list
 (``--used``). A listed cell leaves the tie, open-output and clock-and-scan
 items, a listed tie cell may hold the one design pin that its role names

@@ -16,6 +16,7 @@ PDK = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
 CHAINS = 16
 FIRST_STAGE = re.compile(r"(^|[./])stage1([\[_.$]|$)")
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq?_\d+$")
+CLOCK_GATES = {"sg13g2_slgcp_1"}
 BUFFER = re.compile(r"^sg13g2_(buf|inv|dlygate\w*)_\d+$")
 
 
@@ -127,6 +128,8 @@ def check_structure(cells, chains, fanout_limit, spare_patterns=(), used=None):
     worst = 0
     enable_pins = 0
     inverted_pins = 0
+    gate_pins = 0
+    inverted_gates = 0
     while nets:
         net, inverted = nets.pop()
         if net in seen:
@@ -141,16 +144,27 @@ def check_structure(cells, chains, fanout_limit, spare_patterns=(), used=None):
                 output = "Y" if "Y" in pins else "X"
                 nets.append((pins[output], inverted != (output == "Y")))
                 fanout += 1
-            elif pin not in ("X", "Y", "Q", "Q_N", "p2c"):
+            elif pin not in ("X", "Y", "Q", "Q_N", "p2c", "GCLK"):
                 fanout += 1
-                enable_pins += pin == "SCE" and not inverted
-                inverted_pins += pin == "SCE" and inverted
+                # a clock gate's test enable opens it for shift
+                if master in CLOCK_GATES:
+                    gate_pins += pin == "SCE" and not inverted
+                    inverted_gates += pin == "SCE" and inverted
+                else:
+                    enable_pins += pin == "SCE" and not inverted and name in scan_flops
+                    inverted_pins += pin == "SCE" and inverted
         worst = max(worst, fanout)
-    print(f"scan enable: {len(seen)} nets, {enable_pins} SCE pins, largest fanout {worst}")
+    gates = sum(master in CLOCK_GATES for master, _ in cells.values())
+    print(f"scan enable: {len(seen)} nets, {enable_pins} SCE pins of scan flops and {gate_pins} of {gates} clock gates, "
+          f"largest fanout {worst}")
     if inverted_pins:
         problems.append(f"{inverted_pins} scan flops get the enable inverted")
+    if inverted_gates:
+        problems.append(f"{inverted_gates} clock gates get the enable inverted")
     if enable_pins != len(scan_flops):
         problems.append(f"the enable reaches {enable_pins} of {len(scan_flops)} scan flops")
+    if gate_pins != gates:
+        problems.append(f"the enable reaches the test pin of {gate_pins} of {gates} clock gates")
     if fanout_limit and worst > fanout_limit:
         problems.append(f"an enable net drives {worst} pins, over the limit of {fanout_limit}")
     return problems
