@@ -60,6 +60,17 @@ register named so that fails the second test is scanned, and the flow warns
 about it (FLW-912). Since no first stage is scanned, no chain can end on
 one. Latches are not scanned, and the swap warns if it finds any (FLW-914).
 
+The 61 clock gates of release 2.0 and their latches are on no chain. Each
+gate's test enable (``SCE``) hangs on the ``SCAN_EN`` tree beside the scan
+flops, so that in shift every gate is open and every register shifts in
+each cycle. In capture, with ``SCAN_EN`` at 0, each gate follows its
+functional enable, as in the functional modes. The stitcher traces a gated
+register's clock through the gate's clock pin alone, since the enable is
+data. The shift test holds every gate's test pin to the enable: on release
+2.0's final netlist the enable reaches the 2,926 scan flops and the 61
+gates, all 16 chains shift, and a copy with one gate's test pin on a tie
+net fails (``make check-scan-gate-case``).
+
 Chains
 ------
 
