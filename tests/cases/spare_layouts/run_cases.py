@@ -2,6 +2,7 @@
 """Spare check on a good DEF and on its planted faults"""
 
 import argparse
+import json
 import os
 import re
 import shutil
@@ -21,9 +22,11 @@ TIE_LINE = re.compile(r"spare check: (?:PASS|FAIL) tie net layers: (\d+) of (\d+
 LAYER = re.compile(r"(?:ROUTED|NEW)\s+(\S+)")
 VIA = re.compile(r"\)\s+([A-Za-z]\w*)")
 UPPER_LAYERS = ("TopMetal1", "TopMetal2")
+AFTER_USE = "spare_coverage_after_use_"
+AFTER_USE_CHECK = "coverage after use "
 
 
-def run_check(layout, args, log, pending, used=None):
+def run_check(layout, args, log, pending, used=None, summary=None):
     command = [sys.executable, CHECK, layout, args.recipe]
     if args.lef:
         command.append(args.lef)
@@ -31,6 +34,8 @@ def run_check(layout, args, log, pending, used=None):
         command += ["--pending", pending]
     if used:
         command += ["--used", used]
+    if summary:
+        command += ["--summary", summary]
     started = time.time()
     result = subprocess.run(command, capture_output=True, text=True)
     with open(log, "w") as log_file:
@@ -83,19 +88,19 @@ def plant_tie_case(good, path, good_line):
     return change, pattern
 
 
-# Check a good layout and the planted faults of plant.py, all with the same used list
-def run_set(good, work, args, used, label):
+# Check a good layout and the planted faults of plant.py, all with the same pending file and used list
+def run_set(good, work, args, pending, used, label):
     failed = 0
     with_list = f" and {used}" if used else ""
-    status, lines, seconds = run_check(good, args, os.path.join(work, "good.log"), args.pending, used)
+    status, lines, seconds = run_check(good, args, os.path.join(work, "good.log"), pending, used)
     verdict = lines[-1] if lines else "no output"
     if status == 0 and verdict in ("SPARE CHECK PASS", "SPARE CHECK OPEN"):
-        print(f"spare cases: ok {label} ended {verdict.split()[-1]} with {args.pending}{with_list} in {seconds:.1f} s")
+        print(f"spare cases: ok {label} ended {verdict.split()[-1]} with {pending}{with_list} in {seconds:.1f} s")
         for line in lines:
             if line.startswith("spare check: OPEN"):
                 print(f"    {line}")
     else:
-        print(f"spare cases: FAIL {label} exited {status} with {args.pending}{with_list}: {verdict}")
+        print(f"spare cases: FAIL {label} exited {status} with {pending}{with_list}: {verdict}")
         for line in lines:
             if line.startswith("spare check: FAIL") or line.startswith("spare check: OPEN"):
                 print(f"    {line}")
@@ -111,15 +116,6 @@ def run_set(good, work, args, used, label):
         return failed + 1, 1
     with open(os.path.join(work, "expected.txt")) as expected:
         cases = [line.rstrip("\n").split("\t") for line in expected if line.strip()]
-
-    # The coverage-after-use rows of the pending file are the release's own,
-    # for its used spares; a good layout without used spares takes the file
-    # without them, since the planted spares leave another coverage
-    if args.pending and not args.used:
-        filtered = os.path.join(work, "pending")
-        with open(args.pending) as source, open(filtered, "w") as target:
-            target.writelines(line for line in source if not line.startswith("spare_coverage_after_use_"))
-        args = argparse.Namespace(**{**vars(args), "pending": filtered})
 
     # Plant the tie net layer case again, on a net that does not offend in the good layout
     names = [case[0] for case in cases]
@@ -139,8 +135,8 @@ def run_set(good, work, args, used, label):
     # Check each planted layout, which must fail with its own line
     for name, pattern, change in cases:
         layout = os.path.join(work, f"{name}.def")
-        pending = None if name == TIE_CASE else args.pending
-        status, lines, seconds = run_check(layout, args, os.path.join(work, f"{name}.log"), pending, used)
+        case_pending = None if name == TIE_CASE else pending
+        status, lines, seconds = run_check(layout, args, os.path.join(work, f"{name}.log"), case_pending, used)
         failed += not expect_failure(name, change, pattern, status, lines, seconds)
     return failed, runs
 
@@ -157,6 +153,59 @@ def expect_failure(name, change, pattern, status, lines, seconds):
     return False
 
 
+# Write the used layout's own pending file
+# The given file's coverage-after-use rows are for the release's own used
+# spares, so they make way for a row for each used kind whose coverage the
+# planted change breaks, as a real change here would. Other failures get none.
+def used_pending(args, work, used_list):
+    rows = []
+    if args.pending:
+        with open(args.pending) as source:
+            rows = [line.rstrip("\n") + "\n" for line in source if line.strip() and not line.startswith(AFTER_USE)]
+    path = os.path.join(work, "pending")
+    with open(path, "w") as target:
+        target.writelines(rows)
+
+    # Read the kinds of the used spares
+    with open(used_list) as listed:
+        names = [line.split()[0] for line in listed if line.strip() and not line.startswith("#")]
+    used = {}
+    for name in names:
+        match = plant.CLUSTER_CELL.match(name)
+        if match and match.group(2) != "tie":
+            used.setdefault(match.group(2), []).append(name)
+
+    # Check the used layout once without rows for it
+    summary = os.path.join(work, "used_good_coverage.json")
+    status, lines, seconds = run_check(os.path.join(work, "used_good.def"), args,
+                                       os.path.join(work, "used_good_coverage.log"), path, used_list, summary)
+    try:
+        with open(summary) as handle:
+            checks = json.load(handle)["checks"]
+    except (OSError, ValueError, KeyError) as error:
+        raise plant.PlantError(f"the check of used_good.def wrote no summary ({error}), "
+                               f"last line '{lines[-1] if lines else 'no output'}'")
+    if not any(check["check"].startswith(AFTER_USE_CHECK) for check in checks):
+        raise plant.PlantError("the check of used_good.def reported no coverage after use")
+
+    # Add a row for each kind whose coverage the use breaks
+    added = []
+    for check in checks:
+        kind = check["check"][len(AFTER_USE_CHECK):] if check["check"].startswith(AFTER_USE_CHECK) else None
+        if kind in used and check["status"] == "FAIL":
+            key = AFTER_USE + kind
+            added.append(f"{key}  the used layout of the spare cases uses {', '.join(used[kind])}, "
+                         f"and the {kind} spares that are left give {check['result']}\n")
+    with open(path, "a") as target:
+        target.writelines(added)
+    word = "row" if len(added) == 1 else "rows"
+    print(f"spare cases: used layout checked in {seconds:.1f} s, {len(added)} coverage-after-use {word} added "
+          f"to {path}", flush=True)
+    for row in added:
+        print(f"    {row.rstrip()}")
+    return path
+
+
 # Plant the layout with used spares and its own cases, then the first faults again on it
 def run_used(args):
     work = os.path.join(args.work, "used")
@@ -171,27 +220,25 @@ def run_used(args):
         return 1, 1
     with open(os.path.join(work, "expected.txt")) as expected:
         cases = [line.rstrip("\n").split("\t") for line in expected if line.strip()]
+    used_list = os.path.join(work, "used_good.txt")
+    try:
+        pending = used_pending(args, work, used_list)
+    except (OSError, plant.PlantError) as error:
+        print(f"spare cases: FAIL the used layout's pending file could not be written: {error}")
+        return 1, 1
 
-    # The coverage-after-use rows of the pending file are the release's own,
-    # for its used spares; a good layout without used spares takes the file
-    # without them, since the planted spares leave another coverage
-    if args.pending and not args.used:
-        filtered = os.path.join(work, "pending")
-        with open(args.pending) as source, open(filtered, "w") as target:
-            target.writelines(line for line in source if not line.startswith("spare_coverage_after_use_"))
-        args = argparse.Namespace(**{**vars(args), "pending": filtered})
+    # Check the used layout's own cases
     failed = 0
     for name, pattern, change, used in cases[1:]:
         used = os.path.join(work, used) if used else None
         status, lines, seconds = run_check(os.path.join(work, f"{name}.def"), args, os.path.join(work, f"{name}.log"),
-                                           args.pending, used)
+                                           pending, used)
         failed += not expect_failure(name, change, pattern, status, lines, seconds)
 
     print(f"spare cases: the first faults again, on the used layout ({cases[0][2]}) with its list")
     folder = os.path.join(work, "faults")
     os.makedirs(folder)
-    more_failed, runs = run_set(os.path.join(work, "used_good.def"), folder, args,
-                                os.path.join(work, "used_good.txt"), "used layout")
+    more_failed, runs = run_set(os.path.join(work, "used_good.def"), folder, args, pending, used_list, "used layout")
     return failed + more_failed, len(cases) - 1 + runs
 
 
@@ -199,16 +246,16 @@ def main():
     parser = argparse.ArgumentParser(description="Run the spare check on a good DEF and on planted faults.")
     parser.add_argument("good", help="good routed DEF, which must pass or stand open")
     parser.add_argument("work", help="folder for the planted DEFs and the logs")
-    parser.add_argument("--recipe", default=os.path.join(ROOT, "eco", "spare_cluster.txt"))
+    parser.add_argument("--recipe", default=os.path.join(ROOT, "flow", "spare_cluster.txt"))
     parser.add_argument("--lef", help="standard-cell LEF")
-    parser.add_argument("--pending", default=os.path.join(ROOT, "signoff", "pending"),
+    parser.add_argument("--pending", default=os.path.join(ROOT, "tb", "pending"),
                         help="pending file for the good DEF and every case but the tie net layer one")
     parser.add_argument("--used", help="spares that the good DEF uses, '<instance> <master> <role>' a line")
     args = parser.parse_args()
 
     shutil.rmtree(args.work, ignore_errors=True)
     os.makedirs(args.work)
-    failed, runs = run_set(args.good, args.work, args, args.used, "good layout")
+    failed, runs = run_set(args.good, args.work, args, args.pending, args.used, "good layout")
     used_failed, used_runs = run_used(args)
 
     failed += used_failed
