@@ -37,7 +37,7 @@ IMAGE_DIR ?= runs
 IMAGE_WIDTH = 800
 
 images: flow-place $(IMAGE_DIR)/tcc_floorplan.png $(IMAGE_DIR)/tcc_place.png $(IMAGE_DIR)/tcc_route.png \
-  $(IMAGE_DIR)/tcc_congestion.png
+  $(IMAGE_DIR)/tcc_congestion.png $(IMAGE_DIR)/tcc_gates.png
 
 $(IMAGE_DIR)/tcc_floorplan.png: $(FLOW_WORK)/2_floorplan.def
 $(IMAGE_DIR)/tcc_place.png: $(FLOW_WORK)/3_6_place_repair_timing.def
@@ -49,6 +49,13 @@ $(IMAGE_DIR)/tcc_%.png: $(FLOW_LEFS)
 	  QT_QPA_PLATFORM=offscreen openroad -threads $(FLOW_THREADS) -exit flow/image.tcl \
 	  > $(FLOW_WORK)/image_$*.log 2>&1 || { tail -n 20 $(FLOW_WORK)/image_$*.log; exit 1; }
 	@echo "images: wrote $@"
+
+# The clock gates and the registers of each, in a colour a group, over the core
+GATE_IMAGE_AREA = 474 472 1945 1943
+
+$(IMAGE_DIR)/tcc_gates.png: $(FLOW_WORK)/6_final.def $(FLOW_LEFS) scripts/gate_map.py
+	@mkdir -p $(@D)
+	python3 scripts/gate_map.py --def $< --lefs $(FLOW_LEFS) --area $(GATE_IMAGE_AREA) --pixel 2 --png $@
 
 # Cell density and crowded gcells at the elbow after global route. The router
 # writes its congestion report only when edges overflow, so an older report
