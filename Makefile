@@ -265,9 +265,14 @@ signoff-early: flow-place $(PLACED_DEF)
 ci:
 	$(MAKE) -j 2 --no-print-directory --output-sync=recurse signoff-function ci-layout
 
-.PHONY: ci-layout
+# The layout's steps run one after another, since later ones read the
+# placed database that the first makes
+.PHONY: ci-layout ci-layout-steps
 
-ci-layout: flow-place-timing equiv-place signoff-early check-floorplan check-floorplan-cases check-scan-cases \
+ci-layout:
+	$(MAKE) -j 1 --no-print-directory ci-layout-steps
+
+ci-layout-steps: flow-place-timing equiv-place signoff-early check-floorplan check-floorplan-cases check-scan-cases \
   check-tm2-cases check-grid-cases bist-faults check-pinout check-pinout-cases
 
 # TopMetal2 spacing of wide lines, on the final GDS, and its own cases
