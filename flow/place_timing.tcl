@@ -31,19 +31,39 @@ foreach clock [all_clocks] {
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set setup_lines {}
+set spare_pins 0
 foreach line [split [sta::redirect_string_end] \n] {
   set line [string trim $line]
   if { $line eq "" || [lsearch -exact $clock_ports $line] >= 0 } {
     continue
   }
+  # The spare flip-flops have their clock tied low on purpose, and so does
+  # no other register
+  if { [regexp {^spare_c[0-9]+_flop_[0-9]+/CLK$} $line] } {
+    incr spare_pins
+    continue
+  }
   lappend setup_lines $line
 }
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [regexp {^spare_c[0-9]+_flop_[0-9]+$} [$inst getName]] } {
+    incr spare_flops
+  }
+}
 set problems [lsearch -all -inline -not -regexp $setup_lines {^Warning: There (is|are) [0-9]+ unconstrained endpoints?\.$}]
+if { $spare_pins > 0 } {
+  if { $spare_pins != $spare_flops } {
+    lappend problems "$spare_pins spare clock pins unclocked, but the layout has $spare_flops spare flops"
+  }
+  set problems [lsearch -all -inline -not -exact $problems "Warning: There are $spare_pins unclocked register/latch pins."]
+}
 if { [llength $problems] } {
   puts "place check: FAIL constraints\n[join $setup_lines \n]"
   incr failures
 } else {
-  puts "place check: PASS constraints: no unconstrained endpoint but clock ports ($clock_ports), no unclocked register or loop"
+  puts "place check: PASS constraints: no unconstrained endpoint but clock ports ($clock_ports), no unclocked register\
+    but the $spare_flops spare flops, no loop"
 }
 
 # every supply pin on a supply net
