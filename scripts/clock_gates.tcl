@@ -18,6 +18,8 @@ if { [info exists ::env(GATES_SPEF)] && $::env(GATES_SPEF) ne "" } {
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
+# Time the layout once, so that the arrivals below are read from a built graph
+report_worst_slack -max -digits 3
 set fanout_limit [expr { [info exists ::env(GATES_FANOUT_LIMIT)] ? $::env(GATES_FANOUT_LIMIT) : 8 }]
 set name [expr { [info exists ::env(GATES_NAME)] ? $::env(GATES_NAME) : "clock gates" }]
 

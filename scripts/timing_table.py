@@ -36,6 +36,10 @@ BUDGETS = [
 ]
 
 
+# The enable pin of each clock gate, whose setup and hold are the gating checks
+GATE_PIN = re.compile(r"gate\.u_cell/GATE$")
+
+
 class Missing(Exception):
     pass
 
@@ -210,6 +214,7 @@ def main():
         print(f"timing table: reading {args.run_dir}/report.json")
         report, items, corners = read_report(args.run_dir)
         mode_rows = []
+        gate_rows = []
         budget_rows = []
         bounds = 0
         for mode in MODES:
@@ -241,6 +246,19 @@ def main():
                                       f"at the worst slack of sta.tsv ({wns} ns)")
                     figures += [ns(wns), ns(tns), f"``{endpoint}``"]
                 mode_rows.append([mode, f"``{corner}``"] + figures)
+
+                # the gating checks, at every clock gate's enable pin
+                gate_figures = []
+                gates = set()
+                for kinds in (SETUP_KINDS, HOLD_KINDS):
+                    at_gates = {endpoint: slack for endpoint, slack in endpoint_slacks(slacks, kinds).items()
+                                if GATE_PIN.search(endpoint)}
+                    if not at_gates:
+                        raise Missing(f"{mode}/{corner}: sta.tsv has no {kinds[0]} slack at a clock gate's enable")
+                    gates |= set(at_gates)
+                    worst = min(at_gates, key=at_gates.get)
+                    gate_figures += [ns(at_gates[worst]), f"``{worst}``"]
+                gate_rows.append([mode, f"``{corner}``", str(len(gates))] + gate_figures)
 
                 for label, direction, port, clock, edge, registers in BUDGETS:
                     delay = budget_delays(delays, direction, port, clock, edge)
@@ -281,6 +299,9 @@ def main():
     lines.append("")
     lines += table(["Mode", "Corner", "Setup WNS (ns)", "Setup TNS (ns)", "Worst setup endpoint",
                     "Hold WNS (ns)", "Hold TNS (ns)", "Worst hold endpoint"], mode_rows)
+    lines += ["", "Clock-gate enables, the gating checks of the kit's cell, worst slack in ns:", ""]
+    lines += table(["Mode", "Corner", "Gates", "Setup WNS (ns)", "Worst setup enable", "Hold WNS (ns)",
+                    "Worst hold enable"], gate_rows)
     lines += ["", "Port budgets, worst slack in ns:", ""]
     roles = {"slow": "slow", "typ": "typical", "fast": "fast"}
     corner_names = [roles[corner.split("_")[0]] for corner in corners]
