@@ -39,6 +39,54 @@ repairs setup and hold at the slow and the fast corner. The hold margin is
 whose wire the detailed router makes faster than its global route can still
 miss hold on the extracted layout, and the repair after routing mends it.
 
+Clock gates
+-----------
+
+Release 2.0 clocks 1,993 of the core's registers through 61 clock gates,
+the kit's ``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``. The power
+document lists the groups and their enables. Each gate is a cell of the
+``CLK`` tree: the tree builder drives its clock pin from the tree above and
+builds a subtree of its own below its output, to the fanout limit of 8, and
+balances the gated leaves against the free-running ones. Before the tree
+the gate's output drives its registers directly, so the placer puts the
+gate among them. The gate's test enable hangs on the ``SCAN_EN`` tree, so
+that every gate is open in scan shift.
+
+The gate sees its clock earlier than its registers by the insertion of its
+subtree, so the setup of its enable has that much less time than a register
+would. The enables decode registers of the same clock (the frame phase, the
+register bank's write, the BIST engine's state), and the gating checks of
+the Liberty cell are timed in every mode at every corner with no exception;
+the timing document lists them.
+
+``make check-clock-gates`` walks ``CLK`` from its pad through the tree and
+each gate on the final layout, holds every net below a gate to 8 loads, and
+reports each gate's registers, their spread and arrivals, and the skew over
+all registers of ``CLK``. ``make check-clock-gates-case`` runs it with a
+limit of 4 loads, which must fail. On run signoff_r2_1's slow-corner
+extraction, in the functional mode:
+
+================================== ==========================================
+Figure                             Slow corner, signoff_r2_1
+================================== ==========================================
+Gates, registers below them        61, 1,993
+Nets below a gate                  at most 8 loads each
+Clock arrival at the gates         1.565 to 2.100 ns
+Insertion below a gate             0.327 to 0.997 ns, to its first register
+Skew within one gate's registers   at most 0.167 ns (the crossbar, 214)
+Farthest register from its gate    514 um (crossbar), median 170 um
+Free-running registers             108, arrival 2.261 to 2.497 ns, mean 2.383
+Gated registers                    1,993, arrival 2.288 to 2.562 ns, mean
+                                   2.401
+All registers of ``CLK``           2,101, skew 0.301 ns
+================================== ==========================================
+
+The gated and free-running leaves arrive within 0.02 ns of each other on
+average, so the tree balances them together. The script was not run on
+release 1.3's layout, so no skew figure of the tree before the gates is
+given here. The crossbar's gate drives 214 registers along the elbow, and
+its subtree is the widest.
+
 Port registers on both edges
 ----------------------------
 
