@@ -233,17 +233,22 @@ foreach chain $chains {
   }
   incr index
 }
+# spare flip-flops sit in reset on no chain
 set first_stages 0
+set spare_flops 0
 foreach flop $flops {
   if { [string match "*stage1*" $flop] } {
     incr first_stages
+  } elseif { [regexp {^spare_c[0-9]+_flop_[0-9]+$} $flop] } {
+    incr spare_flops
   }
 }
-set expected_scanned [expr {[llength $flops] - $first_stages}]
+set expected_scanned [expr {[llength $flops] - $first_stages - $spare_flops}]
 verdict chains [expr {[llength $chains] >= 1 && [llength $chains] <= 16 && [llength $chain_problems] == 0}] \
   "[llength $chains] chains: [expr {[llength $chain_problems] ? [lrange $chain_problems 0 4] : {scan pins, stages and clock edges as planned}}]"
 verdict chain_cover [expr {$scanned == $expected_scanned}] \
-  "$scanned registers on chains, of $expected_scanned that are not synchroniser first stages"
+  "$scanned registers on chains, of $expected_scanned that are neither synchroniser first stages nor\
+  spare flops ($spare_flops)"
 
 # signal layers of the flow
 set config [read [open $config_file]]
