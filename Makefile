@@ -458,4 +458,4 @@ signoff: gds $(FLOW_WORK)/6_final.def
 
 signoff-own: check-tm2 check-signal-layers check-signal-layers-case check-scan check-scan-gate-case xprop-final xprop-cases check-grid \
   check-grid-cases check-pinout-final timing-doc-cases equiv-final check-clock-gates check-clock-gates-case \
-  check-spares check-spares-cases
+  check-spares check-spares-cases latency-ns
