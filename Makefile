@@ -387,6 +387,16 @@ timing-doc:
 timing-doc-cases:
 	python3 tests/cases/timing_table/run_cases.py $(SIGNOFF_FULL) $(TIMING_CASES)
 
+# Power of the gated register groups against an earlier release's sign-off,
+# from both runs' instance tables
+POWER_BEFORE ?=
+
+.PHONY: power-groups
+
+power-groups:
+	@test -n "$(POWER_BEFORE)" || { echo "power groups: give the earlier run's power/instances.tsv as POWER_BEFORE"; exit 1; }
+	python3 scripts/power_groups.py tests/power/groups.txt $(POWER_BEFORE) $(SIGNOFF_FULL)/power/instances.tsv
+
 # Clock gates on the final layout: the subtree below each gate held to the
 # fanout limit, the registers it reaches, and the skew of CLK over gated and
 # free-running registers, on the slow corner's extracted wires. The case runs

@@ -244,3 +244,67 @@ longer need, and the balance buffers of the rebuilt tree. It also assumes
 that the tree keeps release 1.3's capacitance a sink. The measure is
 sign-off's power at the peak workload on release 2.0, compared with this
 table group by group.
+
+Result
+------
+
+Sign-off measured release 2.0 at 46.68 mW on the peak workload (run
+signoff_r2_1, slow corner), 7.50 mW below release 1.3 and 3.82 mW inside
+the target of 50.5 mW. The split comes from sign-off's figures; release
+1.3's split is that of release 1.1 (signoff_eco_1), which release 1.2's and
+1.3's totals match within 0.01 mW.
+
+======================= ============ ============ ========
+Part                    Release 1.3  Release 2.0  Change
+======================= ============ ============ ========
+Chip                    54.18 mW     46.68 mW     -7.50 mW
+Pads                    21.09 mW     21.10 mW     0.00 mW
+Core                    33.09 mW     25.58 mW     -7.51 mW
+Clock tree              4.22 mW      2.68 mW      -1.54 mW
+Registers               10.41 mW     5.23 mW      -5.18 mW
+Combinational logic     3.68 mW      2.93 mW      -0.75 mW
+SRAMs                   14.76 mW     14.75 mW     -0.01 mW
+======================= ============ ============ ========
+
+The gated groups' registers, summed from both runs' instance tables by
+``make power-groups`` (``scripts/power_groups.py``), drew 8.73 mW before
+and 3.53 mW after, and the 61 gates take 0.20 mW. The table before is
+release 1.2's last dev sign-off, whose instance table was kept (54.176
+mW); release 1.3 changed metal alone.
+
+================================ ======== ========== ========== ==========
+Group                            Flops    Before     After      Saved
+================================ ======== ========== ========== ==========
+Crossbar register                214      1,001 uW   617 uW     384 uW
+Crossbar frame flags             8        34 uW      14 uW      20 uW
+Cell ranking                     36       168 uW     100 uW     68 uW
+Group tree stage 1, x 10         480      2,042 uW   825 uW     1,217 uW
+Group tree stage 2, x 10         310      1,359 uW   615 uW     744 uW
+Top-two ranking                  45       206 uW     118 uW     88 uW
+Top-two result                   62       362 uW     178 uW     184 uW
+Encoder word                     36       166 uW     88 uW      78 uW
+Lane cell 0 and cell 1, x 3      138      623 uW     465 uW     159 uW
+Alignment staging, x 3           78       349 uW     181 uW     169 uW
+Alignment write counter, x 3     27       103 uW     47 uW      57 uW
+BIST read capture, x 6           192      796 uW     271 uW     526 uW
+Delays and threshold             47       196 uW     3 uW       193 uW
+Status counters, x 10            160      659 uW     7 uW       653 uW
+Memory BIST controller           115      478 uW     2 uW       476 uW
+Ring bridge command and reply    45       186 uW     1 uW       185 uW
+Gated registers                  1,993    8,730 uW   3,531 uW   5,200 uW
+Clock gates                      61                  199 uW     -199 uW
+================================ ======== ========== ========== ==========
+
+The registers saved 5.00 mW net of the gates, against the 3.06 mW that the
+estimate above took from the clock pin alone. The estimate held each
+register's data still, but in release 1.3 a register that loaded in every
+cycle also switched its internal nodes whenever its input moved, and the
+stages after the lanes took a new, mixed value in the phases in which
+nobody read them (the top-two result did so at 1,496 edges in activity_1).
+Those loads are gone too, and so is part of the combinational logic's
+switching behind them, which fell by 0.75 mW. What the gated registers
+still draw is mostly the power of their data pins, which keep switching
+with the SRAM outputs and the crossbar while the clock is held. The clock
+tree fell by 1.54 mW against the estimate's 1.54 mW (0.58 mW of sinks and
+1.00 mW below the gates, less 0.04 mW of gate pins).
+
