@@ -130,6 +130,13 @@ signoff_metal_1 release 1.3 of the same run:     final     +0.181    0.000    +0
                 SIGNOFF OPEN, 32 nets routed
                 again, base and grid masks
                 equal
+route_r2_1      release 2.0: gated RTL, spare    final     +0.145    0.000    +0.097    n/r  GRT 0        20,756  446,794
+                clusters and decap cells by the
+                flow, tie nets on Metal2
+signoff_r2_1    full sign-off of route_r2_1:     final     +0.145    0.000    +0.097    0    GRT 0        20,756  446,794
+                FAIL on the record alone
+signoff_r2_2    make signoff on a clean          final     n/r       n/r      n/r       n/r  n/r          n/r     n/r
+                checkout, --record
 =============== ================================ ========= ========= ======== ========= ==== ============ ======= =========
 
 The eco runs edit signoff_7's routed layout and route only the changed nets
@@ -153,7 +160,9 @@ spare_dev_2, signoff_9 to signoff_10, signoff_eco_2 and signoff_eco_3,
 signoff_spare_1 and signoff_spare_2, with release 1.2's release bars),
 ``drop_rise.rst`` (drop_rise) and ``release_1_3.rst`` (metal_dev_1,
 metal_dev_2, signoff_11, signoff_eco_4, signoff_spare_3 and
-signoff_metal_1, with release 1.3's mask comparison and release bars).
+signoff_metal_1, with release 1.3's mask comparison and release bars),
+and ``release_2_0.rst`` (bench_1, activity_1 and activity_2, mutcov_1,
+spare_dev_3, route_r2_1, signoff_r2_1 and signoff_r2_2).
 ``grid_1.rst``, ``grid_2.rst`` and ``grid_3.rst`` hold the grid's current
 and drop on the tables of signoff_1, signoff_2 and signoff_6. ``signoff.csv`` holds the figures of the
 last full run made with the sign-off command's ``--record`` option; later
