@@ -89,9 +89,9 @@ BIST. Then:
    12:10 show each port's pop schedule started. The parity, underrun and
    overrun counters count with ``run`` at 0 too, so they already show
    whether the port links are good.
-#. From release 1.1, write ``GROUP_THRESHOLD`` (0x61A) if groups with
-   smaller sums must not be reported. At its reset value of 0 every word is
-   as in release 1.0. It may also be changed while running.
+#. Write ``GROUP_THRESHOLD`` (0x61A) if groups with smaller sums must not
+   be reported. At its reset value of 0 every present group qualifies. It
+   may also be changed while running.
 #. Set ``run`` (``CONTROL`` bit 0). The datapath starts at a frame boundary
    with the alignment buffers empty.
 #. Set the alignment delays from ``ALIGNED_TAGS``, as below, then clear the
@@ -208,18 +208,12 @@ Hand-off views
 (``make handoff-views``) and reads them back (``make handoff-check``). Give
 ``HANDOFF_DIR`` to write them elsewhere. ``make handoff-views`` alone writes
 the views from the final layout as it stands, without running a flow stage.
-These are release 1.0's views. ``make eco-handoff`` writes and checks the
-same views of release 1.1, from the ECO's layout, into
-``build/eco/handoff``, and ``make spare-handoff`` those of release 1.2 into
-``build/spare/handoff``. Each Liberty corner is written in a session of its
-own, with only that corner's libraries loaded. Release 1.2's netlist also
+These are release 2.0's views. Each Liberty corner is written in a session
+of its own, with only that corner's libraries loaded. The netlist also
 holds the spare cells and their tie cells (``spare_c*``), whose inputs are
-tied low and whose outputs are open, and its GDS the decap cells, which the
-netlist leaves out as physical cells. ``make metal-handoff`` writes and
-checks those of release 1.3 into ``build/metal/handoff``. Its netlist uses
-ten of the spares and one of their tie cells for the lost-crossing flag and
-the metal revision (``doc/metal_eco.rst``), with every other spare as in
-release 1.2, and its pins are release 1.2's.
+tied low and whose outputs are open, and the 61 clock gates; the GDS holds
+the decap cells, which the netlist leaves out as physical cells. The views
+of releases 1.0 to 1.3 are built from their release commits.
 
 ========================== ====================================================
 File                       Contents
@@ -252,18 +246,18 @@ then adds the kit's seal ring round the 2,420 um die, a front-end fill of a
 free area inside the seal ring, and the kit's metal fill on Metal1 to
 TopMetal2. The script checks that the result opens with one top cell and a
 seal ring that spans the die, and reports the fill. For the layout of
-release 1.0 (run signoff_7) it reported:
+release 2.0 (run route_r2_1) it reported:
 
 =============== =========== ==================== =====================
 Layer           Fill shapes Density over the die 800 um windows
 =============== =========== ==================== =====================
-Activ           87,494      41.8%                36.9% to 51.8%
-GatPoly         87,494      21.7%                16.5% to 45.9%
-Metal1          141,734     not reported         not reported
-Metal2          165,105     not reported         not reported
-Metal3          86,537      not reported         not reported
-Metal4          94,885      not reported         not reported
-Metal5          104,356     not reported         not reported
+Activ           87,494      43.1%                39.0% to 51.8%
+GatPoly         87,494      22.7%                17.3% to 45.9%
+Metal1          141,501     not reported         not reported
+Metal2          166,502     not reported         not reported
+Metal3          86,742      not reported         not reported
+Metal4          95,032      not reported         not reported
+Metal5          103,361     not reported         not reported
 TopMetal1       21,651      not reported         not reported
 TopMetal2       18,467      not reported         not reported
 =============== =========== ==================== =====================

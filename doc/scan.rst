@@ -207,45 +207,27 @@ and C, and chain 15 the DDR output's registers followed by the first-half
 registers of port B. Which chains carry them changes with placement, and
 the chain report of each run gives the current lengths.
 
-Release 1.1
------------
+Releases
+--------
 
-The group threshold ECO adds the 23 scan flip-flops of ``GROUP_THRESHOLD``
-to the routed release 1.0 chains, without a new stitch. Each goes to the
-chain that is shortest at that point, the lowest index on a tie, so the
-lengths still differ by one at most. On each chain the new flops are
-inserted ahead of the rising-edge register nearest the reply register,
-whose neighbours they are, and take that register's scan input net; that
-register's scan input becomes the last new flop's output. The ECO's layout
-script writes the chain list again (``results/.../eco/scan_chains.json``).
+Releases 1.1 to 1.3 changed release 1.0's routed layout by ECOs and added
+their registers to its chains: the 23 flip-flops of ``GROUP_THRESHOLD`` in
+release 1.1, none in release 1.2, and the lost-crossing flag, a spare
+flip-flop stitched by metal, in release 1.3. Their chain lists stand at
+their release commits. Release 2.0 is stitched anew from its RTL by the
+flow, with those registers among the rest: 2,926 registers in 16 chains of
+182 and 183, so a load takes 183 cycles.
 
-===== ====== ===================== =========================================
-Chain Length Threshold bits added  Inserted ahead of
-===== ====== ===================== =========================================
-0     183    0                     ``u_lane_b.sram_dout[3]``
-1     183    1                     ``u_lane_a.cell_0[7]``
-2     183    2                     ``u_crossbar.energy[124]``
-3     183    3                     ``u_lane_a.sram_dout[14]``
-4     183    4                     ``u_lane_a.sram_dout[6]``
-5     183    5                     ``u_lane_a.cell_0[15]``
-6     183    6, 7                  ``u_reg_bank.reply_data[24]``
-7     183    8, 9                  ``u_reg_bank.reply_data[8]``
-8     183    10, 11                ``u_reg_bank.counter[4][8]``
-9     183    12, 13                ``u_port_a.u_fifo.storage[2][0]``
-10    183    14, 15                ``u_reg_bank.counter[6][15]``
-11    183    16, 17                ``u_port_a.u_fifo.storage[1][9]``
-12    183    18, 19                ``u_port_a.u_fifo.storage[5][9]``
-13    182    20                    ``u_tree[8].u_group_tree.high_sum[11]``
-14    182    21                    ``u_tree[9].u_group_tree.high_sum[11]``
-15    182    22                    ``u_tree[1].u_group_tree.low_carry``
-===== ====== ===================== =========================================
-
-The chains hold 2,925 registers, 13 chains of 183 and 3 of 182, so a load
-takes 183 cycles, one more than in release 1.0. The falling-edge heads are
-unchanged. On six chains (9 and 11 to 15) the nearest register lies 0.6 to
-1.1 mm from the new flops, which makes a long scan link but a short path at
-the 40 ns shift clock. The shift test runs on the ECO's final netlist with
-this list (``make eco-check-scan``).
+The flow's spare clusters hold 98 spare flip-flops (*Spare and decap
+cells*), which are on no chain: every input, the scan input and scan enable
+among them, is tied low, so a spare flip-flop stays in reset and never
+shifts. ``make check-scan`` runs the shift test with ``--spare 'spare_c*'``,
+which checks that they are off the chains with their inputs tied. A later
+metal-only change that uses a spare flip-flop gives the test its list of
+used spares (``--used``): a listed flip-flop is then an ordinary scan
+register that must be on a chain and shift like any other, and
+``tests/scan/run_used_cases.sh`` plants a used flip-flop left off the
+chains and one stitched into a chain of 183, each of which must fail.
 
 Shift test
 ----------
@@ -340,30 +322,3 @@ Not covered
 - The chain order follows placement at the time of stitching. Later moves
   by detailed placement and repair are not fed back, and the wire in the
   chain report is an estimate from cell centres.
-
-Release 1.2
------------
-
-Release 1.2 adds spare cells (``doc/spare_cells.rst``) and no register to
-the chains, which stay as in release 1.1. The 130 spare flip-flops are on
-no chain: every input, the scan input and scan enable among them, is tied
-low, so a spare flip-flop stays in reset and never shifts. The shift test
-runs on release 1.2's netlist with release 1.1's chain list.
-
-Release 1.3
------------
-
-Release 1.3 makes one spare flip-flop, ``spare_c38_flop_1``, the
-lost-crossing flag (``doc/metal_eco.rst``) and stitches it by metal into
-chain 13, which had 182 registers, between
-``u_core.u_reg_bank.group_threshold[20]`` and
-``u_core.u_datapath.u_tree[8].u_group_tree.high_sum[11]``, both on the
-rising edge. The later register is 1.4 mm away, so the flag drives that
-link through the cluster's ``buf_4``. The chains then hold 2,926 registers,
-14 chains of 183 and 2 of 182, so a load still takes 183 cycles. The
-edit's plan lists the spares that it uses, and the shift test takes that
-list (``--used``): a listed flip-flop is an ordinary scan register, which
-must be on a chain and shift like any other, while every other spare
-flip-flop must still be off the chains with its inputs tied low. The
-test's planted cases fail on a used flip-flop left off the chains and on
-one stitched into a chain of 183.

@@ -197,9 +197,9 @@ Release 1.1 adds the register ``GROUP_THRESHOLD`` (0x61A, 23 bits, reset
 results are the two largest qualifying groups. The compare sits in the
 output stage on the two ranked results, so the pipeline, the latency and
 the rate above are those of release 1.0. The RTL freeze above stands for
-release 1.0. Release 1.1 is made as an ECO on release 1.0's routed
-database, with its RTL change as a patch, as the group threshold ECO
-document describes.
+release 1.0. Release 1.1 was made as an ECO on release 1.0's routed
+database, with its RTL change as a patch; its plan stands at its release
+commit.
 
 Release 1.3
 -----------
@@ -212,9 +212,9 @@ write wins. ``RING_RST_N`` and the port soft resets keep it. The slow control
 polls ``STATUS``, so a lost crossing shows without reading the three
 counters. The interface document gives the register and the same-cycle
 outcome. Nothing else changes at the pins, in the pipeline or in the
-latency. Release 1.3 is made by metal alone on release 1.2's routed
-database, with its spare cells, and its RTL change is a second patch applied
-after release 1.1's.
+latency. Release 1.3 was made by metal alone on release 1.2's routed
+database, with its spare cells, and its RTL change was a second patch
+applied after release 1.1's.
 
 Release 2.0
 -----------
