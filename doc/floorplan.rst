@@ -81,6 +81,15 @@ Free area of the L, channels included,  45.3%           47.0%
 880,964 um2
 ======================================= =============== ================
 
+Release 2.0's gated netlist has 20,756 logic cells, since its gates took
+the hold multiplexers off 1,993 registers. It has 339,734 um2 of cells
+before scan, which asks for a 1,418 um core, and 387,447 um2 with its scan
+flops at the floorplan: 46.5% of the rows and 44.0% of the free area of the
+L, the nearest yet to the 46% aim. After placement, with its 882 spare and
+tie cells and the repair, the cells fill 50.0% of the rows (run
+route_r2_1, ``make check-floorplan``); the decap cells then fill the rows
+that are left, before the detailed route.
+
 The free area of the L is what the keep-out, the SRAMs and their halos
 leave. It includes the 47,020 um2 of the channel beside lane A, which has
 no rows (below).
