@@ -187,7 +187,9 @@ RTL freeze
 The RTL is frozen at commit d6f59e2, after the first pass from RTL to a
 sealed GDS and a full sign-off run (run signoff_1 in the run records). A
 later change of the RTL needs a reason from a report, a review or a failing
-test, and its commit names that reason.
+test, and its commit names that reason. Release 2.0's clock gates are such
+a change, made for the power target of the low-power revision after the
+power document's plan and its review.
 
 Release 1.1
 -----------
