@@ -135,8 +135,9 @@ route_r2_1      release 2.0: gated RTL, spare    final     +0.145    0.000    +0
                 flow, tie nets on Metal2
 signoff_r2_1    full sign-off of route_r2_1:     final     +0.145    0.000    +0.097    0    GRT 0        20,756  446,794
                 FAIL on the record alone
-signoff_r2_2    make signoff on a clean          final     n/r       n/r      n/r       n/r  n/r          n/r     n/r
-                checkout, --record
+signoff_r2_2    make signoff on a clean          final     +0.145    0.000    +0.097    0    GRT 0        20,756  446,794
+                checkout of e6db927, --record:
+                SIGNOFF OPEN
 =============== ================================ ========= ========= ======== ========= ==== ============ ======= =========
 
 The eco runs edit signoff_7's routed layout and route only the changed nets

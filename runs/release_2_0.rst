@@ -107,6 +107,43 @@ What failed on the way
   runs/signoff.csv held release 1.0's figures (power 53.81 mW, setup
   +0.514 ns, 24,724 cells, 1.81 m of wire). signoff_r2_2 renews the file.
 
+The clean sign-off
+------------------
+
+signoff_r2_2 ran ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8``
+with an empty ``HOME`` on a clean checkout of commit e6db927 and an empty
+build folder: synthesis, the flow to the sealed GDS, the sign-off command
+and every own check, in 99 minutes 27 seconds. Its final DEF equals
+route_r2_1's byte for byte, and its figures equal signoff_r2_1's but for
+the simulator's time. It renewed ``runs/signoff.csv``. From its log::
+
+   OPEN  routing      4 of 5 items passed, 1667 s
+   PASS  slack        84 of 84 items passed, 1873 s
+   PASS  power        7 of 7 items passed, 4511 s
+   PASS  gatesim      24 of 24 items passed, 4888 s
+   PASS  mutants      2 of 2 items passed, 5049 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv
+   SIGNOFF OPEN tcc (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+Every own check then passed: TopMetal2 spacing, signal layers and its
+case, the shift test (16 chains) and its gate case, the four-state test
+(61 gates watched) and its five planted cases, the grid (2.665 mV, 21.4% of
+the limit) and its cases, the pinout, the timing table's cases, the final
+netlist's equivalence, the clock gates and their case, the spare check and
+its 29 planted layouts, and the latency at the pins (187.48 ns slow).
+
+``signoff run signoff/tcc.toml --release`` on the same layout (6 jobs, 90
+minutes, beside signoff_r2_2) ended SIGNOFF FAIL on two items, as it
+stands: the routing check's top-layer item, which a release may not leave
+open, and the ``record`` check, which it ran against release 1.0's figures
+before signoff_r2_2 renewed them. It was not run again with the renewed
+file::
+
+   FAIL  routing      4 of 5 items passed, 4517 s
+   FAIL  record       14 of 19 items passed, 0 s
+   SIGNOFF FAIL tcc (not signed off): 28 passed; failed: routing, record; not applicable: frozen, rebuilt, levels, faults
+
 Unchecked or open
 -----------------
 

@@ -3,19 +3,19 @@ tcc,bench_cycles_per_result,3
 tcc,bench_latency_cycles,21.53
 tcc,bench_workload_end_ns,1.2096e+06
 tcc,bench_workload_start_ns,1.17217e+06
-tcc,cell_area_um2,438818
+tcc,cell_area_um2,446794
 tcc,core_area_um2,2.16187e+06
 tcc,die_area_um2,5.8564e+06
-tcc,excepted_endpoints,1196
+tcc,excepted_endpoints,1212
 tcc,exceptions,23
-tcc,hold_slack_ns,0.122827
+tcc,hold_slack_ns,0.096948
 tcc,max_delays_ns,8
 tcc,period_ns,8.3167
-tcc,power_mw,53.8124
-tcc,setup_slack_ns,0.514053
-tcc,synth_cells,24724
-tcc,timed_endpoints,34074
-tcc,wire_length_um,1.81214e+06
+tcc,power_mw,46.6792
+tcc,setup_slack_ns,0.144833
+tcc,synth_cells,22962
+tcc,timed_endpoints,34604
+tcc,wire_length_um,1.74655e+06
 tcc_eco,bench_cycles_per_result,3
 tcc_eco,bench_latency_cycles,21.53
 tcc_eco,bench_workload_end_ns,1.2096e+06
