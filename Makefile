@@ -387,6 +387,51 @@ timing-doc:
 timing-doc-cases:
 	python3 tests/cases/timing_table/run_cases.py $(SIGNOFF_FULL) $(TIMING_CASES)
 
+# Setup endpoints under the release's margin by path group, and the parts of
+# each group's worst path, retimed on the run's layout and parasitics. The
+# run's own copy of the layout is read, since the flow's DEF may have moved on
+# since the run.
+MARGIN ?= 0.832
+MARGIN_RUN ?=
+MARGIN_DIR = build/margin/$(MARGIN_RUN)
+MARGIN_DEF ?= $(SIGNOFF_FULL)/layout/final.def
+MARGIN_CASES ?= build/margin/cases
+MARGIN_TYP_LIBS = $(subst sg13g2_io_slow_1p08V_3p0V_125C,sg13g2_io_typ_1p2V_3p3V_25C,\
+  $(subst slow_1p08V_125C,typ_1p20V_25C,$(TIMING_LIBS)))
+
+.PHONY: margin-report margin-report-cases
+
+margin-report: $(FLOW_LEFS)
+	@test -n "$(MARGIN_RUN)" || { echo "margin report: give the report's name as MARGIN_RUN"; exit 1; }
+	@mkdir -p $(MARGIN_DIR)
+	@python3 scripts/margin_groups.py $(SIGNOFF_FULL) --margin $(MARGIN) --tsv $(MARGIN_DIR)/worst.tsv \
+	  > $(MARGIN_DIR)/groups.txt || { cat $(MARGIN_DIR)/groups.txt; exit 1; }
+	@cp $(MARGIN_DIR)/groups.txt $(MARGIN_DIR)/report.txt
+	@failed=0; \
+	for session in $$(tail -n +2 $(MARGIN_DIR)/worst.tsv | cut -f 1,2 | tr '\t' ':' | sort -u); do \
+	  mode=$${session%%:*}; corner=$${session#*:}; \
+	  case $$corner in \
+	    slow_*) libs="$(TIMING_LIBS)";; \
+	    typ_*) libs="$(MARGIN_TYP_LIBS)";; \
+	    fast_*) libs="$(TIMING_FAST_LIBS)";; \
+	    *) libs="";; \
+	  esac; \
+	  log=$(MARGIN_DIR)/paths_$${mode}_$$corner.log; \
+	  MARGIN_MODE=$$mode MARGIN_CORNER=$$corner MARGIN_LIBS="$$libs" MARGIN_LEFS="$$(cat $(FLOW_LEFS))" \
+	  MARGIN_DEF=$(MARGIN_DEF) MARGIN_SPEF=$(SIGNOFF_FULL)/parasitics/$$corner.spef \
+	  MARGIN_SDC=constraints/tcc_$$mode.sdc MARGIN_PATHS=$(MARGIN_DIR)/worst.tsv \
+	    openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/margin_paths.tcl > $$log 2>&1 || failed=1; \
+	  grep -q '^margin paths: PASS' $$log || { failed=1; tail -n 20 $$log; }; \
+	  grep -v '^\[\|^worst slack' $$log | sed -n '/^margin paths:/,$$p' >> $(MARGIN_DIR)/report.txt; \
+	done; \
+	cat $(MARGIN_DIR)/report.txt; \
+	echo "margin report: wrote $(MARGIN_DIR)/report.txt"; \
+	exit $$failed
+
+margin-report-cases: $(FLOW_LEFS)
+	@MARGIN_LIBS="$(TIMING_LIBS)" MARGIN_LEFS="$$(cat $(FLOW_LEFS))" MARGIN_DEF=$(MARGIN_DEF) \
+	  MARGIN_THREADS=$(FLOW_THREADS) tests/cases/margin/run_cases.sh $(MARGIN_CASES) $(SIGNOFF_FULL)
+
 # Power of the gated register groups against an earlier release's sign-off,
 # from both runs' instance tables
 POWER_BEFORE ?=

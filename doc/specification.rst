@@ -237,3 +237,82 @@ latency above stay as they are. The gate's test enable comes from
 ``SCAN_EN``, so that scan shift clocks every register and capture uses the
 functional enables. The power document lists the 61 gates, their groups
 and enables, and the saving that they aim at.
+
+Release 3.0
+-----------
+
+Release 3.0 is the timing-margin revision, a new base-layer revision laid
+out again from its RTL on release 2.0's floorplan, pads, SRAM sites and
+grid. It closes every setup path with a tenth of the ``CLK`` period,
+0.832 ns, in hand at the slow corner, beyond the 5% OCV and the 0.25 ns
+uncertainty, which is the same as closing the core at 133.6 MHz
+(7.485 ns). The chip still runs at 120.24 MHz, three cycles a crossing.
+Sign-off's figure ``setup_slack_ns`` carries the margin as a goal, and the
+timing document holds the clock-gating checks, the recovery checks and the
+bounded crossings to the same 0.832 ns. Nothing changes at the pins but
+``ID[31:8]``, which reads 0x7CC200, and the pipeline and the latency are
+those of release 2.0.
+
+Timing margin
+~~~~~~~~~~~~~
+
+The margin rests on the lane SRAM's read. The slow Liberty gives 6.38 to
+6.52 ns from clock to output for the 512 x 32 macro, 6.85 ns with the
+derate, so after the uncertainty and the margin a read has about 0.38 ns
+for the capture register's setup, its wire and the skew between the macro
+and that register. Release 3.0 therefore keeps these design rules:
+
+- Every read port of a lane or alignment SRAM, the functional, BIST and
+  table read-back alike, is captured in a register beside the macro's
+  output pins, with no logic in between. The flow places these registers
+  in the rows next to the SRAM, each near the pin that it captures
+  (``flow/capture_place.tcl``). Cell 2 of each lane, which the crossbar
+  register took straight from the SRAM until release 2.0, is registered
+  by its lane in phase 0, and the crossbar registers cells 0 and 1. The
+  alignment buffer registers the SRAM's tag, present and flagged bits and
+  masks them after the register.
+- No SRAM clock is advanced. Each SRAM's ``A_CLK`` and ``A_BIST_CLK`` are
+  on one clock net, which the flow sets after the tree is built, because
+  the Liberty times ``A_DOUT`` from ``A_CLK`` alone and an advance of one
+  pin would credit the BIST reads with time that they do not have. ``make
+  sram-skew`` measures both pins' arrival and the capture registers' at
+  every corner on the final layout, and fails on any difference between
+  the two pins.
+- Every datapath stage still loads in the one frame phase in which its
+  input is valid, and every gate's enable is still its group's load
+  condition.
+- The die, pads, pinout, keep-out, grid and the SRAMs' sites and
+  orientations are those of release 2.0.
+
+Fixes are taken in this order, each only where the ones before it leave a
+group under the margin: placement and sizing; RTL restructuring that adds
+no cycle; at most one added datapath cycle, which would come with
+``OUT_CLK``'s rising edge moved one ``CLK`` cycle later in the frame; a
+multicycle path only where the frame's phase enables guarantee it, with a
+written reason and a property that its source holds through the window in
+every mode.
+
+The measurement of release 2.0's layout (run margin_r2, on signoff_r2_1's
+reports) found 124 endpoints under the margin, all at the slow corner of
+``func`` and ``bist``, in two groups. The plan for each group follows the
+order above.
+
+=========================== ========= ======== ===================================================
+Group                       Endpoints Worst    Fix
+=========================== ========= ======== ===================================================
+Lane SRAM reads             99        +0.363   Placement: each capture register beside its SRAM
+                                               pin, cell 2 registered by its lane. No SRAM clock
+                                               advanced.
+Crossbar and group trees    25        +0.145   Sizing: setup repaired to 0.9 ns at every stage of
+                                               the flow. RTL with no added cycle: the first stage
+                                               keeps the sum in carry-save form and the second
+                                               makes the carry-propagate add; one presence bit a
+                                               cell in the crossbar register, to cut each bit's
+                                               fan-out from 30 decodes to 10.
+Alignment SRAM reads        0         +0.865   RTL with no added cycle: no logic between the SRAM
+                                               and its register (the design rule above).
+Every other group           0         +0.905   Sizing at the same repair margin.
+=========================== ========= ======== ===================================================
+
+An added cycle and multicycle paths are held in reserve, for a group that
+these fixes leave under the margin.
