@@ -303,9 +303,9 @@ Address Name             Reset Fields
                                fail of alignment A, B, C and table A, B, C; [12:10]
                                pop schedule started, ports A, B, C; [13] lost
                                crossing, reset 0, new in release 1.3 (ro)
-0x607   ID               n/a   [31:8] 0x7CC100 from release 2.0 (0x7CC002 in
-                               release 1.3, 0x7CC001 before), [7:0] NUM_GROUPS
-                               (ro)
+0x607   ID               n/a   [31:8] 0x7CC200 from release 3.0 (0x7CC100 in
+                               release 2.0, 0x7CC002 in release 1.3, 0x7CC001
+                               before), [7:0] NUM_GROUPS (ro)
 0x608   BIST_ADDR_A      0     [8:0] first failing address of alignment A (ro);
                                0x609 and 0x60A for alignment B and C, 0x60B to
                                0x60D for tables A to C

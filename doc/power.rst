@@ -59,14 +59,13 @@ next section.
 ============================ ====================================== ======== ====================== ===== ========
 Unit                         Registers                              Flops    Load condition         Share Saving
 ============================ ====================================== ======== ====================== ===== ========
-Crossbar register            ``energy``, ``group``,                 214      phase 0                0.333 298.3 uW
-                             ``port_present``, ``crossing_tag``,
-                             ``crossing_error``
+Crossbar register            ``held_cells`` (cells 0 and 1 of each  151      phase 0                0.333 298.3 uW
+                             lane), ``cell_present``,
+                             ``crossing_tag``, ``crossing_error``
 Crossbar frame flags         ``run_before``, ``frame_present``,     8        phase 2                0.333 8.4 uW
                              ``frame_tag``, ``frame_error``
 Cell ranking                 ``u_rank.pair_ahead``                  36       phase 1                0.333 47.8 uW
-Group tree stage 1, x 10     ``low_sum``, ``low_carry``,            10 x 48  phase 1                0.333 646.8 uW
-                             ``high_sum``, ``high_carry``,
+Group tree stage 1, x 10     ``partial_sum``, ``partial_carry``,    10 x 54  phase 1                0.333 646.8 uW
                              ``member_held``
 Group tree stage 2, x 10     ``sum``, ``present``, ``location``     10 x 31  phase 2                0.333 407.4 uW
 Top-two ranking              ``u_top2.pair_ahead``                  45       phase 0                0.333 60.5 uW
@@ -75,9 +74,10 @@ Encoder word                 ``word_flipped``, ``held_tag``,        36       pha
                              ``held_error``
 Lane cell 0, x 3             ``cell_0``                             3 x 23   phase 1                0.333 88.5 uW
 Lane cell 1, x 3             ``cell_1``                             3 x 23   phase 2                0.333 88.4 uW
-Alignment staging, x 3       ``aligned_codes``, ``aligned_tag``,    3 x 26   ``run_active`` and     0.333 101.1 uW
-                             ``aligned_present``,                            phase 2
-                             ``aligned_flagged``
+Lane cell 2, x 3             ``cell_2``                             3 x 23   phase 0                0.333 n/a
+Alignment staging, x 3       ``aligned_codes``, ``stored_tag``,     3 x 27   ``run_active`` and     0.333 101.1 uW
+                             ``stored_present``,                             phase 2
+                             ``stored_flagged``, ``written_held``
 Alignment write counter, x 3 ``write_address``, ``wrapped``         3 x 9    ``run_active`` low, or 0.333 29.4 uW
                                                                              phase 1
 BIST read capture, x 6       ``sram_dout`` of each alignment        6 x 32   ``bist_read``          0     397.1 uW
@@ -92,10 +92,19 @@ Ring bridge command          ``command_write``,                     12       idl
 Ring bridge reply            ``reply_data``, ``reply_status``       33       request taken, a       0     68.3 uW
                                                                              refusal, a register
                                                                              read or a table read
-Total, 61 gates                                                     1,993                                 3,057 uW
+Total, 64 gates                                                     2,062                                 3,057 uW
 ============================ ====================================== ======== ====================== ===== ========
 
-The counts are those of the RTL, read by the script from the widths of the
+The registers and counts are those of release 3.0's RTL. Release 3.0
+changed four groups for its timing margin: each lane registers cell 2
+beside its SRAM through a third gate in phase 0, so the crossbar register
+keeps cells 0 and 1 and one presence bit a cell; the tree's first stage
+keeps its sum in carry-save form; and the alignment staging registers the
+SRAM's bits before they are masked. That makes 64 gates over 2,062
+registers. The shares and savings are release 2.0's, from run activity_1
+on the release 1.3 RTL and the 61 gates over 1,993 registers of release
+2.0, and the measured power further down is release 2.0's unless a row
+names release 3.0. The counts were read by the script from the widths of the
 dumped registers. The memory BIST controller has 115 flip-flops. The window
 of activity_1 has 4,501 rising edges, so a phase condition holds at 1,500 or
 1,501 of them. No ring access, BIST run or counter event falls in the

@@ -28,8 +28,9 @@ Alignment buffer (x3)        ``align_buffer``,        one write and one read per
                              ``sram_256x32``          ``delay`` crossings behind the write
 Table lane (x3)              ``table_lane``,          three reads per frame, one per cell, address
                              ``sram_512x32``          ``{cell, code}``, output registered
-Crossbar                     ``crossbar``             registers the nine energies and groups (171 +
-                                                      36 bits) beside the trees
+Crossbar                     ``crossbar``             registers cells 0 and 1 of each lane (114 +
+                                                      24 bits) and each cell's port presence beside
+                                                      the trees; cell 2 comes from its lane's register
 Group tree (x NUM_GROUPS)    ``group_tree``           sum of the group's energies and position of its
                                                       largest cell
 Top-two select               ``top2_select``          the two largest present groups
@@ -127,8 +128,8 @@ edge, then two stages
 Start margin of 3 cycles and the wait for a frame boundary              5
 Alignment write at the pop, read in the next cycle, read data           2
 registered
-Lane reads of cells 0, 1 and 2 in the next three cycles, and cell 2's   4
-read data registered straight into the crossbar register
+Lane reads of cells 0, 1 and 2 in the next three cycles, each read's    4
+data registered beside its SRAM
 Group trees                                                             2
 Top-two select                                                          2
 Float encode into the word register                                     1
@@ -138,7 +139,9 @@ Total                                                                   22
 ======================================================================= ======
 
 The limit is 24 cycles. The two cycles left cover a transport register,
-should the floorplan ask for one between the lanes and the trees. The
+should the floorplan ask for one between the lanes and the trees. Cells 0
+and 1 of each lane are registered again by the crossbar in phase 0, beside
+the trees, and cell 2 goes from its lane's register to the trees. The
 start margin of 3 cycles is what lets a port drift 16.6 ns later after it
 starts without losing a crossing: the word is seen 3 to 5 cycles before
 its pop, and the synchroniser can resolve one cycle either way.
@@ -189,7 +192,10 @@ sealed GDS and a full sign-off run (run signoff_1 in the run records). A
 later change of the RTL needs a reason from a report, a review or a failing
 test, and its commit names that reason. Release 2.0's clock gates are such
 a change, made for the power target of the low-power revision after the
-power document's plan and its review.
+power document's plan and its review. Release 3.0's changes to the lanes,
+the alignment buffers, the crossbar and the group trees are made for its
+timing margin of 0.832 ns, after the measurement and plan in its section
+below and their review.
 
 Release 1.1
 -----------

@@ -6,7 +6,7 @@ package tcc_model_pkg;
 
   // output word and identity
   localparam logic [31:0] IDLE_WORD = 32'h001F_C07F;
-  localparam logic [23:0] ID_CODE = 24'h7CC100;
+  localparam logic [23:0] ID_CODE = 24'h7CC200;
   localparam logic [6:0] NO_LOCATION = 7'd127;
 
   // register map

@@ -35,7 +35,10 @@ module align_buffer
   logic [7:0]  address;
   logic [31:0] write_word;
   logic        read_written;
+  logic [TAG_BITS-1:0] stored_tag;
   logic        stored_present;
+  logic        stored_flagged;
+  logic        written_held;
   logic [31:0] ram_dout;
   logic        bist_read;
   logic        capture_clk;
@@ -120,9 +123,7 @@ module align_buffer
     end
   end
 
-  // take the aligned word
-  assign stored_present = ram_dout[PRESENT_BIT] && read_written;
-
+  // take the aligned word beside the SRAM
   clock_gate u_aligned_gate (
     .clk        (clk),
     .enable     (run_active && phase == 2'd2),
@@ -133,16 +134,23 @@ module align_buffer
   always_ff @(posedge aligned_clk or negedge rst_n) begin
     if (!rst_n) begin
       aligned_codes <= '0;
-      aligned_tag <= '0;
-      aligned_present <= 1'b0;
-      aligned_flagged <= 1'b0;
+      stored_tag <= '0;
+      stored_present <= 1'b0;
+      stored_flagged <= 1'b0;
+      written_held <= 1'b0;
     end else begin
       aligned_codes <= ram_dout[WORD_BITS-1:5];
-      aligned_tag <= ram_dout[4:2] & {TAG_BITS{stored_present}};
-      aligned_present <= stored_present;
-      aligned_flagged <= ram_dout[FLAGGED_BIT] && read_written;
+      stored_tag <= ram_dout[4:2];
+      stored_present <= ram_dout[PRESENT_BIT];
+      stored_flagged <= ram_dout[FLAGGED_BIT];
+      written_held <= read_written;
     end
   end
+
+  // mark entries not yet written
+  assign aligned_present = stored_present && written_held;
+  assign aligned_tag = stored_tag & {TAG_BITS{aligned_present}};
+  assign aligned_flagged = stored_flagged && written_held;
 
   // check BIST port switches
   functional_idle_for_bist : assert property (@(posedge clk)

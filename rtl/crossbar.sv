@@ -14,7 +14,7 @@ module crossbar
   input  logic [CELLS-1:0][ENERGY_BITS+GROUP_BITS-1:0]  lane_cells,
   output logic [CELLS-1:0][ENERGY_BITS-1:0]             energy,
   output logic [CELLS-1:0][GROUP_BITS-1:0]              group,
-  output logic [2:0]                                    port_present,
+  output logic [CELLS-1:0]                              cell_present,
   output logic [TAG_BITS-1:0]                           crossing_tag,
   output logic                                          crossing_error,
   output logic                                          tag_mismatch
@@ -28,6 +28,7 @@ module crossbar
   logic                 frame_error;
   logic                 frame_clk;
   logic                 cell_clk;
+  logic [2:0][1:0][ENERGY_BITS+GROUP_BITS-1:0] held_cells;
 
   // Both the alignment read and the three lane reads must have run, so the
   // crossing lives only if run was active in this frame and the one before.
@@ -70,6 +71,10 @@ module crossbar
   end
 
   // register the nine cells in phase 0
+  // Cells 2, 5 and 8 are read last, and each lane registers its own beside
+  // its SRAM in this phase, so those pass straight through. The presence of
+  // each port is kept once for each of its cells to share out the fan-out
+  // into the trees.
   clock_gate u_cell_gate (
     .clk        (clk),
     .enable     (phase == 2'd0),
@@ -79,19 +84,31 @@ module crossbar
 
   always_ff @(posedge cell_clk or negedge rst_n) begin
     if (!rst_n) begin
-      energy <= '0;
-      group <= '0;
-      port_present <= '0;
+      held_cells <= '0;
+      cell_present <= '0;
       crossing_tag <= '0;
       crossing_error <= 1'b0;
     end else begin
       for (int position = 0; position < CELLS; position++) begin
-        energy[position] <= lane_cells[position][ENERGY_BITS-1:0];
-        group[position] <= lane_cells[position][ENERGY_BITS+GROUP_BITS-1:ENERGY_BITS];
+        if (position % 3 != 2) begin
+          held_cells[position / 3][position % 3] <= lane_cells[position];
+        end
+        cell_present[position] <= frame_present[position / 3];
       end
-      port_present <= frame_present;
       crossing_tag <= frame_tag;
       crossing_error <= frame_error;
+    end
+  end
+
+  always_comb begin
+    for (int position = 0; position < CELLS; position++) begin
+      if (position % 3 == 2) begin
+        energy[position] = lane_cells[position][ENERGY_BITS-1:0];
+        group[position] = lane_cells[position][ENERGY_BITS+GROUP_BITS-1:ENERGY_BITS];
+      end else begin
+        energy[position] = held_cells[position / 3][position % 3][ENERGY_BITS-1:0];
+        group[position] = held_cells[position / 3][position % 3][ENERGY_BITS+GROUP_BITS-1:ENERGY_BITS];
+      end
     end
   end
 

@@ -55,7 +55,7 @@ module datapath
   logic [CELLS-1:0][CELL_BITS-1:0]          lane_cells;
   logic [CELLS-1:0][ENERGY_BITS-1:0]        energy;
   logic [CELLS-1:0][GROUP_BITS-1:0]         group;
-  logic [2:0]                               port_present;
+  logic [CELLS-1:0]                         cell_present;
   logic [TAG_BITS-1:0]                      crossing_tag;
   logic                                     crossing_error;
   logic [CELLS-1:0][CELLS-1:0]              ahead;
@@ -265,7 +265,7 @@ module datapath
     .lane_cells     (lane_cells),
     .energy         (energy),
     .group          (group),
-    .port_present   (port_present),
+    .cell_present   (cell_present),
     .crossing_tag   (crossing_tag),
     .crossing_error (crossing_error),
     .tag_mismatch   (tag_mismatch)
@@ -291,7 +291,7 @@ module datapath
       .scan_en     (scan_en),
       .energy      (energy),
       .group       (group),
-      .port_present(port_present),
+      .cell_present(cell_present),
       .ahead       (ahead),
       .sum         (group_sum[group_index]),
       .present     (group_present[group_index]),

@@ -11,7 +11,7 @@ module group_tree
   input  logic                              scan_en,
   input  logic [CELLS-1:0][ENERGY_BITS-1:0] energy,
   input  logic [CELLS-1:0][GROUP_BITS-1:0]  group,
-  input  logic [2:0]                        port_present,
+  input  logic [CELLS-1:0]                  cell_present,
   input  logic [CELLS-1:0][CELLS-1:0]       ahead,
   output logic [SUM_BITS-1:0]               sum,
   output logic                              present,
@@ -19,10 +19,6 @@ module group_tree
 );
 
   localparam logic [GROUP_BITS-1:0] GROUP_NUMBER = GROUP_BITS'(GROUP);
-
-  // The final add is split across the two stages at this bit, so that
-  // neither stage holds a carry chain of all 23 bits.
-  localparam int LOW_BITS = 8;
 
   logic [CELLS-1:0]                member;
   logic [CELLS-1:0][SUM_BITS-1:0]  masked;
@@ -34,12 +30,8 @@ module group_tree
   logic [SUM_BITS-1:0]             third_carry;
   logic [SUM_BITS-1:0]             final_sum;
   logic [SUM_BITS-1:0]             final_carry;
-  logic [LOW_BITS:0]               low_next;
-  logic [LOW_BITS-1:0]             low_sum;
-  logic                            low_carry;
-  logic [SUM_BITS-1:LOW_BITS]      high_sum;
-  logic [SUM_BITS-1:LOW_BITS]      high_carry;
-  logic [SUM_BITS-1:LOW_BITS]      high_total;
+  logic [SUM_BITS-1:0]             partial_sum;
+  logic [SUM_BITS-1:1]             partial_carry;
   logic [CELLS-1:0]                member_held;
   logic [CELLS-1:0]                largest;
   logic [LOCATION_BITS-1:0]        largest_location;
@@ -67,7 +59,7 @@ module group_tree
   // select the cells of this group
   always_comb begin
     for (int position = 0; position < CELLS; position++) begin
-      member[position] = port_present[position / 3] && group[position] == GROUP_NUMBER;
+      member[position] = cell_present[position] && group[position] == GROUP_NUMBER;
       masked[position] = member[position] ? SUM_BITS'(energy[position]) : '0;
     end
   end
@@ -88,9 +80,6 @@ module group_tree
     final_carry = carry_save_carry(third_sum, third_carry, second_carry[1]);
   end
 
-  // add the low bits in the first stage
-  assign low_next = {1'b0, final_sum[LOW_BITS-1:0]} + {1'b0, final_carry[LOW_BITS-1:0]};
-
   // register the first stage in phase 1
   clock_gate u_first_gate (
     .clk        (clk),
@@ -99,24 +88,19 @@ module group_tree
     .gated_clk  (first_clk)
   );
 
+  // The first stage keeps the sum in carry-save form, and the second stage
+  // makes the one carry-propagate add. Bit 0 of a carry vector is always 0.
   always_ff @(posedge first_clk or negedge rst_n) begin
     if (!rst_n) begin
-      low_sum <= '0;
-      low_carry <= 1'b0;
-      high_sum <= '0;
-      high_carry <= '0;
+      partial_sum <= '0;
+      partial_carry <= '0;
       member_held <= '0;
     end else begin
-      low_sum <= low_next[LOW_BITS-1:0];
-      low_carry <= low_next[LOW_BITS];
-      high_sum <= final_sum[SUM_BITS-1:LOW_BITS];
-      high_carry <= final_carry[SUM_BITS-1:LOW_BITS];
+      partial_sum <= final_sum;
+      partial_carry <= final_carry[SUM_BITS-1:1];
       member_held <= member;
     end
   end
-
-  // add the high bits with the low carry
-  assign high_total = high_sum + high_carry + (SUM_BITS - LOW_BITS)'(low_carry);
 
   // The pairwise order of the cells is shared by all trees, so a tree
   // only masks it with its own members to find the largest.
@@ -142,7 +126,7 @@ module group_tree
       present <= 1'b0;
       location <= '0;
     end else begin
-      sum <= {high_total, low_sum};
+      sum <= partial_sum + {partial_carry, 1'b0};
       present <= |member_held;
       location <= largest_location;
     end

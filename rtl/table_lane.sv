@@ -29,6 +29,7 @@ module table_lane
   logic                 capture_clk;
   logic                 first_clk;
   logic                 second_clk;
+  logic                 third_clk;
 
   // pick this phase's code
   always_comb begin
@@ -113,9 +114,21 @@ module table_lane
     end
   end
 
-  // Cell 2 goes from the SRAM output straight into the crossbar register to
-  // save a cycle of latency, so that register must sit close to the SRAM.
-  assign cell_2 = ram_dout[ENTRY_BITS-1:0];
+  // hold cell 2 from phase 0
+  clock_gate u_third_gate (
+    .clk        (clk),
+    .enable     (phase == 2'd0),
+    .test_enable(scan_en),
+    .gated_clk  (third_clk)
+  );
+
+  always_ff @(posedge third_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cell_2 <= '0;
+    end else begin
+      cell_2 <= ram_dout[ENTRY_BITS-1:0];
+    end
+  end
 
   // check BIST port switches
   functional_idle_for_bist : assert property (@(posedge clk)

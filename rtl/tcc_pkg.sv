@@ -17,6 +17,6 @@ package tcc_pkg;
 
   localparam logic [6:0] NO_LOCATION = 7'd127;
   localparam logic [31:0] IDLE_WORD = 32'h001F_C07F;
-  localparam logic [23:0] CHIP_ID = 24'h7CC100;
+  localparam logic [23:0] CHIP_ID = 24'h7CC200;
 
 endpackage
