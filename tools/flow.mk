@@ -36,7 +36,8 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 
 # The stock flow does not follow its settings and hooks, so a change in the
 # content of any of them removes the layout stages
-FLOW_STAGE_HOOKS = flow/cts_repair.tcl flow/cts_balance.tcl flow/route_layers.tcl flow/route_antennas.tcl
+FLOW_STAGE_HOOKS = flow/cts_repair.tcl flow/cts_balance.tcl flow/sram_clock.tcl flow/route_layers.tcl \
+  flow/route_antennas.tcl
 FLOW_REPORT_SCRIPTS = flow/place_timing.tcl flow/route_timing.tcl flow/image.tcl flow/write_def.tcl \
   flow/write_netlist.tcl flow/write_views.tcl flow/write_mode_sdc.tcl
 FLOW_SETTINGS = flow/config.mk flow/spare_plan.py flow/spare_cluster.txt tools/tie_routing.tcl \
