@@ -23,6 +23,9 @@ include tools/xprop.mk
 # Memory BIST with planted SRAM faults
 include tools/bistfault.mk
 
+# Latency while a port's clock drifts after its start
+include tools/drift.mk
+
 # Load conditions of the register groups on the workload
 include tools/power.mk
 
