@@ -469,6 +469,47 @@ check-clock-gates-case: $(GATES_DEF) $(FLOW_LEFS)
 	    echo "clock gates case: PASS the limit of 4 loads failed ($$(grep -c 'over 4' $(GATES_LOG).case) nets)"; \
 	  else echo "clock gates case: FAIL a limit of 4 loads passed (exit $$status)"; exit 1; fi
 
+# SRAM clock pins on the final layout at every corner, in the functional and
+# BIST modes: A_CLK and A_BIST_CLK of each macro on one net and within 1 ps,
+# and the macro's clock against the registers that capture its read data, on
+# a sign-off run's extracted wires. The cases move one macro's A_BIST_CLK to
+# another leaf, or raise the resistance of its wire, and must fail that macro.
+SKEW_DEF ?= $(FLOW_WORK)/6_final.def
+SKEW_PARASITICS ?= $(SIGNOFF_FULL)/parasitics
+SKEW_WORK ?= build/sram_skew
+SKEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+SKEW_MODES = func bist
+SKEW_TYP_LIBS = $(subst slow_1p08V_125C,typ_1p20V_25C,$(subst slow_1p08V_3p0V_125C,typ_1p2V_3p3V_25C,$(TIMING_LIBS)))
+SKEW_RUN = SKEW_LEFS="$$(cat $(FLOW_LEFS))" SKEW_DEF=$(SKEW_DEF) SKEW_MACROS=6 \
+  openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/sram_clock_skew.tcl
+
+.PHONY: sram-skew sram-skew-cases
+
+sram-skew: $(SKEW_DEF) $(FLOW_LEFS)
+	@mkdir -p $(SKEW_WORK); failed=0; \
+	for corner in $(SKEW_CORNERS); do \
+	  spef=$(SKEW_PARASITICS)/$$corner.spef; \
+	  case $$corner in slow*) libs="$(TIMING_LIBS)";; typ*) libs="$(SKEW_TYP_LIBS)";; *) libs="$(TIMING_FAST_LIBS)";; esac; \
+	  if [ ! $$spef -nt $(SKEW_DEF) ]; then \
+	    echo "sram skew: FAIL $$spef is missing or older than $(SKEW_DEF)"; failed=1; continue; \
+	  fi; \
+	  for mode in $(SKEW_MODES); do \
+	    log=$(SKEW_WORK)/$${mode}_$$corner.log; \
+	    SKEW_SPEF=$$spef SKEW_LIBS="$$libs" SKEW_SDC=constraints/tcc_$$mode.sdc SKEW_CORNER=$$corner $(SKEW_RUN) \
+	      > $$log 2>&1; status=$$?; \
+	    grep -v '^\[' $$log | sed -n '/^sram skew: /,$$p'; \
+	    if [ $$status -ne 0 ] || ! tail -n 1 $$log | grep -q '^sram skew: PASS'; then \
+	      echo "sram skew: FAIL $$mode $$corner exited $$status, see $$log"; tail -n 5 $$log; failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	if [ $$failed = 0 ]; then echo "SRAM SKEW PASS"; else echo "SRAM SKEW FAIL"; fi; \
+	exit $$failed
+
+sram-skew-cases: $(SKEW_DEF) $(FLOW_LEFS)
+	@SKEW_LEFS="$$(cat $(FLOW_LEFS))" SKEW_LIBS="$(TIMING_LIBS)" SKEW_THREADS=$(FLOW_THREADS) \
+	  tests/cases/sram_skew/run_cases.sh $(SKEW_DEF) $(SKEW_PARASITICS)/slow_1p08V_125C.spef $(SKEW_WORK)/cases
+
 # Masks of a metal-only change against the release it starts from, layer by
 # layer, with the change's estimate of the area on each layer; and the
 # comparison on planted copies of this release's GDS
@@ -516,4 +557,4 @@ signoff: gds $(FLOW_WORK)/6_final.def
 
 signoff-own: check-tm2 check-signal-layers check-signal-layers-case check-scan check-scan-gate-case xprop-final xprop-cases check-grid \
   check-grid-cases check-pinout-final timing-doc-cases equiv-final check-clock-gates check-clock-gates-case \
-  check-spares check-spares-cases latency-ns
+  check-spares check-spares-cases latency-ns sram-skew sram-skew-cases

@@ -5,6 +5,9 @@ set ::clock_tree_built 1
 read_sdc $::env(CTS_REPAIR_SDC)
 set_propagated_clock [all_clocks]
 
+# Join each SRAM's two clock pins
+source [file join [file dirname [info script]] sram_clock.tcl]
+
 # Delay the rising-edge port registers
 # Each FIFO's storage takes the second half-word on the rising edge of its
 # port clock, beside the falling-edge first half. The output link's rising
