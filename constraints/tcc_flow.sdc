@@ -21,7 +21,13 @@ foreach clock {A_CLK B_CLK C_CLK RING_CLK} {
 
 # Likewise the port and ring pins carry tester data in test mode, where their registers run
 # on CLK. Their functional budgets hold against their own clocks only.
-set_false_path -from [get_ports {A_DATA* B_DATA* C_DATA* RING_DIN}] -to [get_clocks CLK]
+set_false_path -from [get_ports {A_DATA* B_DATA* C_DATA*}] -through [get_cells u_core.u_datapath.u_port_*] \
+  -to [get_clocks CLK]
+set_false_path -from [get_ports RING_DIN] -to [get_clocks CLK]
+# The port data pins also drive the scan inputs of the chains' first registers, which the
+# kit's scan flops check in every mode, so the functional modes bound those wires from the
+# port clocks as crossings. Where a chain starts outside the port receivers, that path stays
+# timed here too, so that repair holds its margin.
 # Ring output: as above
 set_false_path -from [get_clocks CLK] -to [get_ports RING_DOUT]
 

@@ -55,7 +55,7 @@ export POST_PDN_TCL        = $(flow_dir)/pad_links.tcl
 
 # Scan: flops swapped before the grid is built, chains stitched by location
 export POST_FLOORPLAN_TCL    = $(flow_dir)/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(flow_dir)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(flow_dir)/after_global_place.tcl
 
 # Place
 # The crossbar at the elbow fans 207 bits out to ten trees. With a target
@@ -97,6 +97,10 @@ export CTS_REPAIR_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
 # Hold into the SRAMs needs a margin at the fast corner. Port inputs read about 0.12 ns
 # less hold slack on the extracted layout than at global route, hence the extra 0.05.
 export HOLD_SLACK_MARGIN = 0.15
+
+# Setup is repaired to the release's margin of a tenth of the CLK period, 0.832 ns, and a
+# little over it, since sign-off's extraction differs from the flow's by some tens of ps.
+export SETUP_SLACK_MARGIN = 0.9
 
 # Global route
 # The routing capacity is set again before the route, and the stock antenna
