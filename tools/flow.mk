@@ -123,14 +123,16 @@ flow-route: flow-grt
 # layout. Three passes repair those on OpenROAD's extraction of the routed DEF,
 # scaled to the sign-off corners: setup of the scan outputs in the scan mode
 # at the slow corner, setup in the functional mode at the slow corner, then
-# hold in the functional mode at the fast corner.
+# hold in the functional mode at the fast corner. The functional pass works
+# to 0.95 ns, the release's 0.832 ns margin and some of the difference
+# between this extraction and sign-off's.
 # The last pass writes the fill stage's database, which the final report
 # and the GDS read. Each pass runs in the stock flow's environment, whose run
 # target tees the log, so success is told by the database it writes.
 ECO_DIR = $(FLOW_WORK)/eco
 ECO_SCRIPTS = flow/eco_extract.tcl flow/eco_timing.tcl
 ECO_SCAN_MARGIN = 1.0
-ECO_FUNC_MARGIN = 0.5
+ECO_FUNC_MARGIN = 0.95
 ECO_HOLD_MARGIN = 0.08
 
 $(ECO_DIR)/%_slow.spef $(ECO_DIR)/%_fast.spef: $(FLOW_WORK)/%.def flow/eco_extract.tcl $(FLOW_LEFS)
