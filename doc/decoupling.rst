@@ -6,7 +6,7 @@ The core draws most of its charge in a burst after each rising edge of
 together. Capacitance between ``VDD`` and ``VSS`` on the die supplies the
 burst, and the pads refill it over the rest of the cycle. Every figure here
 is an estimate from ``scripts/decap_need.py``, on the power of run
-signoff_eco_1 (release 1.1, slow corner, sustained workload). To repeat it,
+signoff_r3_1 (release 3.0, slow corner, sustained workload). To repeat it,
 set ``PDK_ROOT`` and ``FLOW_HOME``, put ngspice on the path and run::
 
   python3 scripts/decap_need.py build/signoff/<folder> --run <run>
@@ -14,33 +14,33 @@ set ``PDK_ROOT`` and ``FLOW_HOME``, put ngspice on the path and run::
 Charge
 ------
 
-Run signoff_eco_1 measured 33.07 mW in the core at 1.08 V and 125 C. The
-standard cells take 18.31 mW (12.75 mW internal, 5.54 mW switching,
-0.02 mW leakage), of which the clock tree takes 4.22 mW, the registers
-10.41 mW and the combinational logic 3.68 mW. The SRAMs take 14.76 mW,
-nearly all internal. The pads' 21.09 mW is left out, as in the grid design.
-In the simple form the core draws 1.25 x 33.07 mW / (1.08 V x 120.24 MHz) =
-318.3 pC a cycle. The table takes the SRAMs from their slow Liberty energy
-instead, on the worst edge, at which every lane reads and every alignment
-buffer writes.
+Run signoff_r3_1 measured 25.83 mW in the core at 1.08 V and 125 C, of the
+chip's 46.91 mW. The standard cells take 11.10 mW (7.07 mW internal,
+4.00 mW switching, 0.03 mW leakage), of which the clock tree takes 2.87 mW,
+the registers 5.47 mW and the combinational logic 2.76 mW. The SRAMs take
+14.73 mW, nearly all internal. The pads' 21.08 mW is left out, as in the
+grid design. In the simple form the core draws 1.25 x 25.83 mW / (1.08 V x
+120.24 MHz) = 248.6 pC a cycle. The table takes the SRAMs from their slow
+Liberty energy instead, on the worst edge, at which every lane reads and
+every alignment buffer writes.
 
 ====================== ========================================== ========
 Part                   Basis                                      Charge
 ====================== ========================================== ========
-Standard cells         1.25 x 18.31 mW / (1.08 V x 120.24 MHz)    176.2 pC
+Standard cells         1.25 x 11.10 mW / (1.08 V x 120.24 MHz)    106.8 pC
 Lanes, 3 x 512x32      3 reads of 29.17 pJ / 1.08 V               81.0 pC
 Alignment, 3 x 256x32  3 writes of 28.01 pJ / 1.08 V              77.8 pC
-Total                                                             335.1 pC
+Total                                                             265.7 pC
 ====================== ========================================== ========
 
-The burst is taken as 2.72 ns, 33% of the cycle: the clock arrival at the
-registers (2.28 ns, signoff_eco_1) plus the clock-to-output of
+The burst is taken as 2.83 ns, 34% of the cycle: the clock arrival at the
+registers (2.39 ns, signoff_r3_1) plus the clock-to-output of
 ``sg13g2_sdfrbpq_1`` (0.44 ns, slow Liberty). The SRAMs' data come 5.19 and
 6.45 ns after their clock (datasheets), which give no current waveform, so
 their whole access charge is counted in the burst, as is the combinational
-logic's. The pads carry the mean current, 38.3 mA, or 104.0 pC within the
+logic's. The pads carry the mean current, 29.9 mA, or 84.6 pC within the
 burst. Faster help from the package is left out because the project has no
-package model, so the capacitance must supply 231.0 pC. In BIST the six
+package model, so the capacitance must supply 181.1 pC. In BIST the six
 SRAMs all write (175.1 pC) while most logic is idle, and at the typical
 corner they draw 9% more against an 11% higher bar, so neither is worse.
 
@@ -48,14 +48,21 @@ Droop bar
 ---------
 
 The bar is 5% of 1.08 V, 54 mV, at the bottom of the droop and on top of
-the static drop (3.18 mV at 1.25 x the peak in signoff_eco_1, against the
+the static drop (2.49 mV at 1.25 x the peak in signoff_r3_1, against the
 specification's 2%). Between the kit's slow libraries at 1.08 V and 1.35 V,
 cell delay changes by 1.71% for each 1% of supply (median of ten common
 cells), so a 54 mV droop slows a cell by 8.6% at its bottom and by about
 half that over a cycle in which the capacitance refills. Timing was signed
 off at a fixed 1.08 V, so this has to fit within the 5% late derate, and
-the 0.205 ns setup slack stays as margin. The need is 231.0 pC / 54 mV =
-**4.28 nF**.
+the 0.956 ns setup slack stays as margin. The need is 181.1 pC / 54 mV =
+**3.35 nF**.
+
+On release 1.1's power (run signoff_eco_1, 33.07 mW in the core) the need
+was 4.28 nF, or 4.06 nF from decap cells, the figure later quoted for
+releases 1.3 and 2.0. It fell because the clock gates of release 2.0
+(*Power and clock gating*) cut the standard cells from 18.31 to 11.10 mW,
+while the SRAMs' charge on the worst edge comes from their Liberty and
+stays at 158.8 pC.
 
 Capacitance already there
 -------------------------
@@ -63,16 +70,16 @@ Capacitance already there
 A net that does not switch holds its capacitance between the supplies
 through its driver, but only about half of it couples to the other rail.
 The idle logic is therefore half of the input pin capacitance (Liberty, all
-29,991 placed cells) and wire capacitance (slow extraction, signoff_eco_1)
-of the 86.3% of nets that do not switch in a cycle, a share derived from
-the switching power. The SRAMs give their bit cells and fill capacitors
-(4 and 8 wide), counted in their netlists and simulated with the kit's
-models.
+58,845 placed cells, of which the 28,959 decap cells have no input pin) and
+wire capacitance (slow extraction, signoff_r3_1) of the 89.7% of nets that
+do not switch in a cycle, a share derived from the switching power. The
+SRAMs give their bit cells and fill capacitors (4 and 8 wide), counted in
+their netlists and simulated with the kit's models.
 
 ======================= ======================================= =======
 Source                  Basis                                   C
 ======================= ======================================= =======
-Idle logic              0.5 x 0.863 x (227.0 + 347.9) pF        248 pF
+Idle logic              0.5 x 0.897 x (226.2 + 327.6) pF        248 pF
 SRAM bit cells          3 x (16,384 + 8,192) x 2.01 fF          147.9 pF
 SRAM fill capacitors    3 x 416 x 18.98 + 3 x 162 x 37.31 fF    41.8 pF
 Total                                                           438 pF
@@ -106,48 +113,46 @@ sg13g2_decap_8 0.84 / 1.0 2.0 / 1.0  12.70  39.1    33.8 / 35.5   2.66   197 / 7
 Cells needed
 ------------
 
-The cells must give 4.28 - 0.22 = 4.06 nF, or 120,220 ``sg13g2_decap_8`` in
-1.53 mm2. The margin is the uncounted half of the idle capacitance, since
+The cells must give 3.35 - 0.22 = 3.13 nF, or 92,819 ``sg13g2_decap_8`` in
+1.18 mm2. The margin is the uncounted half of the idle capacitance, since
 the charge already carries the factor 1.25 and every SRAM access of the
-worst edge. The rows of release 1.1 have 215,298 free sites in 12,655 runs,
-which at best hold 18,445 ``sg13g2_decap_8`` and 19,018 ``sg13g2_decap_4``
-(0.947 nF), about a quarter of the need. Fill every free site with the mix
-of the two that gives each run the most capacitance, which adds 22 uW of
-leakage at the typical corner (82 uW at the fast). With 1.17 nF counted,
-the droop would reach 198 mV if the pads gave only the mean current, so the
-bar rests on the package. Against the 85 mA step above the mean, the first
-droop stays within 54 mV if the supply loop through the twelve core pads,
-bond wires and package has at most 0.47 nH. Choose the package accordingly.
+worst edge. The rows of release 3.0 already hold the decap cells of the
+next section. The 14,319 free sites left in its final layout lie in 8,161
+gaps, nearly all under four sites, and hold only three more
+``sg13g2_decap_4``, so the die has no room for the rest.
 
-Placed in release 1.2
+Placed in release 3.0
 ---------------------
 
-Release 1.2 fills every free gap of four sites or more with decap cells
-(``doc/spare_cells.rst``). The figures below come from its final DEF in
-run signoff_spare_1 (``make decap-report``) and the per-cell values above,
+Release 3.0 fills every free gap of four sites or more with decap cells
+(*Spare and decap cells*, section "Decap cells"). The figures below come
+from its final DEF, the layout that run signoff_r3_1 signed off
+(``make decap-report``), and from the per-cell values and the charge above,
 and are estimates.
 
 ============================================ ==========================================
-Figure                                       Release 1.2
+Figure                                       Release 3.0
 ============================================ ==========================================
-``sg13g2_decap_8`` and ``sg13g2_decap_4``    24,176 and 4,735 cells
-Capacitance placed (model, slow)             0.898 nF, 22% of the 4.06 nF needed
-With the counted idle capacitance            1.117 nF
-Droop, pads at the mean current only         207 mV against the 54 mV bar
-Largest supply loop that keeps 54 mV         0.45 nH
-Decap leakage, slow / typical / fast         5.2 / 21.0 / 78.0 uW
-Rows left to fill cells (gaps under four     3.2% of the West strip's rows, 4.2% of
-sites)                                       the elbow's, 3.9% of the South strip's
+``sg13g2_decap_8`` and ``sg13g2_decap_4``    25,026 and 3,933 cells
+Capacitance placed (model, slow)             0.913 nF, 29% of the 3.13 nF needed
+With the counted idle capacitance            1.132 nF
+Droop, pads at the mean current only         160 mV against the 54 mV bar
+Largest supply loop that keeps 54 mV         0.81 nH
+Decap leakage, slow / typical / fast         5.3 / 21.4 / 79.3 uW
+Rows left to fill cells (gaps under four     2.8% of the West strip's rows, 2.9% of
+sites)                                       the elbow's, 3.4% of the South strip's
 ============================================ ==========================================
 
 Every row has decap cells wherever it had room. The SRAMs' pin edges have
-1,297 decap cells within 30 um (0.040 nF), the 584 clock-tree buffers have
-4,941 within 10 um (0.150 nF), of which 10 buffers have none that near, and
-the 68 output-stage registers have 269 within 10 um, 18 of them none. Those
-cells sit in rows that the logic fills. Sign-off counts the decap cells'
-leakage in the chip's power (5.24 uW at the slow corner in run
-spare_dev_1).
+861 decap cells within 30 um (0.027 nF), the 895 clock-tree buffers have
+5,582 within 10 um (0.173 nF), of which 141 buffers have none that near,
+and the 69 cells of the output stage have 175 within 10 um, 27 of them
+none. Those cells sit in rows that the logic fills. Sign-off counts the
+decap cells' leakage in the chip's power (5.33 uW at the slow corner in run
+signoff_r3_1).
 
-The bar is not met by the die alone, so the 54 mV rests on the package:
-choose one whose supply loop through the twelve core pads stays under
-0.45 nH, or add decoupling on the package.
+The bar is not met by the die alone, so the 54 mV rests on the package.
+Against the 64 mA step above the mean current, the first droop stays within
+54 mV if the supply loop through the twelve core pads, bond wires and
+package has at most 0.81 nH. Choose a package accordingly, or add
+decoupling on the package.
