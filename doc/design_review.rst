@@ -396,3 +396,75 @@ Findings 30 to 34 are that review's.
      - ``latency``, ``workload`` and ``ranking`` runs; the strict load
        measurement (run activity_2), in which no register changes with its
        gate shut
+
+Timing margin of release 3.0
+----------------------------
+
+The plan of release 3.0 (every setup path with 0.832 ns in hand, laid out
+again from the RTL) was reviewed before the RTL was changed, by a reviewer
+who had no part in it and had the requirements, the plan and the kit's
+Liberty. It worked the margin through the pipeline, the latency budget, the
+clocks and the SRAM timing, and recomputed the plan's figures (0.832 ns,
+7.485 ns, a derated lane read of 6.85 ns, 0.38 ns left after it). Findings
+35 to 37 are that review's. It also found these budgets to hold: the
+clock-gate enables with about 6.3 ns at the margin, each output half with
+about 6.98 ns, the recovery paths and bounded crossings, the alignment
+SRAM's read with about 1.7 ns left, SRAM input hold with an advanced SRAM
+clock, fast-corner hold on the read path (2.30 ns minimum clock to output)
+and scan shift at 40 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 35
+     - One added register costs three cycles, not one. The stages load
+       back to back (crossbar in phase 0, tree stages in 1 and 2, top-two
+       ranking 0, result 1, encoder word 2), the output register loads on
+       ``OUT_CLK``'s rising edge once a frame, and the pop is fixed at
+       phase 0. With a register added and each later stage one phase
+       later, the encoder word loads on the edge at which ``OUT_CLK``
+       rises and waits a frame: 24.53 cycles on the bench, about 212.4 ns
+       at the pins.
+     - high
+     - Fixes that add no cycle come first. An added cycle would come with
+       ``OUT_CLK``'s rising edge moved one ``CLK`` cycle later in the
+       frame, for one cycle in all (22.53 cycles, about 195.8 ns). Release
+       3.0 adds none: the margin came from placement, sizing and a
+       restructured tree stage (the design plan's release 3.0 section).
+     - ``latency`` run (21.53 cycles); ``make latency-ns`` on the final
+       layout
+   * - 36
+     - The latency grows by however far a port drifts earlier after its
+       start, since the pop schedule never moves, and the bench measures
+       only at fixed phases after a reset. Release 2.0 leaves 12.1 ns of
+       such drift at the slow corner before the pins pass 199.6 ns; one
+       added cycle would leave about 3.8 ns, so a 4 ns drift of ``A_CLK``
+       after a worst-phase reset would break the limit.
+     - medium
+     - The design plan states the release's drift allowance, the
+       difference between 24 cycles and the latency that ``make
+       latency-ns`` gives at the pins. A bench run drifts each port
+       earlier after a worst-phase reset.
+     - ``make drift-latency`` (bench ``tcc_drift_latency_tb``); the
+       allowance against ``make latency-ns``
+   * - 37
+     - A BIST or read-back read has no timing arc of its own: the Liberty
+       times ``A_DOUT`` from ``A_CLK`` alone, and ``A_BIST_CLK`` has only
+       input checks. An ``A_CLK`` advanced apart from ``A_BIST_CLK``
+       gives BIST reads credit that they do not have (about 0.53 ns of real
+       margin against 0.832 ns while sign-off passes). The advance is also
+       paid on ``A_MEN``, ``A_WEN``, ``A_REN`` and their BIST versions,
+       whose setup is +0.31 to +0.97 ns at the slow corner.
+     - medium
+     - Each SRAM's ``A_CLK`` and ``A_BIST_CLK`` are on one clock net, set
+       by the flow after the tree is built, and no SRAM clock is advanced
+       in release 3.0, so the control inputs keep their launch registers
+       where placement puts them.
+     - ``make sram-skew`` (both pins' arrival at every corner, fails on a
+       difference) and its failing case; sign-off's ``bist`` timing

@@ -206,3 +206,10 @@ to_ns = "workload_end_ns"
 [[goal]]
 figure = "power_mw"
 max = 50.5
+
+# Release 3.0's timing margin: every setup path with a tenth of the CLK
+# period in hand at the slow corner, over the specification's OCV and
+# uncertainty (doc/timing.rst)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.832
