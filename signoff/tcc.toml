@@ -136,8 +136,15 @@ files = ["tests/cases/sram_fault/sram_fault_pkg.sv", "tests/cases/sram_fault/sra
          "tests/cases/sram_fault/sram_fault_256x32.sv", "tests/cases/sram_fault/sram_fault_512x32.sv",
          "model/tcc_model_pkg.sv", "tb/tcc_tb_pkg.sv", "tb/tcc_port_driver.sv", "tb/tcc_ring_driver.sv",
          "tb/tcc_ring_monitor.sv", "tb/tcc_pin_assertions.sv", "tb/tcc_march_monitor.sv",
-         "tb/tcc_bist_fault_tb.sv"]
+         "tb/tcc_bist_fault_tb.sv", "tb/tcc_gate_assertions.sv"]
 plusargs = ["+test=faults +seed=1"]
+timescale = "1ns/1ps"
+
+# Scan shift through every clock gate, which the bench's runs never reach with SCAN_EN held at 0
+[[extra_bench]]
+top = "tcc_scan_enable_tb"
+files = ["tb/tcc_gate_assertions.sv", "tb/tcc_scan_enable_tb.sv"]
+plusargs = ["+test=scan_enable +seed=1"]
 timescale = "1ns/1ps"
 
 # Output pads drive the board load, beyond their Liberty limit but inside their tables
