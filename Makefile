@@ -276,7 +276,7 @@ ci-layout:
 	$(MAKE) -j 1 --no-print-directory ci-layout-steps
 
 ci-layout-steps: flow-place-timing equiv-place signoff-early check-floorplan check-floorplan-cases check-scan-cases \
-  check-tm2-cases check-grid-cases bist-faults check-pinout check-pinout-cases
+  check-tm2-cases check-grid-cases bist-faults check-pinout check-pinout-cases drift-latency drift-latency-cases
 
 # TopMetal2 spacing of wide lines, on the final GDS, and its own cases
 TM2_GDS ?= $(FLOW_WORK)/tcc_chip.gds

@@ -87,6 +87,52 @@ release 1.3's layout, so no skew figure of the tree before the gates is
 given here. The crossbar's gate drives 214 registers along the elbow, and
 its subtree is the widest.
 
+SRAM clocks
+-----------
+
+Each SRAM has a functional clock pin ``A_CLK`` and a BIST clock pin
+``A_BIST_CLK``. The RTL drives both from ``CLK``, and after the tree is
+built the flow puts ``A_BIST_CLK`` on ``A_CLK``'s leaf net wherever the
+tree builder split them (``flow/sram_clock.tcl``). This matters because
+the Liberty times ``A_DOUT`` from ``A_CLK`` alone and gives ``A_BIST_CLK``
+input checks only, so a skew between the two pins would credit the BIST
+and read-back reads with time that they do not have. No SRAM clock is
+advanced on purpose. The macro's clock pin is an ungated sink of the
+``CLK`` tree, and its capture registers sit below the lane's or the
+alignment buffer's clock gates, so the macro is clocked somewhat before
+them. That advance is measured, and sign-off times it as it stands in every
+mode at every corner; no ideal latency is set anywhere.
+
+``make sram-skew`` reads both pins' arrival and the clock arrival of every
+register that captures the SRAM's read data, on a sign-off run's extracted
+wires, in ``func`` and ``bist`` at the slow, typical and fast corners. It
+fails when the two pins are on different nets or arrive more than 1 ps
+apart, or when a read bit reaches no capture register, and ``make
+sram-skew-cases`` shows it fail on a layout with one ``A_BIST_CLK`` moved
+to another leaf and on one with its wire made resistive. On release 3.0's
+layout (run signoff_r3_1), both modes alike:
+
+The last three columns give how far the macro's clock leads its capture
+registers' clocks, from the nearest register to the farthest, in ns.
+
+========= ============= ========== ========= ============= ============= =============
+SRAM      Leaf net      Pins apart Capture   Lead, slow    Lead, typical Lead, fast
+                        (ps)       registers
+========= ============= ========== ========= ============= ============= =============
+align A   leaf 37       0.18       58        0.146 - 0.228 0.099 - 0.148 0.062 - 0.099
+align B   leaf 40       0.18       58        0.272 - 0.395 0.169 - 0.221 0.093 - 0.127
+align C   leaf 36       0.01       58        0.220 - 0.292 0.131 - 0.184 0.080 - 0.121
+lane A    leaf 38       0.17       101       0.106 - 0.257 0.080 - 0.170 0.056 - 0.124
+lane B    leaf 39       0.18       101       0.090 - 0.137 0.061 - 0.090 0.044 - 0.068
+lane C    leaf 71       0.19       101       0.104 - 0.307 0.070 - 0.180 0.045 - 0.119
+========= ============= ========== ========= ============= ============= =============
+
+The flow joined no pin in this run, since the tree had already put both
+pins of every SRAM on one leaf. The SRAM's address and data inputs have a
+negative setup and a positive hold, so the advance costs them nothing, and
+the control inputs (``A_MEN``, ``A_WEN``, ``A_REN`` and their BIST
+versions) keep more than the margin at the slow corner with it.
+
 Port registers on both edges
 ----------------------------
 
