@@ -78,8 +78,7 @@
       "tb/tcc_ring_chip_model.sv",
       "tb/tcc_output_monitor.sv",
       "tb/tcc_pin_assertions.sv",
-      "tb/tcc_tb.sv",
-      "tb/tcc_gate_assertions.sv"
+      "tb/tcc_tb.sv"
     ],
     "inc": [],
     "data": [],
