@@ -61,7 +61,7 @@ package tcc_gate_check_pkg;
 
   // Running flag of the current frame, as the first gate that shows it gave it
   realtime run_frame = -1.0;
-  logic run_value;
+  bit run_value;
   string run_source;
 
   function automatic int find(string text, string piece, int from);
@@ -156,13 +156,19 @@ module tcc_gate_frame (
 endmodule
 
 // Checks of one clock gate
-// The gates share one frame, which keeps the checks cheap in the simulators.
+// The enable is judged by the gated clock, which passes an edge exactly where the latch held the
+// enable or the test enable high at it. That is the enable that the registers see, free of any
+// race at the edge, and it leaves each gate with two small blocks, which keeps the checks cheap in
+// the simulators.
 module tcc_gate_assertions (
   input logic clock,
-  input logic enable,
   input logic test_enable,
   input logic gated_clock
 );
+
+  // Keep the checker apart, so that Verilator still inlines the gates into the design. A gate
+  // with the checker inside was too large for that, and the design then ran at half speed.
+  /* verilator no_inline_module */
 
   import tcc_gate_check_pkg::*;
 
@@ -180,16 +186,9 @@ module tcc_gate_assertions (
   load_rule rule = event_load;
   int messages = 0;
 
-  // Enable as it stood before the current time step, which is what the gate's latch holds at a
-  // rising edge even where the edge itself changes it
-  logic enable_now;
-  logic enable_before;
-  realtime enable_changed = -1.0;
-
-  // Rising edge under judgement
-  realtime gate_edge = -1.0;
-  logic enable_at_edge;
-  logic test_enable_at_edge;
+  // Falling edge before the edge under judgement, with the test enable then
+  realtime judged_time = -1.0;
+  logic test_enable_sample;
   int gated_rises = 0;
   int gated_rises_judged = 0;
 
@@ -200,8 +199,12 @@ module tcc_gate_assertions (
       $error("BENCH FAIL clock gate %s: %s at the CLK edge of %0.3f ns", name, message, edge_time);
   endfunction
 
+  function automatic string load_name(bit loaded);
+    return loaded ? "passed" : "held";
+  endfunction
+
   // Compare the running flag with the other gates of the frame
-  function automatic void report_run(logic value);
+  function automatic void report_run(bit value);
     if (run_frame != frame_start) begin
       run_frame = frame_start;
       run_value = value;
@@ -240,76 +243,62 @@ module tcc_gate_assertions (
     end
   end
 
-  always @(posedge enable or negedge enable) begin
-    if ($realtime != enable_changed)
-      enable_before = enable_now;
-    enable_now = enable;
-    enable_changed = $realtime;
-  end
-
   always @(posedge gated_clock)
     gated_rises++;
 
-  // Take the edge
-  // An enable that never changed is read as it is. The test enable follows SCAN_EN alone, and an
-  // edge in the time step of a SCAN_EN change is not judged.
-  always @(posedge clock) begin
-    gate_edge = $realtime;
-    if (enable_changed == gate_edge)
-      enable_at_edge = enable_before;
-    else if (enable_changed < 0.0)
-      enable_at_edge = enable;
-    else
-      enable_at_edge = enable_now;
-    test_enable_at_edge = test_enable;
-  end
-
   // Judge the edge at the falling edge after it, once every event of its time step has happened
-  // The test enable and the gated clock follow the pins alone, so they are checked in every
-  // state once armed, resets and test mode included. The phase rules are judged only where the
-  // frame is known, which leaves out resets, the first cycles after them and test mode. A BIST
-  // run stays checked: the datapath is stopped then, and every rule below holds with it stopped.
+  // The test enable follows SCAN_EN alone, so the one sampled at the falling edge before holds at
+  // the edge, unless SCAN_EN changed in between, and such an edge is not judged. The test enable
+  // and the gated clock are checked in every state once armed, resets and test mode included.
+  // The phase rules are judged only where the frame is known, which leaves out resets, the first
+  // cycles after them and test mode, and only with the test enable low. A BIST run stays
+  // checked: the datapath is stopped then, and every rule below holds with it stopped.
   always @(negedge clock) begin
-    logic open;
     int rises;
+    bit loaded;
     rises = gated_rises - gated_rises_judged;
     gated_rises_judged = gated_rises;
-    if (armed && gate_edge == edge_time && scan_enable_changed != edge_time) begin
+    loaded = rises != 0;
+    if (armed && judged_time >= 0.0 && edge_time > judged_time
+        && !(scan_enable_changed >= judged_time && scan_enable_changed <= edge_time)) begin
 
       // check the test enable and the gated clock
-      open = enable_at_edge | test_enable_at_edge;
-      if (test_enable_at_edge !== scan_enable_at_edge)
-        fail($sformatf("test enable (SCE) %b while SCAN_EN is %b", test_enable_at_edge,
-                       scan_enable_at_edge));
-      if (!$isunknown(open) && rises != (open ? 1 : 0))
-        fail($sformatf("%0d rising edges of GCLK at a CLK edge with enable %b and test enable %b",
-                       rises, enable_at_edge, test_enable_at_edge));
-      if (test_enable_at_edge === 1'b1 && rises == 1)
-        test_enable_passes++;
+      if (test_enable_sample !== scan_enable_at_edge)
+        fail($sformatf("test enable (SCE) %b while SCAN_EN is %b", test_enable_sample, scan_enable_at_edge));
+      if (rises > 1)
+        fail($sformatf("%0d rising edges of GCLK at one CLK edge", rises));
+      if (test_enable_sample === 1'b1) begin
+        if (loaded)
+          test_enable_passes++;
+        else
+          fail("GCLK held at a CLK edge with the test enable high");
+      end
 
       // check the phase rule
-      if (phase_known) begin
+      if (phase_known && test_enable_sample === 1'b0) begin
         case (rule)
           every_frame:
-            if (enable_at_edge !== (edge_phase == phase))
-              fail($sformatf("enable %b in phase %0d, where %s loads in phase %0d only", enable_at_edge,
-                             edge_phase, group, phase));
+            if (loaded != (edge_phase == phase))
+              fail($sformatf("GCLK %s at an edge of phase %0d, where %s loads in phase %0d only",
+                             load_name(loaded), edge_phase, group, phase));
           while_running:
             if (edge_phase == phase)
-              report_run(enable_at_edge);
-            else if (enable_at_edge !== 1'b0)
-              fail($sformatf("enable %b in phase %0d, where %s loads in phase %0d only", enable_at_edge,
+              report_run(loaded);
+            else if (loaded)
+              fail($sformatf("GCLK passed at an edge of phase %0d, where %s loads in phase %0d only",
                              edge_phase, group, phase));
           unless_running:
             if (edge_phase != phase)
-              report_run(!enable_at_edge);
-            else if (enable_at_edge !== 1'b1)
-              fail($sformatf("enable %b in phase %0d, where %s loads in every phase %0d", enable_at_edge,
+              report_run(!loaded);
+            else if (!loaded)
+              fail($sformatf("GCLK held at an edge of phase %0d, where %s loads in every phase %0d",
                              edge_phase, group, phase));
           default: ;
         endcase
       end
     end
+    test_enable_sample = test_enable;
+    judged_time = $realtime;
   end
 
 endmodule
@@ -324,7 +313,6 @@ bind tcc_chip tcc_gate_frame u_gate_frame (
 
 bind sg13g2_slgcp_1 tcc_gate_assertions u_gate_check (
   .clock(CLK),
-  .enable(GATE),
   .test_enable(SCE),
   .gated_clock(GCLK)
 );
