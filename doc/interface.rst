@@ -25,7 +25,10 @@ In scan shift CLK runs at 25 MHz (40 ns). The port clocks run at exactly one
 third of the CLK frequency, but their phase against CLK is unknown and may
 drift slowly. A port's phase may move up to 2 CLK periods (16.6 ns) later than
 it was when the port started after its reset, and any amount earlier that the
-FIFO depth allows, without a crossing being lost.
+FIFO depth allows, without a crossing being lost. An earlier phase adds itself
+to the latency, since the pop schedule stays where the port started, so the
+latency limit allows at most 12.5 ns of it at the slow corner in release 3.0
+(see Latency and throughput).
 
 Pins
 ----
@@ -220,7 +223,11 @@ rising edge that launches its result is at most 24 CLK cycles with every
 delay at its minimum. The design allows 22 at most: 1.5 cycles to the FIFO
 write, 3 through the pointer synchroniser, 5 for the start margin and the
 wait for a frame boundary, 12 from the pop through the pipeline and 0.5 to
-the pin.
+the pin. The bench measures 21.53 cycles at most over the port phases, and
+with the pads and trees of release 3.0 the result reaches the ``OUT_CLK``
+pin at most 187.09 ns (22.50 cycles) after the port edge at the slow corner.
+A port whose clock has drifted earlier since its start adds that drift, so
+the 24 cycles (199.6 ns) hold for up to 12.5 ns of it.
 
 Register ring
 -------------

@@ -317,3 +317,31 @@ with the SRAM outputs and the crossbar while the clock is held. The clock
 tree fell by 1.54 mW against the estimate's 1.54 mW (0.58 mW of sinks and
 1.00 mW below the gates, less 0.04 mW of gate pins).
 
+
+Release 3.0
+-----------
+
+Release 3.0 changes no gate's enable. Its timing fixes add 69 registers and
+three gates (each lane's cell 2), take 63 registers off the crossbar, widen
+the trees' first stage by 60 registers and the alignment staging by 3, and
+the repair to the 0.832 ns margin sizes up cells on the paths that it
+mends. Sign-off measured it at 46.91 mW on the peak workload (run
+signoff_r3_1, slow corner), 0.23 mW above release 2.0 and 3.59 mW inside
+the goal of 50.5 mW.
+
+======================= ============ ============ ========
+Part                    Release 2.0  Release 3.0  Change
+======================= ============ ============ ========
+Chip                    46.68 mW     46.91 mW     +0.23 mW
+Pads                    21.10 mW     21.08 mW     -0.02 mW
+Core                    25.58 mW     25.83 mW     +0.25 mW
+Clock tree              2.68 mW      2.87 mW      +0.19 mW
+Registers               5.23 mW      5.47 mW      +0.24 mW
+Combinational logic     2.93 mW      2.76 mW      -0.17 mW
+SRAMs                   14.75 mW     14.73 mW     -0.02 mW
+======================= ============ ============ ========
+
+The clock tree and the registers grew with the 69 registers and their
+subtree. The combinational logic fell although the repair sized cells up,
+because the first stage no longer adds and the sum is made once, in the
+second stage.

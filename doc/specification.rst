@@ -322,3 +322,27 @@ Every other group           0         +0.905   Sizing at the same repair margin.
 
 An added cycle and multicycle paths are held in reserve, for a group that
 these fixes leave under the margin.
+
+The fixes of the first two kinds were enough, so release 3.0 adds no
+cycle and no multicycle path. Every endpoint has at least 0.832 ns in
+every mode and corner (run signoff_r3_2): setup +0.956 ns at the slow
+corner, on a lane A read into its cell 2 register, and +0.968 ns on the
+tree first stages, and hold +0.103 ns at the fast corner. The run record
+of the release gives the figures before and after, group by group.
+
+Latency under port drift
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pop schedule is fixed when a port starts, so a port whose clock drifts
+earlier after its start adds that drift to the latency, while one that
+drifts later loses nothing until the 3-cycle start margin is used up. At
+the slow corner the latency of release 3.0 at the pins is at most
+187.09 ns on the longest paths (``make latency-ns``, run signoff_r3_2),
+so a port may drift up to 12.5 ns earlier after its start before the
+result passes the specification's 24 cycles (199.6 ns). This is the
+release's drift allowance (release 2.0's was 12.1 ns). ``make
+drift-latency`` drifts each port, and then all three, earlier by up to
+13.1 ns after a reset at the worst port phase, which covers the allowance,
+and shows that the latency grows by exactly the drift and that no crossing
+is lost. A board whose port clocks can drift further
+must reset the port, or the chip, to start the schedule again.

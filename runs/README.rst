@@ -138,6 +138,20 @@ signoff_r2_1    full sign-off of route_r2_1:     final     +0.145    0.000    +0
 signoff_r2_2    make signoff on a clean          final     +0.145    0.000    +0.097    0    GRT 0        20,756  446,794
                 checkout of e6db927, --record:
                 SIGNOFF OPEN
+route_r3_1      release 3.0: restructured RTL,   final     +0.622    0.000    n/r       n/r  n/r          20,872  n/r
+                capture registers beside the
+                SRAMs, repair margin 0.9 ns
+                (+0.919 at global route)
+route_r3_2      port pins' false path to CLK     final     +0.571    0.000    -0.079    n/r  n/r          20,872  n/r
+                left out of the flow's SDC                                    (slow)
+route_r3_3      false path kept for the port     final     +0.566    0.000    +0.103    n/r  GRT 0        20,872  n/r
+                receivers alone
+route_r3_4      routed repair to 0.95 ns         final     +0.956    0.000    +0.103    n/r  GRT 0        20,872  n/r
+signoff_r3_1    sign-off of route_r3_4: timing,  final     +0.956    0.000    +0.103    n/r  GRT 0        20,872  461,569
+                layout, logic and goals
+signoff_r3_2    make signoff on a clean          final     +0.956    0.000    +0.103    0    GRT 0        20,872  461,569
+                checkout of 3f698bb, --record:
+                SIGNOFF OPEN
 =============== ================================ ========= ========= ======== ========= ==== ============ ======= =========
 
 The eco runs edit signoff_7's routed layout and route only the changed nets
@@ -162,8 +176,11 @@ signoff_spare_1 and signoff_spare_2, with release 1.2's release bars),
 ``drop_rise.rst`` (drop_rise) and ``release_1_3.rst`` (metal_dev_1,
 metal_dev_2, signoff_11, signoff_eco_4, signoff_spare_3 and
 signoff_metal_1, with release 1.3's mask comparison and release bars),
-and ``release_2_0.rst`` (bench_1, activity_1 and activity_2, mutcov_1,
-spare_dev_3, route_r2_1, signoff_r2_1 and signoff_r2_2).
+``release_2_0.rst`` (bench_1, activity_1 and activity_2, mutcov_1,
+spare_dev_3, route_r2_1, signoff_r2_1 and signoff_r2_2), ``margin_r2.rst``
+(release 2.0's endpoints under the 0.832 ns margin and the fix plan) and
+``release_3_0.rst`` (route_r3_1 to route_r3_4, signoff_r3_1 to
+signoff_r3_3).
 ``grid_1.rst``, ``grid_2.rst`` and ``grid_3.rst`` hold the grid's current
 and drop on the tables of signoff_1, signoff_2 and signoff_6. ``signoff.csv`` holds the figures of the
 last full run made with the sign-off command's ``--record`` option; later
