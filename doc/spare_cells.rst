@@ -173,8 +173,12 @@ Hold WNS at global route, fast     n/r                   +0.150 ns             +
 The clusters cost the global route nothing that shows in its timing, and
 its tightest area went from 97% to 98% of capacity in spare_dev_3. The
 decap cells fill 41 to 48% of the rows of each strip (``make
-decap-report``), against the 4.06 nF that the decoupling document derives
-for release 1.3, so the shortfall stands as before.
+decap-report``), against the 4.06 nF that the decoupling document derived
+then, so the shortfall stood as before. Release 3.0 places 51 clusters,
+663 spare and 255 tie cells (each kind within 146.6 um of every logic
+cell) and 28,959 decap cells of 0.913 nF (estimate), against the 3.35 nF
+that the decoupling document derives for its power (run signoff_r3_2,
+``make check-spares`` and ``make decap-report``).
 
 How the checks see the spare cells
 ----------------------------------
