@@ -42,7 +42,7 @@ miss hold on the extracted layout, and the repair after routing mends it.
 Clock gates
 -----------
 
-Release 2.0 clocks 1,993 of the core's registers through 61 clock gates,
+Release 3.0 clocks 2,062 of the core's registers through 64 clock gates,
 the kit's ``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``. The power
 document lists the groups and their enables. Each gate is a cell of the
 ``CLK`` tree: the tree builder drives its clock pin from the tree above and
@@ -63,29 +63,32 @@ the timing document lists them.
 each gate on the final layout, holds every net below a gate to 8 loads, and
 reports each gate's registers, their spread and arrivals, and the skew over
 all registers of ``CLK``. ``make check-clock-gates-case`` runs it with a
-limit of 4 loads, which must fail. On run signoff_r2_1's slow-corner
+limit of 4 loads, which must fail. On run signoff_r3_2's slow-corner
 extraction, in the functional mode:
 
 ================================== ==========================================
-Figure                             Slow corner, signoff_r2_1
+Figure                             Slow corner, signoff_r3_2
 ================================== ==========================================
-Gates, registers below them        61, 1,993
+Gates, registers below them        64, 2,062
 Nets below a gate                  at most 8 loads each
-Clock arrival at the gates         1.565 to 2.100 ns
-Insertion below a gate             0.327 to 0.997 ns, to its first register
-Skew within one gate's registers   at most 0.167 ns (the crossbar, 214)
-Farthest register from its gate    514 um (crossbar), median 170 um
-Free-running registers             108, arrival 2.261 to 2.497 ns, mean 2.383
-Gated registers                    1,993, arrival 2.288 to 2.562 ns, mean
-                                   2.401
-All registers of ``CLK``           2,101, skew 0.301 ns
+Clock arrival at the gates         1.501 to 2.175 ns
+Insertion below a gate             0.309 to 1.082 ns, to its first register
+Skew within one gate's registers   at most 0.265 ns (alignment B's staging)
+Farthest register from its gate    983 um (alignment B's staging), median
+                                   164 um
+Free-running registers             108, arrival 2.360 to 2.697 ns, mean 2.493
+Gated registers                    2,062, arrival 2.424 to 2.849 ns, mean
+                                   2.544
+All registers of ``CLK``           2,170, skew 0.488 ns
 ================================== ==========================================
 
-The gated and free-running leaves arrive within 0.02 ns of each other on
-average, so the tree balances them together. The script was not run on
-release 1.3's layout, so no skew figure of the tree before the gates is
-given here. The crossbar's gate drives 214 registers along the elbow, and
-its subtree is the widest.
+The gated and free-running leaves arrive within 0.05 ns of each other on
+average, so the tree balances them together. The skew over all registers
+grew from release 2.0's 0.301 ns (signoff_r2_1), because the SRAM capture
+registers now stand in a row along each SRAM's pin edge, up to 416 um
+long, so each capture gate's subtree is wide. Alignment B's staging gate
+has one register, ``written_held``, that takes no SRAM bit and stays where
+placement put it, far from the others beside the SRAM.
 
 SRAM clocks
 -----------
@@ -110,7 +113,7 @@ fails when the two pins are on different nets or arrive more than 1 ps
 apart, or when a read bit reaches no capture register, and ``make
 sram-skew-cases`` shows it fail on a layout with one ``A_BIST_CLK`` moved
 to another leaf and on one with its wire made resistive. On release 3.0's
-layout (run signoff_r3_1), both modes alike:
+layout (runs signoff_r3_1 and signoff_r3_2, which agree), both modes alike:
 
 The last three columns give how far the macro's clock leads its capture
 registers' clocks, from the nearest register to the farthest, in ns.
