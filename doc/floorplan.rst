@@ -90,6 +90,15 @@ tie cells and the repair, the cells fill 50.0% of the rows (run
 route_r2_1, ``make check-floorplan``); the decap cells then fill the rows
 that are left, before the detailed route.
 
+Release 3.0 has 20,872 logic cells and 393,311 um2 of cells with scan at
+the floorplan, 47.2% of the rows, and 50.6% after placement (CI on commit
+3f698bb, ``make check-floorplan``). After global placement the flow moves
+the 477 registers that capture SRAM reads into the rows next to their
+SRAMs' pin edges, at most 24 um from their pins (``flow/capture_place.tcl``),
+so those rows, above lanes B and C and below lane A, are the fullest: the
+tightest area of the global route, (950, 720) to (979, 749) um above lane
+C, reaches 95% of what detailed routing can fill.
+
 The free area of the L is what the keep-out, the SRAMs and their halos
 leave. It includes the 47,020 um2 of the channel beside lane A, which has
 no rows (below).

@@ -208,10 +208,10 @@ Hand-off views
 (``make handoff-views``) and reads them back (``make handoff-check``). Give
 ``HANDOFF_DIR`` to write them elsewhere. ``make handoff-views`` alone writes
 the views from the final layout as it stands, without running a flow stage.
-These are release 2.0's views. Each Liberty corner is written in a session
+These are release 3.0's views. Each Liberty corner is written in a session
 of its own, with only that corner's libraries loaded. The netlist also
 holds the spare cells and their tie cells (``spare_c*``), whose inputs are
-tied low and whose outputs are open, and the 61 clock gates; the GDS holds
+tied low and whose outputs are open, and the 64 clock gates; the GDS holds
 the decap cells, which the netlist leaves out as physical cells. The views
 of releases 1.0 to 1.3 are built from their release commits.
 
@@ -246,18 +246,18 @@ then adds the kit's seal ring round the 2,420 um die, a front-end fill of a
 free area inside the seal ring, and the kit's metal fill on Metal1 to
 TopMetal2. The script checks that the result opens with one top cell and a
 seal ring that spans the die, and reports the fill. For the layout of
-release 2.0 (run route_r2_1) it reported:
+release 3.0 (run signoff_r3_2) it reported:
 
 =============== =========== ==================== =====================
 Layer           Fill shapes Density over the die 800 um windows
 =============== =========== ==================== =====================
 Activ           87,494      43.1%                39.0% to 51.8%
-GatPoly         87,494      22.7%                17.3% to 45.9%
+GatPoly         87,494      22.6%                17.2% to 45.9%
 Metal1          141,501     not reported         not reported
-Metal2          166,502     not reported         not reported
-Metal3          86,742      not reported         not reported
-Metal4          95,032      not reported         not reported
-Metal5          103,361     not reported         not reported
+Metal2          166,167     not reported         not reported
+Metal3          86,231      not reported         not reported
+Metal4          93,798      not reported         not reported
+Metal5          101,868     not reported         not reported
 TopMetal1       21,651      not reported         not reported
 TopMetal2       18,467      not reported         not reported
 =============== =========== ==================== =====================
