@@ -152,6 +152,9 @@ signoff_r3_1    sign-off of route_r3_4: timing,  final     +0.956    0.000    +0
 signoff_r3_2    make signoff on a clean          final     +0.956    0.000    +0.103    0    GRT 0        20,872  461,569
                 checkout of 3f698bb, --record:
                 SIGNOFF OPEN
+signoff_r3_3    signoff run --release on the     final     +0.956    0.000    +0.103    0    GRT 0        20,872  461,569
+                same layout at e30ef81: SIGNOFF
+                FAIL on the tool: item alone
 =============== ================================ ========= ========= ======== ========= ==== ============ ======= =========
 
 The eco runs edit signoff_7's routed layout and route only the changed nets
