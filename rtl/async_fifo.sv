@@ -11,15 +11,19 @@ module async_fifo
   input  logic                 read_advance,
   input  logic                 read_resync,
   output logic [WORD_BITS-1:0] read_data,
-  output logic signed [4:0]    occupancy
+  output logic signed [FIFO_POINTER_BITS-1:0] occupancy
 );
 
-  localparam int DEPTH = 8;
-  localparam int INDEX_BITS = 3;
+  // Twice the 8 words that a normal pop may find. The synchronised write
+  // pointer lags the port's own by up to a port clock period, and the port can
+  // write again in the pop cycle, so the oldest word held must survive at
+  // least two more writes.
+  localparam int DEPTH = 16;
+  localparam int INDEX_BITS = 4;
 
   // Two bits above the index keep the occupancy signed, because the read
   // pointer may lead after an underrun and an overrun must show as 9 or more.
-  localparam int POINTER_BITS = 5;
+  localparam int POINTER_BITS = FIFO_POINTER_BITS;
 
   logic [WORD_BITS-1:0]    storage [DEPTH];
   logic [POINTER_BITS-1:0] write_binary;
@@ -83,6 +87,6 @@ module async_fifo
     write_gray == (write_binary ^ (write_binary >> 1)));
 
   read_lead_limit : assert property (@(posedge read_clk) disable iff (!read_rst_n)
-    occupancy >= -5'sd2);
+    occupancy >= -6'sd2);
 
 endmodule

@@ -8,6 +8,7 @@ module port_rx
   input  logic [HALF_BITS-1:0] port_data,
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 core_rst_n,
   input  logic [1:0]           phase,
   output logic [WORD_BITS-1:0] pop_word,
   output logic                 pop_present,
@@ -20,7 +21,7 @@ module port_rx
 
   logic [HALF_BITS-1:0] first_half;
   logic [WORD_BITS-1:0] read_word;
-  logic signed [4:0]    occupancy;
+  logic signed [FIFO_POINTER_BITS-1:0] occupancy;
   logic [1:0]           margin_count;
   logic                 pop;
   logic                 empty;
@@ -55,7 +56,7 @@ module port_rx
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       margin_count <= '0;
-    end else if (margin_count != 2'd3 && (margin_count != 2'd0 || occupancy != 5'sd0)) begin
+    end else if (margin_count != 2'd3 && (margin_count != 2'd0 || occupancy != 6'sd0)) begin
       margin_count <= margin_count + 2'd1;
     end
   end
@@ -66,15 +67,15 @@ module port_rx
 
   // The case is judged and written to the alignment SRAM in the pop cycle
   // itself, so this logic sits on one path from the synchroniser to the SRAM.
-  assign empty = occupancy <= 5'sd0;
-  assign overfull = occupancy > 5'sd8;
+  assign empty = occupancy <= 6'sd0;
+  assign overfull = occupancy > 6'sd8;
   assign normal = !empty && !overfull;
 
   // check both parity bits
   assign parity_good = !(^{read_word[25:13], read_word[1]}) && !(^{read_word[12:2], read_word[0]});
 
   // move the read pointer
-  assign read_advance = pop && (normal || (empty && occupancy > -5'sd2));
+  assign read_advance = pop && (normal || (empty && occupancy > -6'sd2));
   assign read_resync = pop && overfull;
 
   // empty the word unless taken
@@ -83,8 +84,11 @@ module port_rx
   assign pop_flagged = pop && !(normal && parity_good);
 
   // report the pop events
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The events are cleared by the core reset alone, because a soft reset can
+  // start at the edge that registers the last pop's event, and the register
+  // bank counts it a cycle later.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       parity_error <= 1'b0;
       underrun <= 1'b0;
       overrun <= 1'b0;

@@ -108,6 +108,8 @@ module reg_bank
   logic                table_refused;
   logic                control_refused;
   logic                refused;
+  logic [1:0]          decode_wait;
+  logic                decode_waited;
   logic                decode_ready;
   logic                register_write;
   logic [31:0]         read_value;
@@ -190,8 +192,24 @@ module reg_bank
   assign control_refused = offset == CONTROL && ((start_requested && (run || run_requested || !bist_mode || bist_busy)) || (run_requested && bist_busy));
   assign refused = table_selected ? table_refused : command_write && control_refused;
 
+  // wait two cycles after the capture
+  // RING_RST_N clears the ring half and its held fields at once, but reaches
+  // this half two or three edges later. A request captured as the fields clear
+  // is therefore dropped by that reset before it can act.
+  assign decode_waited = decode_wait == 2'd2;
+
+  always_ff @(posedge clk or negedge bridge_rst_n) begin
+    if (!bridge_rst_n) begin
+      decode_wait <= '0;
+    end else if (bridge_state != BRIDGE_DECODE) begin
+      decode_wait <= '0;
+    end else if (!decode_waited) begin
+      decode_wait <= decode_wait + 2'd1;
+    end
+  end
+
   // execute only once the run sequence has settled
-  assign decode_ready = bridge_state == BRIDGE_DECODE && settled;
+  assign decode_ready = bridge_state == BRIDGE_DECODE && decode_waited && settled;
   assign register_write = decode_ready && !table_selected && command_write && !control_refused;
 
   // bridge sequence
@@ -207,7 +225,7 @@ module reg_bank
           end
         end
         BRIDGE_DECODE: begin
-          if (settled) begin
+          if (decode_ready) begin
             bridge_state <= table_selected && !refused ? BRIDGE_ACCESS : BRIDGE_FINISH;
           end
         end

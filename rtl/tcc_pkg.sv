@@ -14,6 +14,7 @@ package tcc_pkg;
   localparam int SUM_BITS = 23;
   localparam int CELLS = 9;
   localparam int LOCATION_BITS = 7;
+  localparam int FIFO_POINTER_BITS = 6;
 
   localparam logic [6:0] NO_LOCATION = 7'd127;
   localparam logic [31:0] IDLE_WORD = 32'h001F_C07F;
