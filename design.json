@@ -5,6 +5,7 @@
     "rtl/sync_2ff.sv",
     "rtl/clock_gate.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_sync_edge.sv",
     "rtl/clock_mux.sv",
     "rtl/clock_div3.sv",
     "rtl/sram_256x32.sv",

@@ -2,6 +2,7 @@ rtl/tcc_pkg.sv
 rtl/sync_2ff.sv
 rtl/clock_gate.sv
 rtl/reset_sync.sv
+rtl/reset_sync_edge.sv
 rtl/clock_mux.sv
 rtl/clock_div3.sv
 rtl/sram_256x32.sv

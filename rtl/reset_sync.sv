@@ -3,7 +3,6 @@
 module reset_sync (
   input  logic clk,
   input  logic arst_n,
-  input  logic sync_rst_n,
   input  logic test_mode,
   input  logic test_rst_n,
   output logic rst_n
@@ -12,13 +11,13 @@ module reset_sync (
   logic stage1;
   logic stage2;
 
-  // assert at once on arst_n, at the second edge on sync_rst_n
+  // assert at once, release after two edges
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
       stage1 <= 1'b0;
       stage2 <= 1'b0;
     end else begin
-      stage1 <= sync_rst_n;
+      stage1 <= 1'b1;
       stage2 <= stage1;
     end
   end

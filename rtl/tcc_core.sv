@@ -116,7 +116,6 @@ module tcc_core (
   reset_sync u_reset_core (
     .clk       (clk),
     .arst_n    (rst_n),
-    .sync_rst_n(1'b1),
     .test_mode (test_mode),
     .test_rst_n(rst_n),
     .rst_n     (core_rst_n)
@@ -124,23 +123,22 @@ module tcc_core (
 
   // ring bridge resets, both halves from either pin
   // In test mode only RST_N reaches the synchroniser flops, so that they shift.
-  // The core half takes RING_RST_N at CLK edges, so that the table and register
-  // strobes decoded from its state never change between edges.
   assign bridge_arst_n = rst_n && (ring_rst_n || test_mode);
 
-  reset_sync u_reset_bridge (
-    .clk       (clk),
-    .arst_n    (rst_n),
-    .sync_rst_n(ring_rst_n || test_mode),
-    .test_mode (test_mode),
-    .test_rst_n(rst_n),
-    .rst_n     (bridge_rst_n)
+  // The core half takes RING_RST_N at CLK edges, so that the table and register
+  // strobes decoded from its state never change between edges.
+  reset_sync_edge u_reset_bridge (
+    .clk           (clk),
+    .arst_n        (rst_n),
+    .capture_arst_n(bridge_arst_n),
+    .test_mode     (test_mode),
+    .test_rst_n    (rst_n),
+    .rst_n         (bridge_rst_n)
   );
 
   reset_sync u_reset_ring (
     .clk       (ring_clock),
     .arst_n    (bridge_arst_n),
-    .sync_rst_n(1'b1),
     .test_mode (test_mode),
     .test_rst_n(rst_n),
     .rst_n     (ring_side_rst_n)
@@ -157,7 +155,6 @@ module tcc_core (
   reset_sync u_reset_a_write (
     .clk       (a_clock),
     .arst_n    (port_arst_n[0]),
-    .sync_rst_n(1'b1),
     .test_mode (test_mode),
     .test_rst_n(rst_n),
     .rst_n     (a_wr_rst_n)
@@ -166,7 +163,6 @@ module tcc_core (
   reset_sync u_reset_b_write (
     .clk       (b_clock),
     .arst_n    (port_arst_n[1]),
-    .sync_rst_n(1'b1),
     .test_mode (test_mode),
     .test_rst_n(rst_n),
     .rst_n     (b_wr_rst_n)
@@ -175,7 +171,6 @@ module tcc_core (
   reset_sync u_reset_c_write (
     .clk       (c_clock),
     .arst_n    (port_arst_n[2]),
-    .sync_rst_n(1'b1),
     .test_mode (test_mode),
     .test_rst_n(rst_n),
     .rst_n     (c_wr_rst_n)
@@ -184,7 +179,6 @@ module tcc_core (
   reset_sync u_reset_a_read (
     .clk       (clk),
     .arst_n    (port_arst_n[0]),
-    .sync_rst_n(1'b1),
     .test_mode (test_mode),
     .test_rst_n(rst_n),
     .rst_n     (a_rd_rst_n)
@@ -193,7 +187,6 @@ module tcc_core (
   reset_sync u_reset_b_read (
     .clk       (clk),
     .arst_n    (port_arst_n[1]),
-    .sync_rst_n(1'b1),
     .test_mode (test_mode),
     .test_rst_n(rst_n),
     .rst_n     (b_rd_rst_n)
@@ -202,7 +195,6 @@ module tcc_core (
   reset_sync u_reset_c_read (
     .clk       (clk),
     .arst_n    (port_arst_n[2]),
-    .sync_rst_n(1'b1),
     .test_mode (test_mode),
     .test_rst_n(rst_n),
     .rst_n     (c_rd_rst_n)
