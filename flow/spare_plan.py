@@ -278,7 +278,9 @@ def main():
             left /= units
             right /= units
             while left < right:
-                column = int((left - x0) / args.bin)
+                # A gap that starts on a bin edge can land a rounding step
+                # below it, which would never advance.
+                column = min(columns - 1, int((left - x0) / args.bin + 1e-9))
                 edge = min(right, x0 + (column + 1) * args.bin)
                 free[column, line] += (edge - left) * ROW_HEIGHT
                 left = edge
