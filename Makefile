@@ -26,6 +26,9 @@ include tools/bistfault.mk
 # Latency while a port's clock drifts after its start
 include tools/drift.mk
 
+# Receive FIFO depth, soft reset counts and ring reset cuts, with probes inside the chip
+include tools/resetfifo.mk
+
 # Load conditions of the register groups on the workload
 include tools/power.mk
 
@@ -276,7 +279,8 @@ ci-layout:
 	$(MAKE) -j 1 --no-print-directory ci-layout-steps
 
 ci-layout-steps: flow-place-timing equiv-place signoff-early check-floorplan check-floorplan-cases check-scan-cases \
-  check-tm2-cases check-grid-cases bist-faults check-pinout check-pinout-cases drift-latency drift-latency-cases
+  check-tm2-cases check-grid-cases bist-faults check-pinout check-pinout-cases drift-latency drift-latency-cases \
+  reset-fifo
 
 # TopMetal2 spacing of wide lines, on the final GDS, and its own cases
 TM2_GDS ?= $(FLOW_WORK)/tcc_chip.gds
