@@ -33,9 +33,9 @@ Clocks
 ``C_CLK`` run at 40.08 MHz, exactly a third of ``CLK``, and must be derived
 from the same machine clock as ``CLK``. Their phase against ``CLK`` and
 against each other is free, since every port enters the core through its
-own FIFO. A port may drift up to 16.6 ns later than its phase at start
-without losing a crossing (the interface document, section Clocks and
-rates). ``RING_CLK`` runs at 10 MHz, asynchronous to the others.
+own FIFO. A port may drift from its phase at start, within the limits that
+the interface document gives (section Clocks and rates), without losing a
+crossing. ``RING_CLK`` runs at 10 MHz, asynchronous to the others.
 ``OUT_CLK`` is driven by the chip.
 
 Every clock was timed at 50% duty, and both edges of ``CLK`` and of the
@@ -79,8 +79,8 @@ BIST. Then:
 #. Hold ``RST_N`` and ``RING_RST_N`` low for at least 200 ns, start the
    clocks and release both. ``OUT_CLK`` starts within 3 ``CLK`` cycles, and
    the output sends the idle word ``0x001FC07F``.
-#. Keep ``RING_DIN`` at 0 for at least 64 ``RING_CLK`` cycles, then read
-   ``ID`` (0x607). It gives 0x7CC001 in bits 31:8 and NUM_GROUPS (10) in
+#. Keep ``RING_DIN`` at 0 for at least 66 ``RING_CLK`` cycles, then read
+   ``ID`` (0x607). It gives 0x7CC200 in bits 31:8 and NUM_GROUPS (10) in
    bits 7:0.
 #. Write the three tables and read them back (the interface document,
    section Tables). ``RST_N`` leaves them undefined, so load them after
@@ -103,7 +103,8 @@ value from -4 to +3. A port is ahead by its difference in crossings, so add
 each difference to that port's current delay, subtract the smallest result
 from all three, and write ``DELAY_A`` to ``DELAY_C``. From the next frame
 the three tags are equal. This needs the front ends to give one crossing
-the same tag, and it resolves offsets of up to three crossings. Set the
+the same tag, and it resolves a port that is up to two crossings ahead of
+port A or up to three behind it. Set the
 delays again after every ``RST_N`` and every soft reset of a port, because
 a port's first word can land one frame apart between resets.
 

@@ -23,12 +23,13 @@ OUT_CLK  40.08 MHz      24.9501        CLK divided by 3, 50% duty, driven by the
 
 In scan shift CLK runs at 25 MHz (40 ns). The port clocks run at exactly one
 third of the CLK frequency, but their phase against CLK is unknown and may
-drift slowly. A port's phase may move up to 2 CLK periods (16.6 ns) later than
-it was when the port started after its reset, and any amount earlier that the
-FIFO depth allows, without a crossing being lost. An earlier phase adds itself
-to the latency, since the pop schedule stays where the port started, so the
-latency limit allows at most 12.5 ns of it at the slow corner in release 3.0
-(see Latency and throughput).
+drift, at any rate, within the limits below. Each port-clock period must
+still keep to the clock jitter given in the integration document, section
+Clocks. A port's phase may move up to 2 CLK periods (16.6 ns) later, or less
+than 6 crossings (18 CLK periods, 149.7 ns) earlier, than it was when the
+port started after its reset, without a crossing being lost. An earlier
+phase adds itself to the latency, since the pop schedule stays where the
+port started (see Latency and throughput). RING_CLK may stop between frames.
 
 Pins
 ----
@@ -87,19 +88,20 @@ B as 1 and C as 2, so positions run from 0 to 8.
 Receive FIFO and pop schedule
 -----------------------------
 
-Each port writes its words into an 8-entry FIFO on its own clock, one word at
-every rising edge once its receiver is out of reset. The core reads each
+Each port writes its words into a 16-entry FIFO on its own clock, one word
+at every rising edge once its receiver is out of reset. The core reads each
 FIFO on a fixed schedule. After ``RST_N`` or the port's soft reset, the read
 side waits until it sees the first word. It pops at the first frame boundary
 that comes at least 3 CLK cycles after that, and then at every frame
-boundary. The margin of 3 cycles is what allows the drift given above.
+boundary. The margin of 3 cycles sets the later limit of the drift given
+above, and the overrun case below sets the earlier one.
 
 A pop finds one of three cases, judged from the synchronised write pointer:
 
 =========== =========================== ===========================================
 Case        Condition                   Result
 =========== =========================== ===========================================
-normal      1 to 8 words held           the oldest word is taken
+normal      1 to 8 words held           the oldest word held is taken
 underrun    no word held                an empty word with the slip flag; the
                                         underrun counter counts; the read pointer
                                         still moves on, unless it already leads
@@ -108,6 +110,10 @@ overrun     more than 8 words written   an empty word with the slip flag; the
             since the read pointer      overrun counter counts; the read pointer
                                         moves to the newest word seen
 =========== =========================== ===========================================
+
+The synchronised write pointer lags the port's own by up to one port-clock
+period, and the port may write again in the pop cycle. The 16 entries leave
+room for both, so a normal pop always delivers the oldest word held.
 
 Because the read pointer moves on at an underrun, a word that arrives late
 once is lost, and the next crossing of that port is taken in its right frame.
@@ -126,8 +132,8 @@ Alignment
 While ``run`` is 1 each port's popped word is written to its alignment
 buffer, and the word written ``DELAY_x`` frames earlier (0 to 255) is read
 back in the same frame. Delay 0 reads the word just written. Entries not
-yet written since ``run`` was set read as absent. A delay change takes effect
-at the next frame.
+yet written since ``run`` was set read as absent. A frame without a pop
+writes an absent word. A delay change takes effect at the next frame.
 
 A port's aligned word is *present* when it was written since ``run`` was
 set, came from a normal pop, and has good parity. A word that is absent, has
@@ -201,10 +207,14 @@ Bits  Field       Meaning
 6:0   location2   location of the second group
 ===== =========== =============================================================
 
-While ``run`` is 0, and in frames that carry no crossing, the word is the
-idle word ``0x001FC07F``: tag 0, no error, no groups. Words of crossings in
-flight when ``run`` changes may be sent or replaced by idle words; which of
-the two is free.
+While ``run`` is 0, and in frames whose three aligned words are absent, the
+word is the idle word ``0x001FC07F``: tag 0, no error, no groups. When a
+write to ``CONTROL`` changes ``run``, every word launched before the last bit
+of the write request reaches ``RING_DIN`` follows the old value, and every
+word launched after the start bit of its reply leaves ``RING_DOUT`` follows
+the new one. A word launched in between may carry its crossing or be idle,
+which of the two is free, but once a word has followed the new value every
+later word does too.
 
 ``OUT_DATA`` carries bits 31:16 after the rising edge of ``OUT_CLK`` and
 bits 15:0 after its falling edge. Each half is valid from 5.5 ns before the
@@ -265,8 +275,8 @@ request, hop not 0                 forwarded with hop decreased by one; the new
 request, hop 0, bad parity         reply with status 1 and data 2
 request, hop 0, refused            reply with status 1 and data 1
 request, hop 0, read               reply with status 0 and the data read
-request, hop 0, write              executed; reply with status 0 and the data
-                                   written
+request, hop 0, write              executed; reply with status 0 and the
+                                   request's data
 ================================== ==============================================
 
 A reply keeps the request's write flag, hop (0) and address, and carries a
@@ -275,9 +285,11 @@ cycles of the received frame's stop bit. Leave at least 24 idle bits
 between the frames that you send to one chip; a frame that completes while
 the chip is still sending is dropped.
 
-After ``RING_RST_N`` or ``RST_N`` is released, the receiver takes a start
-bit only after at least 64 idle bits in a row. While either reset is low the
-chip sends only 0 and neither executes nor forwards any frame.
+After ``RING_RST_N`` or ``RST_N`` is released, hold ``RING_DIN`` at 0 for 66
+rising edges of ``RING_CLK``. The receiver takes a start bit only after
+that. A 1 at any of the last 64 of those edges makes the receiver wait for
+64 zeros after it. While either reset is low the chip sends only 0 and
+neither executes nor forwards any frame.
 
 Address map
 -----------
@@ -306,7 +318,8 @@ Address Name             Reset Fields
 0x605   OUT_SHIFT        0     [2:0] right shift of the group sums before
                                encoding (rw)
 0x606   STATUS           n/a   [0] datapath running; [1] BIST_MODE as seen by
-                               the core; [2] BIST busy; [3] BIST done; [9:4] BIST
+                               the core; [2] BIST busy; [3] BIST done, cleared
+                               when a test starts; [9:4] BIST
                                fail of alignment A, B, C and table A, B, C; [12:10]
                                pop schedule started, ports A, B, C; [13] lost
                                crossing, reset 0, new in release 1.3 (ro)
@@ -324,15 +337,15 @@ Address Name             Reset Fields
 0x613   UNDERRUNS_A      0     [15:0] count; 0x614 and 0x615 for B and C
 0x616   OVERRUNS_A       0     [15:0] count; 0x617 and 0x618 for B and C
 0x619   TAG_MISMATCHES   0     [15:0] crossings whose present words' tags differ
-0x61A   GROUP_THRESHOLD  0     [22:0] lowest group sum that qualifies (rw);
-                               [31:23] read 0, writes ignored. The register is
-                               new in release 1.1.
+0x61A   GROUP_THRESHOLD  0     [22:0] lowest group sum that qualifies (rw). The
+                               register is new in release 1.1.
 ======= ================ ===== ===================================================
 
-Other register addresses read 0 and ignore writes. A write to a read-only
-register is ignored and replied to with status 0. Counters stop at 0xFFFF,
-and any write clears one. Where a counter is cleared and counts in the same
-cycle, the clear wins and that event is not counted.
+Bits not listed read 0 and ignore writes. Other register addresses read 0
+and ignore writes, which are replied to with status 0. A write to a
+read-only register is ignored and replied to with status 0. Counters stop
+at 0xFFFF, and any write clears one. Where a counter is cleared and counts
+in the same cycle, the clear wins and that event is not counted.
 
 A write to ``CONTROL`` is refused as a whole when it sets ``bist_start``
 while ``run`` is 1, while ``BIST_MODE`` is 0 or while the BIST is busy, and
@@ -359,15 +372,16 @@ A write to ``GROUP_THRESHOLD`` may come at any time, also while ``run`` is
 old or the new, never a mix of the two results. Every word whose launching
 ``OUT_CLK`` rising edge comes before the last bit of the write request
 reaches ``RING_DIN`` uses the old value, and every word launched after the
-start bit of the write's reply leaves ``RING_DOUT`` uses the new one. The
-register is reset by ``RST_N`` only, so ``RING_RST_N`` and the port soft
-resets leave it as it is.
-For the words in between, which one applies is free, but once a word has
-used the new value every later word does too.
+start bit of the write's reply leaves ``RING_DOUT`` uses the new one. For the
+words in between, which one applies is free, but once a word has used the
+new value every later word does too. The register is reset by ``RST_N``
+only, so ``RING_RST_N`` and the port soft resets leave it as it is. The same
+holds for ``OUT_SHIFT`` and the three delays.
 
 Setting ``run`` starts the datapath at a frame boundary and restarts the
-alignment buffers empty. Clearing it stops the datapath at a frame boundary;
-table access is then possible after a few cycles, which the reply waits for.
+alignment buffers empty. A write of ``run`` = 1 while it is 1 changes
+nothing. Clearing it stops the datapath at a frame boundary; table access is
+then possible after a few cycles, which the reply waits for.
 
 Memory BIST
 -----------
@@ -377,7 +391,8 @@ March C- test on all six SRAMs at once at the CLK rate: up (w0); up (r0, w1);
 up (r1, w0); down (r0, w1); down (r1, w0); up (r0), with all-zero and
 all-one words. The 512-word tables take about 5,150 cycles (43 us). When it
 ends, ``STATUS`` shows done and each memory's fail flag, and each
-``BIST_ADDR`` register gives the first address that failed, in test order.
+``BIST_ADDR`` register gives the first address that failed, in test order,
+and 0 where it did not fail.
 The SRAMs then hold zeros, so load the tables again. ``BIST_MODE`` is read
 only when the test starts.
 
@@ -396,9 +411,11 @@ PORT_RESET bit  75 ns (3 port-clock periods)  that port's receiver on both sides
 =============== ============================= ============================================
 
 Each reset asserts asynchronously and is released through a synchroniser in
-each clock domain that it resets. The minimum covers two edges of the slowest
-clock that the reset clears, so that each synchroniser releases only after a
-full clear. Clocks need not run during a reset.
+each clock domain that it resets. The CLK half of the ring bridge is the one
+exception: ``RING_RST_N`` reaches it at the second or third CLK edge after
+the pin falls, while ``RST_N`` clears it at once. The minimum covers two
+edges of the slowest clock that the reset clears, so that each synchroniser
+releases only after a full clear. Clocks need not run during a reset.
 
 While ``RST_N`` is low, ``OUT_CLK`` is low, ``OUT_DATA`` is 0 and
 ``RING_DOUT`` is 0. After its release the output sends idle words, every
@@ -409,13 +426,15 @@ when a reset ends is not taken.
 ``RING_RST_N`` alone stops the ring at once. A frame being received or
 sent is lost, a request being executed either completes or is not executed,
 and no reply is sent for it. Registers, tables and the datapath are not
-touched.
+otherwise touched.
 
 A port's soft reset holds that port's receiver in reset while its bit is 1.
-The port's aligned words are then absent: its cells are empty, without an
-error, and its counters stop. When the bit is cleared the port waits for its
-first word and starts its pop schedule again, so set its delay afresh from
-the aligned tags.
+Its pops stop from the next frame, and ``DELAY_x`` frames after that its
+aligned words become absent: its cells are empty, without an error. Its
+counters stop and keep what they counted, the last pop before the bit was
+set included. When the bit is cleared the port waits for its first word and
+starts its pop schedule again, so set its delay afresh from the aligned
+tags.
 
 Test mode
 ---------

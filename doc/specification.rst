@@ -21,7 +21,7 @@ Units
 ============================ ======================== ================================================
 Unit                         Module                   Function
 ============================ ======================== ================================================
-Port receiver (x3)           ``port_rx``,             DDR capture on both port-clock edges, 8-entry
+Port receiver (x3)           ``port_rx``,             DDR capture on both port-clock edges, 16-entry
                              ``async_fifo``           asynchronous FIFO into ``CLK``, parity check,
                                                       fixed pop schedule
 Alignment buffer (x3)        ``align_buffer``,        one write and one read per frame, read
@@ -105,11 +105,23 @@ Resets
 ``RST_N`` is released through a reset synchroniser in each domain that it
 clears: ``CLK``, the three port clocks and ``RING_CLK``. A port's soft
 reset joins ``RST_N`` ahead of that port's two synchronisers, one on each
-side of its FIFO. The ring bridge has a ``CLK`` half and a ``RING_CLK``
-half, and both are reset by ``RST_N`` and ``RING_RST_N`` together, each
-through its own synchroniser, so neither half can hold a request that the
-other has forgotten. Configuration and status registers are reset by
-``RST_N`` only. The minimum reset lengths are in the interface document.
+side of its FIFO. The receiver's parity, underrun and overrun events are
+registered under the core reset alone, because a soft reset can start at
+the edge that registers the last pop's event, one cycle before the
+register bank counts it.
+
+The ring bridge has a ``CLK`` half and a ``RING_CLK`` half, and both are
+reset by ``RST_N`` and ``RING_RST_N`` together, so neither half can hold a
+request that the other has forgotten. ``RST_N`` and ``RING_RST_N`` clear
+the ring half at once. ``RST_N`` clears the core half at once too, but
+``RING_RST_N`` reaches it through its synchroniser at the second or third
+``CLK`` edge, so that the table and register strobes decoded from the
+bridge's state change only at ``CLK`` edges. The ring half's held request
+fields clear at once, so a request that the core half captures as they
+clear must not act before that reset arrives. The core half therefore
+waits two cycles in decode after each capture. Configuration and status
+registers are reset by ``RST_N`` only. The minimum reset lengths are in
+the interface document.
 
 Pipeline and latency
 --------------------

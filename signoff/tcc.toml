@@ -178,7 +178,7 @@ scheme = "qualified"
 from = ["u_core.u_datapath.u_port_a.u_fifo.storage",
         "u_core.u_datapath.u_port_b.u_fifo.storage",
         "u_core.u_datapath.u_port_c.u_fifo.storage"]
-reason = "FIFO words, read only at entries that the synchronised write pointer shows written"
+reason = "FIFO words, read only at entries that the synchronised write pointer shows written; a normal pop sees at most 8 of the 16 entries written, so the entry read is rewritten no sooner than six port-clock periods later"
 
 [[crossing]]
 scheme = "qualified"
@@ -194,7 +194,7 @@ reason = "reply held by the core half, taken by the ring half on the synchronise
 scheme = "reset"
 from = ["RST_N", "RING_RST_N", "u_core.u_reg_bank.port_reset"]
 modes = ["func", "bist"]
-reason = "chip, ring and soft port resets, each released through a reset synchroniser in every domain that it clears"
+reason = "chip, ring and soft port resets, each released through a reset synchroniser in every domain that it clears; RING_RST_N also asserts the core half of the bridge through its synchroniser, at CLK edges"
 
 [[crossing]]
 scheme = "synchroniser"
