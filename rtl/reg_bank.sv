@@ -6,6 +6,7 @@ module reg_bank
   input  logic        clk,
   input  logic        rst_n,
   input  logic        bridge_rst_n,
+  input  logic        ready_rst_n,
   input  logic [1:0]  phase,
   input  logic        scan_en,
   // ring bridge
@@ -147,11 +148,13 @@ module reg_bank
   assign request_pending = request_sync != acknowledge_toggle;
 
   // this half out of reset, for the ring half
-  always_ff @(posedge clk or negedge bridge_rst_n) begin
-    if (!bridge_rst_n) begin
+  // The flag falls as soon as a reset is caught, before it reaches this half
+  // at a CLK edge, so that with CLK stopped the ring half takes no frame.
+  always_ff @(posedge clk or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
       bridge_ready <= 1'b0;
     end else begin
-      bridge_ready <= 1'b1;
+      bridge_ready <= bridge_rst_n;
     end
   end
 

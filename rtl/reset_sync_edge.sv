@@ -6,6 +6,7 @@ module reset_sync_edge (
   input  logic capture_arst_n,
   input  logic test_mode,
   input  logic test_rst_n,
+  output logic caught_rst_n,
   output logic rst_n
 );
 
@@ -36,13 +37,20 @@ module reset_sync_edge (
     end
   end
 
-  // A kit mux keeps the bypass one cell, so that in use the raw reset reaches
+  // A kit mux keeps each bypass one cell, so that in use the raw reset reaches
   // nothing but this synchroniser.
   sg13g2_mux2_2 u_bypass (
     .A0(retime2),
     .A1(test_rst_n),
     .S (test_mode),
     .X (rst_n)
+  );
+
+  sg13g2_mux2_2 u_caught_bypass (
+    .A0(capture2),
+    .A1(test_rst_n),
+    .S (test_mode),
+    .X (caught_rst_n)
   );
 
 endmodule

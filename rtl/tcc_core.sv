@@ -32,6 +32,7 @@ module tcc_core (
   logic        core_rst_n;
   logic        bridge_arst_n;
   logic        bridge_rst_n;
+  logic        bridge_caught_rst_n;
   logic        ring_side_rst_n;
   logic [2:0]  port_arst_n;
   logic        a_wr_rst_n;
@@ -133,6 +134,7 @@ module tcc_core (
     .capture_arst_n(bridge_arst_n),
     .test_mode     (test_mode),
     .test_rst_n    (rst_n),
+    .caught_rst_n  (bridge_caught_rst_n),
     .rst_n         (bridge_rst_n)
   );
 
@@ -275,6 +277,7 @@ module tcc_core (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .bridge_rst_n      (bridge_rst_n),
+    .ready_rst_n       (bridge_caught_rst_n),
     .phase             (phase),
     .scan_en           (scan_en),
     .request_toggle    (request_toggle),
