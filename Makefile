@@ -514,6 +514,51 @@ sram-skew-cases: $(SKEW_DEF) $(FLOW_LEFS)
 	@SKEW_LEFS="$$(cat $(FLOW_LEFS))" SKEW_LIBS="$(TIMING_LIBS)" SKEW_THREADS=$(FLOW_THREADS) \
 	  tests/cases/sram_skew/run_cases.sh $(SKEW_DEF) $(SKEW_PARASITICS)/slow_1p08V_125C.spef $(SKEW_WORK)/cases
 
+# Clocked reset assertion: the bridge's core half reset and the soft resets,
+# timed through the registers' clear arcs, which neither the flow nor the
+# sign-off timing follows, at the margin for setup and 0 for hold; and a case
+# with the clear arcs left out, which must find no path
+RESET_DEF ?= $(FLOW_WORK)/6_final.def
+RESET_PARASITICS ?= $(SIGNOFF_FULL)/parasitics
+RESET_WORK ?= build/reset_assert
+RESET_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+RESET_MODES = func bist
+RESET_RUN = RESET_LEFS="$$(cat $(FLOW_LEFS))" RESET_DEF=$(RESET_DEF) \
+  openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/reset_assert_timing.tcl
+
+.PHONY: reset-assert reset-assert-case
+
+reset-assert: $(RESET_DEF) $(FLOW_LEFS)
+	@mkdir -p $(RESET_WORK); failed=0; \
+	for corner in $(RESET_CORNERS); do \
+	  spef=$(RESET_PARASITICS)/$$corner.spef; \
+	  case $$corner in slow*) libs="$(TIMING_LIBS)";; *) libs="$(TIMING_FAST_LIBS)";; esac; \
+	  if [ ! $$spef -nt $(RESET_DEF) ]; then \
+	    echo "reset assert: FAIL $$spef is missing or older than $(RESET_DEF)"; failed=1; continue; \
+	  fi; \
+	  for mode in $(RESET_MODES); do \
+	    log=$(RESET_WORK)/$${mode}_$$corner.log; \
+	    RESET_SPEF=$$spef RESET_LIBS="$$libs" RESET_SDC=constraints/tcc_$$mode.sdc RESET_CORNER=$$corner $(RESET_RUN) \
+	      > $$log 2>&1; status=$$?; \
+	    grep '^reset assert: ' $$log; \
+	    if [ $$status -ne 0 ] || ! tail -n 1 $$log | grep -q '^reset assert: PASS'; then \
+	      echo "reset assert: FAIL $$mode $$corner exited $$status, see $$log"; tail -n 5 $$log; failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	if [ $$failed = 0 ]; then echo "RESET ASSERT PASS"; else echo "RESET ASSERT FAIL"; fi; \
+	exit $$failed
+
+reset-assert-case: $(RESET_DEF) $(FLOW_LEFS)
+	@mkdir -p $(RESET_WORK); log=$(RESET_WORK)/case_no_clear_arcs.log; \
+	RESET_CLEAR_ARCS=0 RESET_SPEF=$(RESET_PARASITICS)/slow_1p08V_125C.spef RESET_LIBS="$(TIMING_LIBS)" \
+	  RESET_SDC=constraints/tcc_func.sdc RESET_CORNER=slow_1p08V_125C $(RESET_RUN) > $$log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^reset assert: FAIL bridge setup: no path' $$log; then \
+	  grep -m 1 '^reset assert: FAIL' $$log; echo "reset assert case: PASS, the run without clear arcs failed"; \
+	else \
+	  echo "reset assert case: FAIL, the run without clear arcs exited $$status, see $$log"; tail -n 5 $$log; exit 1; \
+	fi
+
 # Masks of a metal-only change against the release it starts from, layer by
 # layer, with the change's estimate of the area on each layer; and the
 # comparison on planted copies of this release's GDS
@@ -561,4 +606,4 @@ signoff: gds $(FLOW_WORK)/6_final.def
 
 signoff-own: check-tm2 check-signal-layers check-signal-layers-case check-scan check-scan-gate-case xprop-final xprop-cases check-grid \
   check-grid-cases check-pinout-final timing-doc-cases equiv-final check-clock-gates check-clock-gates-case \
-  check-spares check-spares-cases latency-ns sram-skew sram-skew-cases
+  check-spares check-spares-cases latency-ns sram-skew sram-skew-cases reset-assert reset-assert-case
