@@ -468,3 +468,79 @@ and scan shift at 40 ns.
        where placement puts them.
      - ``make sram-skew`` (both pins' arrival at every corner, fails on a
        difference) and its failing case; sign-off's ``bist`` timing
+
+Mends of release 3.1
+--------------------
+
+The change of release 3.1 (a 16-entry port FIFO, the receivers' event
+flops on the core reset, and the bridge's core half taking ``RING_RST_N``
+at ``CLK`` edges with a two-cycle decode wait) was reviewed after its first
+RTL commit, by a reviewer who had no part in it and had the requirements,
+the plan, the interface and that RTL. It worked each reset and each
+synchroniser through cycle by cycle, either way of resolving, and ran
+short simulations of its cases. Findings 38 to 41 are that review's. It
+also found these to hold while ``CLK`` runs: a request captured as the ring
+half's fields clear never acts before the core half's reset (the 8 ns
+bound on the reset pins keeps both within a ``CLK`` cycle of each other),
+release of either reset with both toggles at 0, at most 10 words seen by
+any pop and the signed 6-bit comparisons, no spurious event during or at
+the end of a soft reset, and the decode wait's 16.6 ns, well inside the
+reply limit of 16 ``RING_CLK`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 38
+     - With ``CLK`` stopped through a ``RING_RST_N`` pulse, a core half that
+       takes the pin only as data at ``CLK`` edges is never reset. When
+       ``CLK`` starts again it sees its acknowledge differ from the cleared
+       request toggle and takes the ring half's fields as a request: a frame
+       with hop 1 being forwarded, a write of ``PORT_RESET`` = 7 for the
+       next chip, set this chip's three soft resets.
+     - high
+     - Two capture flops clear at once on either reset pin, even with no
+       clock, and two retiming flops cleared by ``RST_N`` alone pass the
+       reset to the core half at the second or third ``CLK`` edge
+       (``reset_sync_edge``).
+     - ``make reset-fifo``, run ``ring_reset_stopped``
+   * - 39
+     - With ``CLK`` stopped through a ``RING_RST_N`` pulse, the core half's
+       ready flag stays 1, so the ring half takes the next request for this
+       chip, answers it at once with the previous reply from the stale
+       acknowledge, and the write is never executed.
+     - medium
+     - The ready flag is cleared by the capture flops at once and set again
+       one cycle after the core half's own reset ends. It reaches only the
+       ring half's synchroniser.
+     - ``make reset-fifo``, run ``ring_reset_stopped``
+   * - 40
+     - No run of the locked bench fails with any one of the three mends
+       taken back: the drift run stops checking while a port passes through
+       8 words held, and no run cuts a soft reset or a ring reset into the
+       cycle at stake.
+     - medium
+     - A bench of its own drifts a port to the overrun with every word
+       checked, steers a soft reset into each frame phase of a pop's event,
+       and cuts ``RING_RST_N`` into every decode and access state with a
+       monitor of the strobes between edges. Each of its runs fails on
+       release 3.0's RTL.
+     - ``make reset-fifo`` in CI, runs ``fifo_depth``,
+       ``soft_reset_count`` and ``ring_reset_cut``
+   * - 41
+     - A reset that asserts at a ``CLK`` edge reaches the table SRAM
+       enables, the gate enables and the register inputs only through the
+       registers' clear-to-output arcs, which the timer leaves out by
+       default. Only the release (recovery) was timed, so the claim that
+       these strobes settle within the cycle rested on nothing.
+     - low
+     - A script times the paths from the bridge's reset and the soft resets
+       through the registers that they clear, with the clear arcs on, at
+       the margin for setup and 0 for hold.
+     - ``make reset-assert`` and ``make reset-assert-case`` in ``make
+       signoff``
