@@ -30,7 +30,7 @@ puts "$name: [file tail $::env(RESET_DEF)], corner $corner, extracted [file tail
 # Each group: the register that launches the reset, and registers whose Q it
 # clears, so that every path through them has passed a clear arc
 set groups {
-  {bridge "u_core.u_reset_bridge.retime2*" {u_core.u_reg_bank.bridge_state* u_core.u_reg_bank.decode_wait*}}
+  {bridge "u_core.u_reset_bridge.u_retime.stage2*" {u_core.u_reg_bank.bridge_state* u_core.u_reg_bank.decode_wait*}}
   {port_a "u_core.u_reg_bank.port_reset*" {u_core.u_datapath.u_port_a.margin_count* u_core.u_datapath.u_port_a.u_fifo.read_binary*}}
   {port_b "u_core.u_reg_bank.port_reset*" {u_core.u_datapath.u_port_b.margin_count* u_core.u_datapath.u_port_b.u_fifo.read_binary*}}
   {port_c "u_core.u_reg_bank.port_reset*" {u_core.u_datapath.u_port_c.margin_count* u_core.u_datapath.u_port_c.u_fifo.read_binary*}}
