@@ -43,7 +43,8 @@ Ring                         ``ring_link``,           frame link on ``RING_CLK``
 Clocking and test            ``clock_div3``,          ``OUT_CLK`` divider, clock muxes for test
                              ``clock_mux``,           mode, synchronisers
                              ``sync_2ff``,
-                             ``reset_sync``
+                             ``reset_sync``,
+                             ``reset_sync_edge``
 ============================ ======================== ================================================
 
 The datapath uses each SRAM's functional port. Table loads and read-back
@@ -113,12 +114,16 @@ register bank counts it.
 The ring bridge has a ``CLK`` half and a ``RING_CLK`` half, and both are
 reset by ``RST_N`` and ``RING_RST_N`` together, so neither half can hold a
 request that the other has forgotten. ``RST_N`` and ``RING_RST_N`` clear
-the ring half at once. ``RST_N`` clears the core half at once too, but
-``RING_RST_N`` reaches it through its synchroniser at the second or third
-``CLK`` edge, so that the table and register strobes decoded from the
-bridge's state change only at ``CLK`` edges. The ring half's held request
-fields clear at once, so a request that the core half captures as they
-clear must not act before that reset arrives. The core half therefore
+the ring half at once. ``RST_N`` clears the core half at once too.
+``RING_RST_N`` is caught at once by two flops that clear with no clock
+running, and reaches the core half through a two-flop synchroniser at the
+second or third ``CLK`` edge. The table and register strobes decoded from
+the bridge's state therefore change only at ``CLK`` edges, and a ring reset
+made while ``CLK`` is stopped still resets the core half once ``CLK``
+starts. The core half's ready flag, which the ring half reads before it
+takes a frame, falls as soon as the reset is caught. The ring half's held
+request fields clear at once, so a request that the core half captures as
+they clear must not act before that reset arrives. The core half therefore
 waits two cycles in decode after each capture. Configuration and status
 registers are reset by ``RST_N`` only. The minimum reset lengths are in
 the interface document.
