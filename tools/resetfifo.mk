@@ -9,7 +9,7 @@ RESET_FIFO_SEED ?= 1
 RESET_FIFO_PERIOD_NS = 8.3167
 RESET_FIFO_THREADS = 4
 RESET_FIFO_ARGS ?=
-RESET_FIFO_RUNS = fifo_depth soft_reset_count ring_reset_cut
+RESET_FIFO_RUNS = fifo_depth soft_reset_count ring_reset_cut ring_reset_stopped
 
 # Give RESET_FIFO_CPUS (a taskset list such as 6,7) to hold the simulator's threads to those cores
 RESET_FIFO_CPUS ?=
@@ -64,13 +64,14 @@ endef
 
 .PHONY: reset-fifo
 
-# All three runs, each reported, and the target fails if any of them failed
+# All four runs, each reported, and the target fails if any of them failed
 reset-fifo:
 	$(call reset_fifo_run,fifo_depth)
 	$(call reset_fifo_run,soft_reset_count)
 	$(call reset_fifo_run,ring_reset_cut)
+	$(call reset_fifo_run,ring_reset_stopped)
 	@failed=""; for run in $(RESET_FIFO_RUNS); do \
 	  grep -qx PASS $(RESET_FIFO_DIR)/$$run.verdict 2>/dev/null || failed="$$failed $$run"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "reset fifo: FAIL on RTL $(RESET_FIFO_RTL):$$failed"; exit 1; fi; \
-	echo "reset fifo: PASS on RTL $(RESET_FIFO_RTL), all three runs"
+	echo "reset fifo: PASS on RTL $(RESET_FIFO_RTL), all four runs"
