@@ -289,7 +289,10 @@ After ``RING_RST_N`` or ``RST_N`` is released, hold ``RING_DIN`` at 0 for 66
 rising edges of ``RING_CLK``. The receiver takes a start bit only after
 that. A 1 at any of the last 64 of those edges makes the receiver wait for
 64 zeros after it. While either reset is low the chip sends only 0 and
-neither executes nor forwards any frame.
+neither executes nor forwards any frame. The chip also drops every frame
+that completes while ``CLK`` is stopped after a reset, and those that
+complete before the second ``RING_CLK`` rising edge after the fifth ``CLK``
+edge once it runs again.
 
 Address map
 -----------

@@ -113,6 +113,11 @@ module tcc_reset_fifo_tb;
 
   wire [18:0] bank_strobes = {register_write, control_load, setting_load, counter_clear, bist_start};
 
+  // Acknowledge toggle of the core half, and the ring half's transmit register, which holds the
+  // request fields that the core half takes
+  wire acknowledge_toggle = dut.u_core.u_reg_bank.acknowledge_toggle;
+  wire [52:0] transmit_shift = dut.u_core.u_ring_link.transmit_shift;
+
   // BIST-port pins of the table SRAMs: EN, MEN, WEN, REN, ADDR, DIN, BM
   wire [76:0] table_pins [3];
 
@@ -148,12 +153,16 @@ module tcc_reset_fifo_tb;
   real ring_start;
   int cut_rounds;
 
+  // CLK is held low while this is set, and rises again at the next rising edge of its grid
+  bit clock_held;
+
   localparam real RING_PERIOD = 100.0;
 
   // Clocks on absolute times, so that rounding never accumulates
   initial begin
     CLK = 1'b0;
     RING_CLK = 1'b0;
+    clock_held = 1'b0;
     test_name = "reset_fifo";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
@@ -167,7 +176,7 @@ module tcc_reset_fifo_tb;
       begin
         #(clock_start);
         for (longint edge_index = 0; ; edge_index++) begin
-          CLK = ~CLK;
+          CLK = !clock_held && edge_index % 2 == 0;
           #(clock_start + (edge_index + 1) * clock_period / 2.0 - $realtime);
         end
       end
@@ -1506,24 +1515,9 @@ module tcc_reset_fifo_tb;
       offset_high[kind] = offset;
   endtask
 
-  task automatic test_ring_reset_cut();
-    real phases [3];
-    int kinds [$];
-    string kind_list;
+  // Write a pool of table words beyond the codes' addresses, and every register under test
+  task automatic write_pool();
     int pending_count;
-    int cuts;
-    bit executed;
-    if (!$value$plusargs("cuts=%d", cut_rounds))
-      cut_rounds = 20;
-    power_up();
-    scoreboard.stop_checking();
-    load_tables(2);
-    for (int port = 0; port < 3; port++)
-      phases[port] = random_phase();
-    start_ports(phases);
-    repeat (70) @(posedge RING_CLK);
-
-    // Write a pool of table words beyond the codes' addresses, and every register under test
     pool_base = 384 + $urandom_range(0, 128 - POOL_WORDS);
     pending_count = 0;
     for (int port = 0; port < 3; port++)
@@ -1540,6 +1534,39 @@ module tcc_reset_fifo_tb;
       register_value[index] = (index == 0) ? 32'h0 : $urandom & register_mask[index];
       reg_write(register_address[index], register_value[index]);
     end
+  endtask
+
+  // Read back every pool word at the end
+  task automatic pool_expect();
+    for (int port = 0; port < 3; port++)
+      for (int first = 0; first < POOL_WORDS; first += 8) begin
+        for (int index = 0; index < 8; index++)
+          requests[index] = ring_request(1'b0, 4'd0, 11'(512 * port + pool_base + first + index), 32'h0);
+        ring_exchange(8);
+        for (int index = 0; index < 8; index++)
+          if (replies[index][49] || replies[index][33:2] != pool_value[port][first + index])
+            fail($sformatf("table %s word 0x%03h reads %s at the end, where 0x%08h was expected", port_name(port),
+                           pool_base + first + index, ring_string(replies[index]), pool_value[port][first + index]));
+      end
+  endtask
+
+  task automatic test_ring_reset_cut();
+    real phases [3];
+    int kinds [$];
+    string kind_list;
+    int cuts;
+    bit executed;
+    if (!$value$plusargs("cuts=%d", cut_rounds))
+      cut_rounds = 20;
+    power_up();
+    scoreboard.stop_checking();
+    load_tables(2);
+    for (int port = 0; port < 3; port++)
+      phases[port] = random_phase();
+    start_ports(phases);
+    repeat (70) @(posedge RING_CLK);
+
+    write_pool();
     if (decode_length <= 0.0 || access_length <= 0.0)
       fail("the bridge's decode and access states were not seen");
     note($sformatf("pool of table words at 0x%03h, bridge decode %0.0f cycles, access %0.0f cycle", pool_base,
@@ -1576,16 +1603,7 @@ module tcc_reset_fifo_tb;
       register_value[0] = 32'h0;
     end
     registers_expect(-1, 32'h0, 32'h0, executed);
-    for (int port = 0; port < 3; port++)
-      for (int first = 0; first < POOL_WORDS; first += 8) begin
-        for (int index = 0; index < 8; index++)
-          requests[index] = ring_request(1'b0, 4'd0, 11'(512 * port + pool_base + first + index), 32'h0);
-        ring_exchange(8);
-        for (int index = 0; index < 8; index++)
-          if (replies[index][49] || replies[index][33:2] != pool_value[port][first + index])
-            fail($sformatf("table %s word 0x%03h reads %s at the end, where 0x%08h was expected", port_name(port),
-                           pool_base + first + index, ring_string(replies[index]), pool_value[port][first + index]));
-      end
+    pool_expect();
     foreach (kinds[index])
       note($sformatf("%s: %0d cuts executed, %0d dropped, cut %0.3f to %0.3f ns into the state",
                      kind_label(kinds[index]), executed_count[kinds[index]], lost_count[kinds[index]],
@@ -1593,6 +1611,537 @@ module tcc_reset_fifo_tb;
     check_failures();
     $display("RESET FIFO PASS ring_reset_cut: %0d cuts by RING_RST_N, %0d of them under 0.6 ns before the edge that ends the state, every strobe on a CLK edge",
              cuts, cuts_near_end);
+  endtask
+
+  // ring_reset_stopped
+
+  // Ways to restart CLK after the RING_RST_N pulse
+  localparam int RESTART_EARLY = 0;
+  localparam int RESTART_TRAFFIC = 1;
+  localparam int RESTART_AIMED = 2;
+
+  localparam int LOCATIONS = REGISTERS + 3 * POOL_WORDS;
+  localparam int TRAFFIC_LIMIT = 8;
+
+  // A frame that completes from the RING_RST_N fall until this long after the first CLK edge of
+  // the restart may be dropped, since the CLK half takes the reset only at those edges
+  localparam real LOSS_WINDOW = 500.0;
+
+  // Requests the core half took, counted at each move of the bridge from idle to decode
+  int captures;
+
+  initial begin
+    captures = 0;
+    forever begin
+      logic [2:0] previous;
+      previous = bridge_state;
+      @(bridge_state);
+      if (previous == BRIDGE_IDLE && bridge_state == BRIDGE_DECODE)
+        captures++;
+    end
+  end
+
+  // Tracked words: the seven registers, then the pool words of tables A, B and C
+  function automatic logic [10:0] location_address(int location);
+    int word;
+    if (location < REGISTERS)
+      return register_address[location];
+    word = location - REGISTERS;
+    return 11'(512 * (word / POOL_WORDS) + pool_base + word % POOL_WORDS);
+  endfunction
+
+  function automatic logic [31:0] location_mask(int location);
+    return (location < REGISTERS) ? register_mask[location] : 32'hFFFFFFFF;
+  endfunction
+
+  function automatic logic [31:0] location_value(int location);
+    int word;
+    if (location < REGISTERS)
+      return register_value[location];
+    word = location - REGISTERS;
+    return pool_value[word / POOL_WORDS][word % POOL_WORDS];
+  endfunction
+
+  function automatic void location_set(int location, logic [31:0] value);
+    int word;
+    if (location < REGISTERS) begin
+      register_value[location] = value & register_mask[location];
+    end else begin
+      word = location - REGISTERS;
+      pool_value[word / POOL_WORDS][word % POOL_WORDS] = value;
+    end
+  endfunction
+
+  function automatic string location_name(int location);
+    int word;
+    if (location < REGISTERS)
+      return register_name[location];
+    word = location - REGISTERS;
+    return $sformatf("table %s word 0x%03h", port_name(word / POOL_WORDS), pool_base + word % POOL_WORDS);
+  endfunction
+
+  // Traffic of one trial, in the order sent
+  ring_frame_t traffic_frames [TRAFFIC_LIMIT];
+  int traffic_location [TRAFFIC_LIMIT];
+  logic [31:0] traffic_reply_data [TRAFFIC_LIMIT];
+  int traffic_sample_cycle [TRAFFIC_LIMIT];
+  real traffic_stop_time [TRAFFIC_LIMIT];
+  int traffic_count;
+  int aimed_index;
+
+  // Restart plan and events of one trial
+  int restart_mode;
+  bit restart_in_pulse;
+  real restart_delay;
+  real pulse_time;
+  real traffic_time;
+  bit ring_pulsed;
+  bit ring_released;
+  bit traffic_started;
+  bit clock_restarted;
+  real restart_time;
+  int restart_ring_cycle;
+  bit aimed_held;
+  string restart_text;
+
+  function automatic string restart_name(int mode);
+    case (mode)
+      RESTART_EARLY: return "early";
+      RESTART_TRAFFIC: return "traffic";
+      default: return "aimed";
+    endcase
+  endfunction
+
+  // Forwarded frames to tracked words with new values, and for some trials requests for this chip
+  // at other tracked words. In an aimed trial the requests come after the aimed frame, so that
+  // nothing holds the traffic before it.
+  task automatic plan_traffic(int mode, bit with_requests);
+    bit used [LOCATIONS];
+    int kind [TRAFFIC_LIMIT];
+    int forwarded;
+    int requested;
+    int fixed;
+    forwarded = $urandom_range(3, 5);
+    requested = with_requests ? $urandom_range(1, 2) : 0;
+    traffic_count = forwarded + requested;
+    aimed_index = (mode == RESTART_AIMED) ? $urandom_range(0, forwarded - 1) : -1;
+    fixed = aimed_index + 1;
+    for (int index = 0; index < traffic_count; index++)
+      kind[index] = (index < forwarded) ? 0 : 1;
+
+    // Shuffle the kinds after the fixed head
+    for (int index = traffic_count - 1; index > fixed; index--) begin
+      int other;
+      int swap;
+      other = $urandom_range(fixed, index);
+      swap = kind[index];
+      kind[index] = kind[other];
+      kind[other] = swap;
+    end
+    for (int location = 0; location < LOCATIONS; location++)
+      used[location] = 0;
+    for (int index = 0; index < traffic_count; index++) begin
+      int location;
+      logic [31:0] value;
+      location = $urandom_range(0, LOCATIONS - 1);
+      while (used[location] || (kind[index] == 1 && location == 0))
+        location = $urandom_range(0, LOCATIONS - 1);
+      used[location] = 1;
+      traffic_location[index] = location;
+      value = new_value(location_value(location), location_mask(location));
+      if (kind[index] == 0) begin
+        traffic_frames[index] = ring_request(1'b1, 4'($urandom_range(1, 15)), location_address(location), value);
+        traffic_reply_data[index] = 32'h0;
+      end else if ($urandom_range(0, 9) < 7) begin
+        traffic_frames[index] = ring_request(1'b1, 4'd0, location_address(location), value);
+        traffic_reply_data[index] = value;
+      end else begin
+        traffic_frames[index] = ring_request(1'b0, 4'd0, location_address(location), 32'h0);
+        traffic_reply_data[index] = location_value(location);
+      end
+    end
+  endtask
+
+  function automatic int replies_queued();
+    int count;
+    count = 0;
+    foreach (u_ring_pin.frames[index])
+      if (u_ring_pin.frames[index].frame[51])
+        count++;
+    return count;
+  endfunction
+
+  // Wait for the reply to a request for this chip, or until CLK has run long enough since both the
+  // stop bit and the restart that no reply will come
+  task automatic wait_stopped_reply(int index, int replies_before);
+    int guard;
+    guard = 0;
+    while (replies_queued() == replies_before) begin
+      if (clock_restarted && !u_ring_pin.in_frame && u_ring_driver.cycle > traffic_sample_cycle[index] + 40
+          && u_ring_driver.cycle > restart_ring_cycle + 40)
+        break;
+      @(posedge RING_CLK);
+      guard++;
+      if (guard > 5000)
+        fail($sformatf("no end to the wait for a reply to %s", ring_string(traffic_frames[index])));
+    end
+  endtask
+
+  // Send the traffic 24 idle bits apart, each request for this chip only after its reply
+  task automatic send_stopped_traffic();
+    for (int index = 0; index < traffic_count; index++) begin
+      int sample_cycle;
+      int replies_before;
+      replies_before = replies_queued();
+      u_ring_driver.send(traffic_frames[index], FRAME_BITS, 24, sample_cycle);
+      traffic_sample_cycle[index] = sample_cycle;
+      traffic_stop_time[index] = ring_start + (sample_cycle - 1) * RING_PERIOD;
+      if (traffic_frames[index][48:45] == 4'd0)
+        wait_stopped_reply(index, replies_before);
+    end
+  endtask
+
+  // Release CLK at the planned moment. An aimed restart comes within 66 ns after the ring edge
+  // that follows the aimed frame's stop bit, while a chip that forwards the frame holds it whole
+  // in its transmit register, so that its third CLK edge still falls inside that ring cycle.
+  task automatic restart_clock();
+    case (restart_mode)
+      RESTART_EARLY: begin
+        if (restart_in_pulse)
+          wait (ring_pulsed);
+        else
+          wait (ring_released);
+        #(restart_delay);
+      end
+      RESTART_TRAFFIC: begin
+        wait (traffic_started);
+        #(restart_delay);
+      end
+      default: begin
+        int guard;
+        real taken_edge;
+        wait (traffic_started);
+        guard = 0;
+        while (traffic_sample_cycle[aimed_index] < 0) begin
+          @(posedge RING_CLK);
+          guard++;
+          if (guard > 3000)
+            fail("the aimed frame was never sent");
+        end
+        taken_edge = ring_start + traffic_sample_cycle[aimed_index] * RING_PERIOD;
+        #(taken_edge + 1.0 + restart_delay - $realtime);
+        aimed_held = transmit_shift === ring_forward(traffic_frames[aimed_index]);
+      end
+    endcase
+    clock_held = 1'b0;
+    @(posedge CLK);
+    restart_time = $realtime;
+    restart_ring_cycle = u_ring_driver.cycle;
+    clock_restarted = 1;
+  endtask
+
+  function automatic bit loss_allowed(int index);
+    return traffic_stop_time[index] >= pulse_time && traffic_stop_time[index] <= restart_time + LOSS_WINDOW;
+  endfunction
+
+  function automatic ring_frame_t expected_output(int index);
+    if (traffic_frames[index][48:45] != 4'd0)
+      return ring_forward(traffic_frames[index]);
+    return ring_reply(traffic_frames[index], 1'b0, traffic_reply_data[index]);
+  endfunction
+
+  // A forwarded frame must be exact. A reply must carry the written data, or the value held,
+  // which for a register counts only within its field.
+  function automatic bit output_matches(int index, ring_frame_t frame);
+    ring_frame_t expected;
+    logic [31:0] mask;
+    expected = expected_output(index);
+    if (traffic_frames[index][48:45] != 4'd0 || traffic_frames[index][50])
+      return frame == expected;
+    mask = location_mask(traffic_location[index]);
+    return frame[52:34] == expected[52:34] && frame[0] == 1'b1 && ring_parity_ok(frame)
+           && (frame[33:2] & mask) == (expected[33:2] & mask);
+  endfunction
+
+  // Stop bits after the first CLK edge of a restart: the latest of a frame dropped, the earliest
+  // of a frame taken
+  real latest_drop;
+  real earliest_taken;
+  int dropped_held;
+
+  function automatic void note_stop(int index, bit taken);
+    real after;
+    after = traffic_stop_time[index] - restart_time;
+    if (after < 0.0) begin
+      if (!taken)
+        dropped_held++;
+    end else if (!taken && after > latest_drop) begin
+      latest_drop = after;
+    end else if (taken && after < earliest_taken) begin
+      earliest_taken = after;
+    end
+  endfunction
+
+  // Match every frame seen at RING_DOUT against the traffic in order. A frame sent may be missing
+  // only where it completed inside the loss window.
+  task automatic check_stopped_output(output int forwarded, output int answered, output int lost);
+    int next;
+    forwarded = 0;
+    answered = 0;
+    lost = 0;
+    next = 0;
+    while (u_ring_pin.frames.size() != 0) begin
+      ring_seen_t seen;
+      seen = u_ring_pin.frames.pop_front();
+      while (next < traffic_count && !output_matches(next, seen.frame)) begin
+        if (!loss_allowed(next))
+          fail($sformatf("RING_DOUT sent %s where %s was due for %s, %s", ring_string(seen.frame),
+                         ring_string(expected_output(next)), ring_string(traffic_frames[next]), restart_text));
+        note_stop(next, 0);
+        lost++;
+        next++;
+      end
+      if (next == traffic_count)
+        fail($sformatf("RING_DOUT sent %s, which forwards or answers no frame sent to the chip, %s",
+                       ring_string(seen.frame), restart_text));
+      if (traffic_frames[next][48:45] != 4'd0) begin
+        if (seen.start_cycle < traffic_sample_cycle[next] || seen.start_cycle - traffic_sample_cycle[next] > 16)
+          fail($sformatf("forwarded frame began %0d ring cycles after the stop bit of %s",
+                         seen.start_cycle - traffic_sample_cycle[next], ring_string(traffic_frames[next])));
+        forwarded++;
+      end else begin
+        if (traffic_frames[next][50])
+          location_set(traffic_location[next], traffic_reply_data[next]);
+        answered++;
+      end
+      note_stop(next, 1);
+      next++;
+    end
+    for (; next < traffic_count; next++) begin
+      if (!loss_allowed(next))
+        fail($sformatf("nothing left RING_DOUT for %s, whose stop bit came %0.1f ns after the first CLK edge of the restart, %s",
+                       ring_string(traffic_frames[next]), traffic_stop_time[next] - restart_time, restart_text));
+      note_stop(next, 0);
+      lost++;
+    end
+  endtask
+
+  // Read back the registers and the pool words that the trial named
+  task automatic stopped_readback(int trial);
+    int count;
+    int location [TRAFFIC_LIMIT];
+    for (int index = 0; index < REGISTERS; index++)
+      requests[index] = ring_request(1'b0, 4'd0, register_address[index], 32'h0);
+    ring_exchange(REGISTERS);
+    for (int index = 0; index < REGISTERS; index++) begin
+      logic [31:0] value;
+      if (replies[index][49])
+        fail($sformatf("read of %s refused: %s", register_name[index], ring_string(replies[index])));
+      value = replies[index][33:2] & register_mask[index];
+      if (value != register_value[index])
+        fail($sformatf("%s reads 0x%0h after trial %0d, where 0x%0h was written by the last request answered, %s",
+                       register_name[index], value, trial, register_value[index], restart_text));
+    end
+    count = 0;
+    for (int index = 0; index < traffic_count; index++)
+      if (traffic_location[index] >= REGISTERS) begin
+        location[count] = traffic_location[index];
+        requests[count] = ring_request(1'b0, 4'd0, location_address(location[count]), 32'h0);
+        count++;
+      end
+    if (count != 0)
+      ring_exchange(count);
+    for (int index = 0; index < count; index++)
+      if (replies[index][49] || replies[index][33:2] != location_value(location[index]))
+        fail($sformatf("%s reads %s after trial %0d, where 0x%08h was written by the last request answered, %s",
+                       location_name(location[index]), ring_string(replies[index]), trial,
+                       location_value(location[index]), restart_text));
+  endtask
+
+  int stopped_forwarded;
+  int stopped_answered;
+  int stopped_lost;
+  int stopped_held;
+  int restarts_done [3];
+
+  task automatic stopped_trial(int trial, int trials, int mode, bit with_requests);
+    real pulse_length;
+    int captures_before;
+    int captures_taken;
+    int forwarded;
+    int answered;
+    int lost;
+    int guard;
+    plan_traffic(mode, with_requests);
+
+    // One read where needed, so that the core half's acknowledge toggle is 1 at the stop
+    if (acknowledge_toggle !== 1'b1) begin
+      logic [31:0] value;
+      reg_read(register_address[1], value);
+      if ((value & register_mask[1]) != register_value[1])
+        fail($sformatf("PORT_RESET reads 0x%0h before trial %0d, where 0x%0h was written", value, trial,
+                       register_value[1]));
+    end
+    if (acknowledge_toggle !== 1'b1)
+      fail($sformatf("the core half's acknowledge toggle reads %b before trial %0d", acknowledge_toggle, trial));
+    if (u_ring_pin.frames.size() != 0 || u_ring_pin.in_frame || u_ring_driver.busy)
+      fail("the ring carried a frame before a trial");
+
+    // Plan the pulse and the restart
+    pulse_length = 200.0 + $urandom_range(0, 300000) / 1000.0;
+    restart_mode = mode;
+    restart_in_pulse = 0;
+    case (mode)
+      RESTART_EARLY: begin
+        restart_in_pulse = $urandom_range(0, 2) == 0;
+        restart_delay = restart_in_pulse ? 5.0 + (pulse_length - 10.0) * $urandom_range(0, 10000) / 10000.0
+                                         : 66.0 * RING_PERIOD * $urandom_range(0, 10000) / 10000.0;
+      end
+      RESTART_TRAFFIC:
+        restart_delay = (77 * traffic_count - 24) * RING_PERIOD * $urandom_range(0, 10000) / 10000.0;
+      default:
+        restart_delay = (RING_PERIOD - 1.0 - 4.0 * clock_period) * $urandom_range(0, 10000) / 10000.0;
+    endcase
+    ring_pulsed = 0;
+    ring_released = 0;
+    traffic_started = 0;
+    clock_restarted = 0;
+    aimed_held = 0;
+    for (int index = 0; index < traffic_count; index++)
+      traffic_sample_cycle[index] = -1;
+
+    // Stop CLK at a random point, low
+    #($urandom_range(0, 2000000) / 1000.0);
+    u_output.enabled = 0;
+    captures_before = captures;
+    clock_held = 1'b1;
+    if (CLK === 1'b1)
+      @(negedge CLK);
+    cut_request_name = $sformatf(", in trial %0d with CLK stopped", trial);
+    fork
+      restart_clock();
+    join_none
+
+    // Pulse RING_RST_N with CLK held low
+    #(20.0 + $urandom_range(0, 480000) / 1000.0);
+    RING_RST_N = 1'b0;
+    pulse_time = $realtime;
+    ring_pulsed = 1;
+    #(pulse_length);
+    RING_RST_N = 1'b1;
+    ring_released = 1;
+
+    // Let the receiver see its 66 idle edges, then send the traffic
+    repeat (66) @(posedge RING_CLK);
+    traffic_time = $realtime;
+    traffic_started = 1;
+    send_stopped_traffic();
+    guard = 0;
+    while (!clock_restarted) begin
+      @(posedge RING_CLK);
+      guard++;
+      if (guard > 2000)
+        fail("CLK was never restarted");
+    end
+    case (mode)
+      RESTART_EARLY:
+        restart_text = restart_in_pulse ? $sformatf("CLK restarted %0.1f ns into a RING_RST_N pulse of %0.1f ns",
+                                                    restart_time - pulse_time, pulse_length)
+                                        : $sformatf("CLK restarted %0.1f ns after the RING_RST_N release, before the ring recovered",
+                                                    restart_time - pulse_time - pulse_length);
+      RESTART_TRAFFIC:
+        restart_text = $sformatf("CLK restarted %0.1f ns into the traffic", restart_time - traffic_time);
+      default:
+        restart_text = $sformatf("CLK restarted %0.1f ns after the stop bit of frame %0d, %s", restart_time
+                                 - traffic_stop_time[aimed_index], aimed_index,
+                                 aimed_held ? "held whole in the transmit register" : "which the chip did not take");
+    endcase
+    repeat (80) @(posedge RING_CLK);
+    while (u_ring_pin.in_frame)
+      @(posedge RING_CLK);
+    check_failures();
+
+    // Check what left the chip, what it holds and what its core half took
+    check_stopped_output(forwarded, answered, lost);
+    captures_taken = captures - captures_before;
+    cut_request_name = "";
+    u_output.enabled = 1;
+    stopped_readback(trial);
+    if (captures_taken != answered)
+      fail($sformatf("the core half took %0d requests in trial %0d, where the chip answered %0d, %s",
+                     captures_taken, trial, answered, restart_text));
+    stopped_forwarded += forwarded;
+    stopped_answered += answered;
+    stopped_lost += lost;
+    if (aimed_held)
+      stopped_held++;
+    restarts_done[mode]++;
+    note($sformatf("trial %0d of %0d (%s): %s, %0d frames forwarded, %0d requests answered, %0d frames dropped",
+                   trial, trials, restart_name(mode), restart_text, forwarded, answered, lost));
+  endtask
+
+  task automatic test_ring_reset_stopped();
+    int trials;
+    string restart_list;
+    int modes [$];
+    int plan [$];
+    int requests_made;
+    if (!$value$plusargs("trials=%d", trials))
+      trials = 18;
+    if (!$value$plusargs("restarts=%s", restart_list))
+      restart_list = "early,traffic,aimed";
+    for (int mode = 0; mode < 3; mode++)
+      if (name_listed(restart_name(mode), restart_list))
+        modes.push_back(mode);
+    if (modes.size() == 0)
+      fail({"+restarts=", restart_list, " names no restart; they are early, traffic and aimed"});
+
+    // Bring the chip up as ring_reset_cut does, with the ports stopped
+    power_up();
+    scoreboard.stop_checking();
+    load_tables(2);
+    write_pool();
+    requests_made = 9 * 2 + 3 * POOL_WORDS + REGISTERS;
+    if (acknowledge_toggle !== 1'b1) begin
+      logic [31:0] value;
+      reg_read(register_address[1], value);
+      requests_made++;
+    end
+    if (acknowledge_toggle !== 1'b1)
+      fail($sformatf("the core half's acknowledge toggle reads %b after %0d requests", acknowledge_toggle,
+                     requests_made));
+    note($sformatf("pool of table words at 0x%03h, acknowledge toggle 1 after %0d requests", pool_base,
+                   requests_made));
+
+    // Mix every restart kind, with and without requests for this chip, in random order
+    for (int trial = 0; trial < trials; trial++)
+      plan.push_back(2 * modes[trial % modes.size()] + (trial / modes.size()) % 2);
+    plan.shuffle();
+    stopped_forwarded = 0;
+    stopped_answered = 0;
+    stopped_lost = 0;
+    stopped_held = 0;
+    restarts_done = '{0, 0, 0};
+    latest_drop = -1.0;
+    earliest_taken = 1.0e9;
+    dropped_held = 0;
+    foreach (plan[index])
+      stopped_trial(index + 1, trials, plan[index] / 2, plan[index] % 2);
+
+    // Read back every register and pool word
+    traffic_count = 0;
+    restart_text = "at the end";
+    stopped_readback(0);
+    pool_expect();
+    check_failures();
+    note($sformatf("%0d frames dropped with CLK held and %0d after a restart%s", dropped_held, stopped_lost - dropped_held,
+                   (latest_drop >= 0.0) ? $sformatf(", the latest with its stop bit %0.1f ns after the first CLK edge", latest_drop) : ""));
+    if (earliest_taken < 1.0e9)
+      note($sformatf("the earliest frame taken after a restart had its stop bit %0.1f ns after the first CLK edge",
+                     earliest_taken));
+    $display("RESET FIFO PASS ring_reset_stopped: %0d trials with CLK held through RING_RST_N (%0d early, %0d in traffic, %0d aimed, %0d of them at a frame held whole), %0d frames forwarded, %0d requests answered, %0d frames dropped before the bridge was back, every strobe on a CLK edge",
+             trials, restarts_done[0], restarts_done[1], restarts_done[2], stopped_held, stopped_forwarded,
+             stopped_answered, stopped_lost);
   endtask
 
   // Set up the bench objects
@@ -1630,7 +2179,9 @@ module tcc_reset_fifo_tb;
       "fifo_depth": test_fifo_depth();
       "soft_reset_count": test_soft_reset_count();
       "ring_reset_cut": test_ring_reset_cut();
-      default: fail({"unknown or missing +test=", name, "; the runs are fifo_depth, soft_reset_count and ring_reset_cut"});
+      "ring_reset_stopped": test_ring_reset_stopped();
+      default: fail({"unknown or missing +test=", name,
+                     "; the runs are fifo_depth, soft_reset_count, ring_reset_cut and ring_reset_stopped"});
     endcase
     $finish;
   end
