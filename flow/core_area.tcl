@@ -16,13 +16,27 @@ set macro_area 548000
 set side_min 1470
 set side_max 1600
 
+# Count each flop at the size of the scan flop that replaces it
+# The scan swap follows the floorplan and adds about 14 um2 a flop, which is
+# 13% of the cell area with the 16-entry port FIFOs.
+source [file join [file dirname [info script]] scan_twins.tcl]
 set cell_area 0.0
+set scan_growth 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if { [$master isCore] } {
-    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] \
-      * [ord::dbu_to_microns [$master getHeight]]}]
+  if { ![$master isCore] } {
+    continue
   }
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if { [dict exists $scan_twin [$master getName]] } {
+    set inverted [$inst findITerm Q_N]
+    set inverted_used [expr { $inverted ne "NULL" && [$inverted getNet] ne "NULL" }]
+    set twin [[ord::get_db] findMaster [lindex [dict get $scan_twin [$master getName]] [expr { $inverted_used ? 0 : 1 }]]]
+    set twin_area [expr {[ord::dbu_to_microns [$twin getWidth]] * [ord::dbu_to_microns [$twin getHeight]]}]
+    set scan_growth [expr {$scan_growth + $twin_area - $area}]
+    set area $twin_area
+  }
+  set cell_area [expr {$cell_area + $area}]
 }
 
 set l_share [expr {1.0 - $keepout_fraction * $keepout_fraction}]
@@ -49,8 +63,8 @@ set core_x1 [expr {$core_x0 + $sites * $site_width}]
 set core_y1 [expr {$core_y0 + $rows * $row_height}]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_x0 $core_y0 $core_x1 $core_y1]
 
-puts [format "core: %.0f um2 of cells ask for a %.0f um core, made %d sites by %d rows at (%.2f %.2f)" \
-  $cell_area $wanted $sites $rows $core_x0 $core_y0]
+puts [format "core: %.0f um2 of cells with scan flops (%.0f um2 of them for scan) ask for a %.0f um core,\
+  made %d sites by %d rows at (%.2f %.2f)" $cell_area $scan_growth $wanted $sites $rows $core_x0 $core_y0]
 if { $wanted < $side_min || $wanted > $side_max } {
   puts [format "core: the side is held at %.0f um, so the planned utilization is not met" $side]
 }

@@ -7,12 +7,7 @@ if { [llength [[$block getTopModule] getChildren]] > 0 } {
 }
 
 # Map plain flops to scan flops
-set scan_twin {
-  sg13g2_dfrbp_1 {sg13g2_sdfrbp_1 sg13g2_sdfrbpq_1}
-  sg13g2_dfrbp_2 {sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2}
-  sg13g2_dfrbpq_1 {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1}
-  sg13g2_dfrbpq_2 {sg13g2_sdfrbpq_2 sg13g2_sdfrbpq_2}
-}
+source [file join [file dirname [info script]] scan_twins.tcl]
 set tie_master [$db findMaster sg13g2_tiehi]
 
 # Find the enable on the core side of its pad

@@ -1,0 +1,9 @@
+# Scan twins of the plain flops
+
+# Each plain flop maps to its scan flop with Q_N in use, then with Q_N unused.
+set scan_twin {
+  sg13g2_dfrbp_1 {sg13g2_sdfrbp_1 sg13g2_sdfrbpq_1}
+  sg13g2_dfrbp_2 {sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2}
+  sg13g2_dfrbpq_1 {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1}
+  sg13g2_dfrbpq_2 {sg13g2_sdfrbpq_2 sg13g2_sdfrbpq_2}
+}
