@@ -147,6 +147,14 @@ files = ["tb/tcc_gate_assertions.sv", "tb/tcc_scan_enable_tb.sv"]
 plusargs = ["+test=scan_enable +seed=1"]
 timescale = "1ns/1ps"
 
+# Receive FIFO depth of each port and the reply to a change of run, judged at the pins without the bench's probes
+[[extra_bench]]
+top = "tcc_reset_fifo_tb"
+files = ["model/tcc_model_pkg.sv", "tb/tcc_tb_pkg.sv", "tb/tcc_port_driver.sv", "tb/tcc_output_monitor.sv",
+         "tb/tcc_ring_driver.sv", "tb/tcc_ring_monitor.sv", "tb/tcc_pin_assertions.sv", "tb/tcc_reset_fifo_tb.sv"]
+plusargs = ["+test=fifo_depth +seed=1", "+test=run_reply +seed=1"]
+timescale = "1ns/1ps"
+
 # Output pads drive the board load, beyond their Liberty limit but inside their tables
 [[timing.macro_pin]]
 name = ["u_pad_out_data_*/pad", "u_pad_out_clk/pad", "u_pad_ring_dout/pad"]

@@ -66,8 +66,18 @@ module tcc_reset_fifo_tb;
     .ring_out(RING_DOUT)
   );
 
+  // Probes inside the chip
+  // A flat netlist, such as the one that the mutants are built in, has none of these names, so
+  // the probes are compiled only with RESET_FIFO_PROBES defined. Without them fifo_depth and
+  // run_reply judge the pins and registers alone, and the other runs refuse to start.
+`ifdef RESET_FIFO_PROBES
+  localparam bit PROBES = 1'b1;
+`else
+  localparam bit PROBES = 1'b0;
+`endif
+
   // Port receiver probes
-  wire [1:0] frame_phase = dut.u_core.phase;
+  wire [1:0] frame_phase;
   wire [25:0] pop_word [3];
   wire pop_present [3];
   wire pop_flagged [3];
@@ -75,6 +85,8 @@ module tcc_reset_fifo_tb;
   wire receiver_started [3];
   wire signed [7:0] words_held [3];
 
+`ifdef RESET_FIFO_PROBES
+  assign frame_phase = dut.u_core.phase;
   assign pop_word[0] = dut.u_core.u_datapath.u_port_a.pop_word;
   assign pop_word[1] = dut.u_core.u_datapath.u_port_b.pop_word;
   assign pop_word[2] = dut.u_core.u_datapath.u_port_c.pop_word;
@@ -93,18 +105,29 @@ module tcc_reset_fifo_tb;
   assign words_held[0] = dut.u_core.u_datapath.u_port_a.occupancy;
   assign words_held[1] = dut.u_core.u_datapath.u_port_b.occupancy;
   assign words_held[2] = dut.u_core.u_datapath.u_port_c.occupancy;
+`endif
 
   // Ring bridge probes
   localparam logic [2:0] BRIDGE_IDLE = 3'd0;
   localparam logic [2:0] BRIDGE_DECODE = 3'd1;
   localparam logic [2:0] BRIDGE_ACCESS = 3'd2;
+  localparam logic [2:0] BRIDGE_FINISH = 3'd5;
 
-  wire [2:0] bridge_state = dut.u_core.u_reg_bank.bridge_state;
-  wire register_write = dut.u_core.u_reg_bank.register_write;
-  wire [10:0] command_address = dut.u_core.u_reg_bank.command_address;
-  wire [3:0] setting_load = dut.u_core.u_reg_bank.setting_load;
-  wire [9:0] counter_clear = dut.u_core.u_reg_bank.counter_clear;
-  wire bist_start = dut.u_core.u_reg_bank.bist_start;
+  wire [2:0] bridge_state;
+  wire register_write;
+  wire [10:0] command_address;
+  wire [3:0] setting_load;
+  wire [9:0] counter_clear;
+  wire bist_start;
+
+`ifdef RESET_FIFO_PROBES
+  assign bridge_state = dut.u_core.u_reg_bank.bridge_state;
+  assign register_write = dut.u_core.u_reg_bank.register_write;
+  assign command_address = dut.u_core.u_reg_bank.command_address;
+  assign setting_load = dut.u_core.u_reg_bank.setting_load;
+  assign counter_clear = dut.u_core.u_reg_bank.counter_clear;
+  assign bist_start = dut.u_core.u_reg_bank.bist_start;
+`endif
 
   // Load enables of run, port_reset and out_shift, as the register bank decodes them
   wire [2:0] control_load = {register_write && command_address[8:0] == 9'h005,
@@ -115,12 +138,29 @@ module tcc_reset_fifo_tb;
 
   // Acknowledge toggle of the core half, and the ring half's transmit register, which holds the
   // request fields that the core half takes
-  wire acknowledge_toggle = dut.u_core.u_reg_bank.acknowledge_toggle;
-  wire [52:0] transmit_shift = dut.u_core.u_ring_link.transmit_shift;
+  wire acknowledge_toggle;
+  wire [52:0] transmit_shift;
+
+  // Run sequence of the register bank: run, its state and the datapath's run_active
+  localparam logic [2:0] RUN_READY = 3'd2;
+  localparam logic [2:0] RUN_RUNNING = 3'd5;
+
+  wire run_bit;
+  wire [2:0] run_state;
+  wire run_active;
+
+`ifdef RESET_FIFO_PROBES
+  assign acknowledge_toggle = dut.u_core.u_reg_bank.acknowledge_toggle;
+  assign transmit_shift = dut.u_core.u_ring_link.transmit_shift;
+  assign run_bit = dut.u_core.u_reg_bank.run;
+  assign run_state = dut.u_core.u_reg_bank.run_state;
+  assign run_active = dut.u_core.u_reg_bank.run_active;
+`endif
 
   // BIST-port pins of the table SRAMs: EN, MEN, WEN, REN, ADDR, DIN, BM
   wire [76:0] table_pins [3];
 
+`ifdef RESET_FIFO_PROBES
   assign table_pins[0] = {dut.u_core.u_datapath.u_lane_a.u_sram.u_macro.A_BIST_EN,
                           dut.u_core.u_datapath.u_lane_a.u_sram.u_macro.A_BIST_MEN,
                           dut.u_core.u_datapath.u_lane_a.u_sram.u_macro.A_BIST_WEN,
@@ -142,6 +182,7 @@ module tcc_reset_fifo_tb;
                           dut.u_core.u_datapath.u_lane_c.u_sram.u_macro.A_BIST_ADDR,
                           dut.u_core.u_datapath.u_lane_c.u_sram.u_macro.A_BIST_DIN,
                           dut.u_core.u_datapath.u_lane_c.u_sram.u_macro.A_BIST_BM};
+`endif
 
   // Run settings
   string test_name;
@@ -708,8 +749,9 @@ module tcc_reset_fifo_tb;
   // Pops seen at each CLK edge
 
   // fifo_depth: every present word must be the crossing after the one taken before, the oldest
-  // held, and a gap must follow an overrun
+  // held, and a gap must follow an overrun. Only the port that drifts may overrun.
   bit tracking;
+  int drifting;
   int last_taken [3];
   bit gap_allowed [3];
   bit overrun_expected [3];
@@ -717,10 +759,16 @@ module tcc_reset_fifo_tb;
   int overruns_seen [3];
   int worst_held [3];
   int worst_held_crossing [3];
-  int least_held [3];
   int pops_at_eight [3];
-  int overrun_held;
-  int overrun_gap;
+  real first_eight_drift [3];
+  int eights_before_overrun [3];
+  real overrun_drift [3];
+  int overrun_held [3];
+  int overrun_gap [3];
+
+  // Words held at the pops of each port while another port drifts
+  int steady_least [3];
+  int steady_worst [3];
 
   // soft_reset_count: pops of port C by case, while counting
   bit counting;
@@ -737,6 +785,7 @@ module tcc_reset_fifo_tb;
 
   initial begin
     tracking = 0;
+    drifting = -1;
     counting = 0;
     reset_writes = 0;
     reference_cycle = 0;
@@ -748,8 +797,14 @@ module tcc_reset_fifo_tb;
       pops_checked[port] = 0;
       overruns_seen[port] = 0;
       worst_held[port] = -99;
-      least_held[port] = 99;
       pops_at_eight[port] = 0;
+      first_eight_drift[port] = 0.0;
+      eights_before_overrun[port] = 0;
+      overrun_drift[port] = 0.0;
+      overrun_held[port] = 0;
+      overrun_gap[port] = 0;
+      steady_least[port] = 99;
+      steady_worst[port] = -99;
     end
     forever begin
       @(posedge CLK);
@@ -810,7 +865,7 @@ module tcc_reset_fifo_tb;
           if (crossing < last_taken[port] + 9)
             fail($sformatf("port %s took crossing %0d after an overrun, where the newest word seen, %0d or later, was expected",
                            port_name(port), crossing, last_taken[port] + 9));
-          overrun_gap = crossing - last_taken[port];
+          overrun_gap[port] = crossing - last_taken[port];
         end else if (crossing != expected) begin
           fail($sformatf("port %s pop took crossing %0d where %0d, the oldest of the %0d words held, was expected, with no overrun",
                          port_name(port), crossing, expected, held));
@@ -823,26 +878,40 @@ module tcc_reset_fifo_tb;
         worst_held[port] = held;
         worst_held_crossing[port] = crossing;
       end
-      if (held < least_held[port])
-        least_held[port] = held;
-      if (held == 8)
+      if (held == 8) begin
+        if (pops_at_eight[port] == 0)
+          first_eight_drift[port] = -port_lateness(port);
         pops_at_eight[port]++;
+      end
+      if (port != drifting) begin
+        if (held < steady_least[port])
+          steady_least[port] = held;
+        if (held > steady_worst[port])
+          steady_worst[port] = held;
+      end
     end else begin
       if (pop_word[port] != '0)
         fail($sformatf("port %s flagged a pop whose word 0x%07h is not empty", port_name(port),
                        pop_word[port]));
-      if (port != 1)
-        fail($sformatf("port %s slipped with %0d words held, though only port B drifts", port_name(port),
-                       held));
+      if (drifting < 0)
+        fail($sformatf("port %s slipped with %0d words held, though no port drifts", port_name(port), held));
+      if (port != drifting)
+        fail($sformatf("port %s slipped with %0d words held, though only port %s drifts", port_name(port), held,
+                       port_name(drifting)));
       if (held <= 0)
-        fail($sformatf("port B underran with %0d words held while it drifted earlier", held));
+        fail($sformatf("port %s underran with %0d words held while it drifted earlier", port_name(port), held));
       if (held <= 8)
-        fail($sformatf("port B gave the slip flag with %0d words held", held));
+        fail($sformatf("port %s gave the slip flag with %0d words held", port_name(port), held));
+      if (overruns_seen[port] == 0) begin
+        eights_before_overrun[port] = pops_at_eight[port];
+        overrun_drift[port] = -port_lateness(port);
+      end
       overruns_seen[port]++;
-      overrun_held = held;
+      overrun_held[port] = held;
       overrun_expected[port] = 1;
       gap_allowed[port] = 1;
-      note($sformatf("port B overrun with %0d words held after crossing %0d", held, last_taken[port]));
+      note($sformatf("port %s overrun with %0d words held after crossing %0d, %0.2f ns earlier", port_name(port),
+                     held, last_taken[port], -port_lateness(port)));
     end
   endtask
 
@@ -865,10 +934,23 @@ module tcc_reset_fifo_tb;
 
   // fifo_depth
 
-  // The ten counters and STATUS, against what the probes saw
+  // Overruns that the counters must show: those the probes saw, or with the pins alone one for
+  // each port that has drifted ten frames
+  int overruns_due [3];
+
+  function automatic int overruns_expected(int port);
+    return PROBES ? overruns_seen[port] : overruns_due[port];
+  endfunction
+
+  // The ten counters and STATUS, against the overruns expected
   task automatic fifo_counters_expect(string when);
     logic [15:0] expected;
     logic [31:0] status;
+    bit overran;
+    overran = 0;
+    for (int port = 0; port < 3; port++)
+      if (overruns_expected(port) != 0)
+        overran = 1;
     for (int index = 0; index < 10; index++)
       requests[index] = ring_request(1'b0, 4'd0, ADDR_PARITY_ERRORS + 11'(index), 32'h0);
     requests[10] = ring_request(1'b0, 4'd0, ADDR_STATUS, 32'h0);
@@ -877,47 +959,93 @@ module tcc_reset_fifo_tb;
       if (replies[index][49])
         fail($sformatf("read refused %s: %s", when, ring_string(replies[index])));
     for (int index = 0; index < 10; index++) begin
-      // a crossing offset changed by an overrun makes port B's tag differ from then on
-      if (index == 9 && overruns_seen[1] != 0)
+      // a crossing offset changed by an overrun makes that port's tag differ from then on
+      if (index == 9 && overran)
         continue;
-      expected = (index == 7) ? 16'(overruns_seen[1]) : 16'h0;
+      expected = (index >= 6 && index <= 8) ? 16'(overruns_expected(index - 6)) : 16'h0;
       if (replies[index][17:2] != expected)
-        fail($sformatf("counter 0x%03h reads %0d %s, where the probes saw %0d", ADDR_PARITY_ERRORS + 11'(index),
+        fail($sformatf("counter 0x%03h reads %0d %s, where %0d was expected", ADDR_PARITY_ERRORS + 11'(index),
                        replies[index][17:2], when, expected));
     end
     status = replies[10][33:2];
     if (!status[STATUS_RUNNING] || status[12:10] != 3'b111)
       fail($sformatf("STATUS reads 0x%08h %s, not running with every pop schedule started", status, when));
-    if (status[STATUS_LOST_CROSSING] != (overruns_seen[1] != 0))
-      fail($sformatf("STATUS[13] reads %0d %s, after %0d overruns of port B", status[STATUS_LOST_CROSSING],
-                     when, overruns_seen[1]));
-    note($sformatf("counters %s: OVERRUNS_B %0d, the others 0, STATUS 0x%04h", when,
-                   replies[7][17:2], status[15:0]));
+    if (status[STATUS_LOST_CROSSING] != overran)
+      fail($sformatf("STATUS[13] reads %0d %s, after %0d, %0d and %0d overruns of ports A, B and C",
+                     status[STATUS_LOST_CROSSING], when, overruns_expected(0), overruns_expected(1),
+                     overruns_expected(2)));
+    note($sformatf("counters %s: OVERRUNS %0d %0d %0d, the others 0, STATUS 0x%04h", when, replies[6][17:2],
+                   replies[7][17:2], replies[8][17:2], status[15:0]));
   endtask
 
-  // Drift port B earlier by `target` ns from its start, at a rate drawn from 20 to 120 ps a period
-  task automatic drift_port_b(real target);
+  // Port driver access by port number
+  function automatic real port_lateness(int port);
+    case (port)
+      0: return u_port_a.lateness;
+      1: return u_port_b.lateness;
+      default: return u_port_c.lateness;
+    endcase
+  endfunction
+
+  function automatic void set_drift(int port, real step, real limit);
+    case (port)
+      0: begin
+        u_port_a.drift_step = step;
+        u_port_a.drift_limit = limit;
+      end
+      1: begin
+        u_port_b.drift_step = step;
+        u_port_b.drift_limit = limit;
+      end
+      default: begin
+        u_port_c.drift_step = step;
+        u_port_c.drift_limit = limit;
+      end
+    endcase
+  endfunction
+
+  task automatic port_edge(int port);
+    case (port)
+      0: @(posedge A_CLK);
+      1: @(posedge B_CLK);
+      default: @(posedge C_CLK);
+    endcase
+  endtask
+
+  // Drift a port earlier to `target` ns from its start, at a rate drawn from 20 to 120 ps a period
+  // every 40 periods, with the last step cut short so that the drift ends on the target
+  task automatic drift_port(int port, real target);
     int guard;
-    u_port_b.drift_limit = -target;
     guard = 0;
-    while (u_port_b.lateness > -target + 1.0e-6) begin
-      u_port_b.drift_step = -($urandom_range(20, 120) / 1000.0);
+    while (port_lateness(port) > -target + 1.0e-6) begin
+      real step;
+      step = $urandom_range(20, 120) / 1000.0;
       repeat (40) begin
-        @(posedge B_CLK);
-        if (u_port_b.lateness <= -target + 1.0e-6)
+        if (port_lateness(port) + target < step)
+          step = port_lateness(port) + target;
+        set_drift(port, -step, -target);
+
+        // The driver takes the step at its rising edge and moves its lateness in that time step
+        port_edge(port);
+        #(0.5);
+        if (port_lateness(port) <= -target + 1.0e-6)
           break;
       end
       guard++;
       if (guard > 2000)
-        fail($sformatf("port B drift never reached %0.1f ns", target));
+        fail($sformatf("port %s drift never reached %0.1f ns", port_name(port), target));
     end
-    u_port_b.drift_step = 0.0;
-    note($sformatf("port B %0.2f ns earlier, worst pop so far held %0d words, %0d overruns", -u_port_b.lateness,
-                   worst_held[1], overruns_seen[1]));
+    set_drift(port, 0.0, -target);
+    if (PROBES)
+      note($sformatf("port %s %0.2f ns earlier, worst pop so far held %0d words, %0d overruns", port_name(port),
+                     -port_lateness(port), worst_held[port], overruns_seen[port]));
+    else
+      note($sformatf("port %s %0.2f ns earlier", port_name(port), -port_lateness(port)));
   endtask
 
   task automatic test_fifo_depth();
     real phases [3];
+    real allowed_drift;
     u_output.scoreboard = scoreboard;
     power_up();
     load_tables(8);
@@ -932,40 +1060,350 @@ module tcc_reset_fifo_tb;
     reg_write(ADDR_TAG_MISMATCHES, 32'h0);
     wait_frames(40);
     check_failures();
+    overruns_due = '{0, 0, 0};
     fifo_counters_expect("after the bring-up");
 
     // The scoreboard holds every word to 24 cycles of latency, which an earlier port exceeds
     scoreboard.stop_checking();
-    tracking = 1;
+    tracking = PROBES;
     wait_frames(40);
-    for (int port = 0; port < 3; port++)
-      if (pops_checked[port] < 30)
-        fail($sformatf("port %s popped %0d present words in 40 frames", port_name(port), pops_checked[port]));
-    note($sformatf("pops in sequence, words held %0d %0d %0d", worst_held[0], worst_held[1], worst_held[2]));
+    if (PROBES) begin
+      for (int port = 0; port < 3; port++)
+        if (pops_checked[port] < 30)
+          fail($sformatf("port %s popped %0d present words in 40 frames", port_name(port), pops_checked[port]));
+      note($sformatf("pops in sequence, words held %0d %0d %0d", worst_held[0], worst_held[1], worst_held[2]));
+    end else begin
+      note("no probes: the pops are judged by the counters alone");
+    end
 
-    // Drift port B five frames earlier, then five more
-    drift_port_b(5.0 * port_period);
-    wait_frames(30);
-    fifo_counters_expect("after five frames of drift");
-    drift_port_b(10.0 * port_period);
-    wait_frames(30);
-    fifo_counters_expect("after ten frames of drift");
-    if (overruns_seen[1] == 0)
-      fail("port B saw no overrun by the end of the second drift");
-    if (pops_at_eight[1] == 0)
-      fail("no pop of port B found 8 words held, so the full FIFO was never read");
-    for (int port = 0; port < 3; port += 2)
-      if (worst_held[port] != least_held[port])
-        fail($sformatf("port %s held %0d to %0d words at its pops, though it does not drift", port_name(port),
-                       least_held[port], worst_held[port]));
-    note($sformatf("port B: %0d pops in sequence, %0d of them with 8 words held, worst pop held %0d words (crossing %0d), overrun with %0d held and a gap of %0d crossings",
-                   pops_checked[1], pops_at_eight[1], worst_held[1], worst_held_crossing[1], overrun_held,
-                   overrun_gap));
-    note($sformatf("ports A and C: %0d and %0d pops in sequence with %0d and %0d words held", pops_checked[0],
-                   pops_checked[2], worst_held[0], worst_held[2]));
+    // Drift each port in turn, first to 0.1 ns inside the allowance of 6 crossings, where no
+    // crossing may be lost, then on to ten frames, where its FIFO must overrun
+    allowed_drift = 6.0 * port_period - 0.1;
+    for (int port = 0; port < 3; port++) begin
+      for (int other = 0; other < 3; other++) begin
+        steady_least[other] = 99;
+        steady_worst[other] = -99;
+      end
+      drifting = port;
+      drift_port(port, allowed_drift);
+      wait_frames(30);
+      if (PROBES && overruns_seen[port] != 0)
+        fail($sformatf("port %s overran %0.2f ns earlier than at its start, inside the allowance of 6 crossings",
+                       port_name(port), overrun_drift[port]));
+      fifo_counters_expect($sformatf("with port %s %0.2f ns earlier", port_name(port), -port_lateness(port)));
+      drift_port(port, 10.0 * port_period);
+      wait_frames(30);
+      overruns_due[port] = 1;
+      fifo_counters_expect($sformatf("with port %s ten frames earlier", port_name(port)));
+      if (PROBES) begin
+        if (overruns_seen[port] == 0)
+          fail($sformatf("port %s saw no overrun by ten frames of drift", port_name(port)));
+        if (eights_before_overrun[port] == 0)
+          fail($sformatf("no pop of port %s found 8 words held before its overrun, so its full FIFO was never read",
+                         port_name(port)));
+        for (int other = 0; other < 3; other++)
+          if (other != port && steady_worst[other] != steady_least[other])
+            fail($sformatf("port %s held %0d to %0d words at its pops while port %s drifted", port_name(other),
+                           steady_least[other], steady_worst[other], port_name(port)));
+        note($sformatf("port %s: first pop with 8 words held %0.2f ns earlier, %0d such pops, overrun %0.2f ns earlier with %0d held and a gap of %0d crossings",
+                       port_name(port), first_eight_drift[port], eights_before_overrun[port], overrun_drift[port],
+                       overrun_held[port], overrun_gap[port]));
+      end
+    end
+    drifting = -1;
     check_failures();
-    $display("RESET FIFO PASS fifo_depth: worst pop of port B held %0d words, %0d overrun%s, %0d pops of port B checked",
-             worst_held[1], overruns_seen[1], (overruns_seen[1] == 1) ? "" : "s", pops_checked[1]);
+    if (PROBES)
+      $display("RESET FIFO PASS fifo_depth: ports A, B and C each overran after a pop with 8 words held (first at %0.1f, %0.1f and %0.1f ns of drift), with %0d, %0d and %0d overruns and %0d, %0d and %0d pops checked",
+               first_eight_drift[0], first_eight_drift[1], first_eight_drift[2], overruns_seen[0],
+               overruns_seen[1], overruns_seen[2], pops_checked[0], pops_checked[1], pops_checked[2]);
+    else
+      $display("RESET FIFO PASS fifo_depth: pins alone, no overrun with each port %0.2f ns earlier and one with each ten frames earlier",
+               allowed_drift);
+  endtask
+
+  // run_reply
+
+  // Output words, each with the time of the OUT_CLK rising edge that launched it
+  bit collecting;
+  output_word_t collected [$];
+
+  initial begin
+    collecting = 0;
+    forever begin
+      @(u_output.word_count);
+      if (collecting)
+        collected.push_back(u_output.last_word);
+    end
+  end
+
+  // When the last bit of the latest request went onto RING_DIN, and when the start bit of the
+  // latest frame left RING_DOUT
+  real request_end_time;
+  real reply_start_time;
+
+  initial begin
+    request_end_time = -1.0;
+    forever begin
+      @(u_ring_driver.last_bit_cycle);
+      request_end_time = $realtime;
+    end
+  end
+
+  initial begin
+    reply_start_time = -1.0;
+    forever begin
+      @(posedge RING_DOUT);
+      if (!u_ring_pin.in_frame)
+        reply_start_time = $realtime;
+    end
+  end
+
+  // The CONTROL write under test as the core half takes it. After its write strobe the bridge must
+  // wait in its finish state, with no other strobe, until the acknowledge toggle moves. The toggle
+  // is decided by the run sequence in the cycle before it, which must be running for a write that
+  // sets run and stopped and settled for one that clears it.
+  localparam int REPLY_IDLE = 0;
+  localparam int REPLY_WAIT_WRITE = 1;
+  localparam int REPLY_WAIT_ACKNOWLEDGE = 2;
+  localparam int REPLY_DONE = 3;
+
+  int reply_stage;
+  bit reply_value;
+  bit reply_primed;
+  int reply_write_cycle;
+  int reply_cycles;
+  logic previous_toggle;
+  logic [2:0] previous_run_state;
+  logic previous_run;
+  logic previous_active;
+
+  initial begin
+    reply_stage = REPLY_IDLE;
+    reply_primed = 0;
+    forever begin
+      @(posedge CLK);
+      if (reply_stage != REPLY_IDLE)
+        reply_edge();
+    end
+  end
+
+  function automatic string cycles_text(int count);
+    if (count == 1)
+      return "1 cycle";
+    return $sformatf("%0d cycles", count);
+  endfunction
+
+  function automatic string run_sequence_text(logic [2:0] state, logic run_value, logic active);
+    return $sformatf("run_state %0d, run %b, run_active %b", state, run_value, active);
+  endfunction
+
+  // The probes give the values of the cycle that this edge ends
+  task automatic reply_edge();
+    int cycle;
+    cycle = int'(($realtime - clock_start) / clock_period) - 1;
+    if (reply_primed) begin
+      case (reply_stage)
+        REPLY_WAIT_WRITE: begin
+          if (acknowledge_toggle !== previous_toggle)
+            fail("the core half acknowledged before the CONTROL write was decoded");
+          if (register_write === 1'b1) begin
+            if (command_address != ADDR_CONTROL)
+              fail($sformatf("a write of 0x%03h was decoded where the CONTROL write was due", command_address));
+            reply_write_cycle = cycle;
+            reply_stage = REPLY_WAIT_ACKNOWLEDGE;
+          end
+        end
+        REPLY_WAIT_ACKNOWLEDGE: begin
+          if (acknowledge_toggle !== previous_toggle) begin
+            bit settled;
+            settled = reply_value ? previous_run_state == RUN_RUNNING && previous_run === 1'b1 && previous_active === 1'b1
+                                  : previous_run_state == RUN_READY && previous_run === 1'b0 && previous_active === 1'b0;
+            if (!settled)
+              fail($sformatf("the core half acknowledged the CONTROL write of run = %0d %s after its write strobe, with %s",
+                             reply_value, cycles_text(cycle - 1 - reply_write_cycle),
+                             run_sequence_text(previous_run_state, previous_run, previous_active)));
+            reply_cycles = cycle - 1 - reply_write_cycle;
+            reply_stage = REPLY_DONE;
+          end else begin
+            if (bank_strobes !== '0)
+              fail($sformatf("register bank strobe%s between the CONTROL write and its acknowledge",
+                             bank_strobe_names('0, bank_strobes)));
+            if (bridge_state !== BRIDGE_FINISH)
+              fail($sformatf("the bridge left its finish state for state %0d before the CONTROL write was acknowledged",
+                             bridge_state));
+          end
+        end
+        default: ;
+      endcase
+    end
+    previous_toggle = acknowledge_toggle;
+    previous_run_state = run_state;
+    previous_run = run_bit;
+    previous_active = run_active;
+    reply_primed = 1;
+  endtask
+
+  int reply_sets;
+  int reply_clears;
+  int reply_repeats;
+  real set_margin;
+  real clear_margin;
+  int set_cycles_low;
+  int set_cycles_high;
+  int clear_cycles_low;
+  int clear_cycles_high;
+
+  // Judge the words around one CONTROL write by the Output word rules: before the request's last
+  // bit the old value, after the reply's start bit the new one, and one switch at most between
+  task automatic run_words_expect(bit old_value, bit new_value, real request_end, real reply_start);
+    bit switched;
+    int words_before;
+    int words_after;
+    real last_old;
+    real first_new;
+    switched = 0;
+    words_before = 0;
+    words_after = 0;
+    last_old = -1.0;
+    first_new = -1.0;
+    foreach (collected[index]) begin
+      bit running_word;
+      bit follows_old;
+      bit follows_new;
+      real launch;
+      launch = collected[index].time_ns;
+      running_word = collected[index].word != IDLE_WORD;
+      follows_old = running_word == old_value;
+      follows_new = running_word == new_value;
+      if (launch < request_end) begin
+        words_before++;
+        if (!follows_old)
+          fail($sformatf("word 0x%08h launched %0.1f ns before the last bit of the write of run = %0d does not follow run = %0d",
+                         collected[index].word, request_end - launch, new_value, old_value));
+      end
+      if (launch > reply_start) begin
+        words_after++;
+        if (!follows_new)
+          fail($sformatf("word 0x%08h launched %0.1f ns after the start bit of the reply to the write of run = %0d does not follow it",
+                         collected[index].word, launch - reply_start, new_value));
+      end
+      if (switched && !follows_new)
+        fail($sformatf("word 0x%08h launched %0.1f ns after the reply's start bit went back to run = %0d",
+                       collected[index].word, launch - reply_start, old_value));
+      if (follows_new && !follows_old) begin
+        if (!switched)
+          first_new = launch;
+        switched = 1;
+      end else if (!switched) begin
+        last_old = launch;
+      end
+    end
+    if (words_before < 4 || words_after < 16)
+      fail($sformatf("only %0d words before the request and %0d after the reply were seen", words_before, words_after));
+    if (old_value == new_value)
+      return;
+    if (new_value && reply_start - last_old < set_margin)
+      set_margin = reply_start - last_old;
+    if (!new_value && reply_start - last_old < clear_margin)
+      clear_margin = reply_start - last_old;
+    note($sformatf("  last word of run = %0d launched %0.1f ns before the reply's start bit, first of run = %0d %0.1f ns after the request's last bit",
+                   old_value, reply_start - last_old, new_value, first_new - request_end));
+  endtask
+
+  bit run_now;
+
+  task automatic run_write(bit value);
+    bit old_value;
+    real request_end;
+    real reply_start;
+    old_value = run_now;
+
+    // Move the request against the frame: each ring cycle shifts its stop bit by 0.2 ns
+    repeat ($urandom_range(0, 124)) @(posedge RING_CLK);
+    collected.delete();
+    collecting = 1;
+    repeat (8) @(posedge OUT_CLK);
+    reply_value = value;
+    reply_primed = 0;
+    reply_stage = PROBES ? REPLY_WAIT_WRITE : REPLY_IDLE;
+    reg_write(ADDR_CONTROL, {31'h0, value});
+    request_end = request_end_time;
+    reply_start = reply_start_time;
+    wait_frames(40);
+    collecting = 0;
+    if (PROBES && reply_stage != REPLY_DONE)
+      fail($sformatf("the core half took no CONTROL write of run = %0d, or never acknowledged it", value));
+    reply_stage = REPLY_IDLE;
+    if (PROBES) begin
+      if (value && !old_value) begin
+        if (reply_cycles < set_cycles_low)
+          set_cycles_low = reply_cycles;
+        if (reply_cycles > set_cycles_high)
+          set_cycles_high = reply_cycles;
+      end else if (!value && old_value) begin
+        if (reply_cycles < clear_cycles_low)
+          clear_cycles_low = reply_cycles;
+        if (reply_cycles > clear_cycles_high)
+          clear_cycles_high = reply_cycles;
+      end
+      note($sformatf("CONTROL write of run = %0d with run at %0d: reply %0.1f ns after the request's last bit, acknowledged %s after the write strobe",
+                     value, old_value, reply_start - request_end, cycles_text(reply_cycles)));
+    end else begin
+      note($sformatf("CONTROL write of run = %0d with run at %0d: reply %0.1f ns after the request's last bit",
+                     value, old_value, reply_start - request_end));
+    end
+    run_words_expect(old_value, value, request_end, reply_start);
+    run_now = value;
+    if (value == old_value)
+      reply_repeats++;
+    else if (value)
+      reply_sets++;
+    else
+      reply_clears++;
+  endtask
+
+  task automatic test_run_reply();
+    real phases [3];
+    int trials;
+    bit plan [$];
+    if (!$value$plusargs("trials=%d", trials))
+      trials = 8;
+    power_up();
+    scoreboard.stop_checking();
+    load_tables(2);
+    for (int port = 0; port < 3; port++)
+      phases[port] = random_phase();
+    start_ports(phases);
+    repeat (70) @(posedge RING_CLK);
+
+    // With every delay at 0 a running datapath sends no idle word, so each word shows run
+    for (int trial = 0; trial < trials; trial++) begin
+      plan.push_back(trial % 2 == 0);
+      if (trial < 2)
+        plan.push_back(trial % 2 == 0);
+    end
+    run_now = 0;
+    reply_sets = 0;
+    reply_clears = 0;
+    reply_repeats = 0;
+    set_margin = 1.0e9;
+    clear_margin = 1.0e9;
+    set_cycles_low = 999;
+    set_cycles_high = -1;
+    clear_cycles_low = 999;
+    clear_cycles_high = -1;
+    foreach (plan[index])
+      run_write(plan[index]);
+    check_failures();
+    if (PROBES) begin
+      note($sformatf("acknowledged %0d to %0d cycles after the write strobe of a set and %0d to %0d after that of a clear",
+                     set_cycles_low, set_cycles_high, clear_cycles_low, clear_cycles_high));
+      $display("RESET FIFO PASS run_reply: %0d sets, %0d clears and %0d repeats of run, each acknowledged only with the run sequence settled, the last old word launched at least %0.1f ns (set) and %0.1f ns (clear) before the reply's start bit",
+               reply_sets, reply_clears, reply_repeats, set_margin, clear_margin);
+    end else begin
+      $display("RESET FIFO PASS run_reply: pins alone, %0d sets, %0d clears and %0d repeats of run, the last old word launched at least %0.1f ns (set) and %0.1f ns (clear) before the reply's start bit",
+               reply_sets, reply_clears, reply_repeats, set_margin, clear_margin);
+    end
   endtask
 
   // soft_reset_count
@@ -2175,14 +2613,20 @@ module tcc_reset_fifo_tb;
     void'($urandom(seed + 1000));
     setup();
     note($sformatf("seed %0d, CLK period %0.4f ns", seed, clock_period));
+    if (!PROBES && name != "fifo_depth" && name != "run_reply")
+      fail({"+test=", name, " reads signals inside the chip, so it needs RESET_FIFO_PROBES defined"});
     case (name)
       "fifo_depth": test_fifo_depth();
+      "run_reply": test_run_reply();
       "soft_reset_count": test_soft_reset_count();
       "ring_reset_cut": test_ring_reset_cut();
       "ring_reset_stopped": test_ring_reset_stopped();
       default: fail({"unknown or missing +test=", name,
-                     "; the runs are fifo_depth, soft_reset_count, ring_reset_cut and ring_reset_stopped"});
+                     "; the runs are fifo_depth, run_reply, soft_reset_count, ring_reset_cut and ring_reset_stopped"});
     endcase
+
+    // The sign-off's bench check takes this line, as the last, for a pass
+    $display("BENCH PASS");
     $finish;
   end
 
