@@ -93,9 +93,10 @@ gds: flow-final $(CHIP_GDS)
 
 # The stock flow merges its GDS again on every call, so the sealed copy
 # follows the final database instead
-$(CHIP_GDS): $(FLOW_RESULTS)/6_final.odb flow/seal_and_fill.py flow/config.mk
+$(CHIP_GDS): $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/6_final.def flow/seal_and_fill.py flow/config.mk
 	$(GDS_PYTHON) flow/seal_and_fill.py $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/seal_and_fill/$(@F) \
-	  --width $(word 1,$(DIE_SIZE)) --height $(word 2,$(DIE_SIZE)) --work $(FLOW_WORK)/seal_and_fill
+	  --width $(word 1,$(DIE_SIZE)) --height $(word 2,$(DIE_SIZE)) --work $(FLOW_WORK)/seal_and_fill \
+	  --keepout-def $(FLOW_WORK)/6_final.def
 	@mv -f $(FLOW_WORK)/seal_and_fill/$(@F) $@
 
 # Hand-off views

@@ -16,6 +16,7 @@ parser.add_argument("output")
 parser.add_argument("--width", type=float, required=True)
 parser.add_argument("--height", type=float, required=True)
 parser.add_argument("--work", required=True)
+parser.add_argument("--keepout-def", help="final DEF whose Metal2 routing blockage is the core keep-out")
 args = parser.parse_args()
 
 kit = pathlib.Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2"
@@ -128,6 +129,69 @@ print(f"seal and fill: front-end fill placed {tiles} tiles, took {time.time() - 
 # Fill the metals inside the seal ring
 run_klayout("filler", ["-r", str(scripts / "filler.py"), "-rd", f"output_file={args.output}",
                        "-rd", "no_activ", str(frontend)])
+
+# Fill Metal2 to Metal4 of the keep-out more densely
+# The kit's metal fill covers about half of the empty keep-out. Beside the
+# SRAMs of the L, two 800 um windows that take in part of the keep-out stayed
+# just under the 25% that MnFil.h asks of Metal2 and Metal4, so its tiles
+# there are replaced by 5 x 2 um tiles spaced 0.8 um (62%), inside MnFil.k's
+# 75%. The keep-out holds no other shape on these layers.
+if args.keepout_def:
+    blockage = None
+    units = None
+    with open(args.keepout_def) as def_file:
+        for line in def_file:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            if words[:4] == ["-", "LAYER", "Metal2", "RECT"]:
+                blockage = [float(words[index]) / units for index in (5, 6, 9, 10)]
+                break
+    if blockage is None:
+        sys.exit(f"seal and fill: FAIL no Metal2 blockage in {args.keepout_def}")
+    started = time.time()
+    layout = db.Layout()
+    layout.read(args.output)
+    top = layout.top_cells()[0]
+    inner_box = db.DBox(*blockage).enlarged(-5.0, -5.0).to_itype(layout.dbu)
+    inner = db.Region(inner_box)
+    pitch_x = round(5.8 / layout.dbu)
+    pitch_y = round(2.8 / layout.dbu)
+    for level, number in ((2, 10), (3, 30), (4, 50)):
+        filler = layout.layer(number, 22)
+        drawn = layout.layer(number, 0)
+
+        # Take out the kit's fill cells that lie wholly inside the inner keep-out
+        # The kit places them as arrays along the rows, so those that reach into
+        # the keep-out are broken up first.
+        def kit_fill(instance):
+            name = instance.cell.name
+            return name.startswith(f"Met{level}_") and name.endswith("_FILL_CELL")
+
+        arrays = [instance for instance in top.each_inst()
+                  if kit_fill(instance) and instance.is_regular_array() and instance.bbox().overlaps(inner_box)]
+        for instance in arrays:
+            instance.explode()
+        inside = [instance for instance in top.each_inst()
+                  if kit_fill(instance) and instance.bbox().inside(inner_box)]
+        for instance in inside:
+            instance.delete()
+
+        # Step the dense tile over what is left free
+        kept = db.Region(top.begin_shapes_rec(filler)) + db.Region(top.begin_shapes_rec(drawn))
+        space = inner - kept.sized(round(0.8 / layout.dbu))
+        tile = layout.create_cell(f"keepout_fill_{number}")
+        tile.shapes(filler).insert(db.DBox(0.4, 0.4, 5.4, 2.4))
+        top.fill_region(space, tile.cell_index(), db.Box(0, 0, pitch_x, pitch_y), db.Vector(pitch_x, 0),
+                        db.Vector(0, pitch_y), db.Point(0, 0), None, db.Vector(), None)
+        tiles = sum(instance.cell_inst.size() for instance in top.each_inst()
+                    if instance.cell_index == tile.cell_index())
+        print(f"seal and fill: keep-out fill on Metal{level}: {len(inside)} kit fill cells out, "
+              f"{tiles} dense tiles in", flush=True)
+        if tiles == 0:
+            sys.exit(f"seal and fill: FAIL no dense fill on Metal{level} in the keep-out")
+    layout.write(args.output)
+    print(f"seal and fill: keep-out fill took {time.time() - started:.0f} s", flush=True)
 
 # Check the result opens, with the seal ring at the die edge and fill on each layer
 layout = db.Layout()
