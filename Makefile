@@ -57,7 +57,7 @@ $(IMAGE_DIR)/tcc_%.png: $(FLOW_LEFS)
 	@echo "images: wrote $@"
 
 # The clock gates and the registers of each, in a colour a group, over the core
-GATE_IMAGE_AREA = 474 472 1945 1943
+GATE_IMAGE_AREA = 436 434 1984 1985
 
 $(IMAGE_DIR)/tcc_gates.png: $(FLOW_WORK)/6_final.def $(FLOW_LEFS) scripts/gate_map.py
 	@mkdir -p $(@D)

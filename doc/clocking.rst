@@ -12,9 +12,9 @@ forwarded to the ``OUT_CLK`` pin with the output data.
 Clock        Period     Root of its tree                                      Registers on port paths
 ============ ========== ===================================================== ================================
 ``CLK``      8.3167 ns  ``u_pad_clk/p2c``                                     none in the functional modes
-``A_CLK``    24.9501 ns ``u_core.u_clock_a.u_cell/X``                         117 (``A_DATA``)
-``B_CLK``    24.9501 ns ``u_core.u_clock_b.u_cell/X``                         117 (``B_DATA``)
-``C_CLK``    24.9501 ns ``u_core.u_clock_c.u_cell/X``                         117 (``C_DATA``)
+``A_CLK``    24.9501 ns ``u_core.u_clock_a.u_cell/X``                         221 (``A_DATA``)
+``B_CLK``    24.9501 ns ``u_core.u_clock_b.u_cell/X``                         221 (``B_DATA``)
+``C_CLK``    24.9501 ns ``u_core.u_clock_c.u_cell/X``                         221 (``C_DATA``)
 ``RING_CLK`` 100 ns     ``u_core.u_clock_ring.u_cell/X``                      10 (``RING_DIN``, ``RING_DOUT``)
 ``OUT_CLK``  24.9501 ns ``u_core.u_datapath.u_out_clock.u_test_mux.u_cell/X`` 32 (``OUT_DATA``)
 ============ ========== ===================================================== ================================

@@ -99,6 +99,17 @@ so those rows, above lanes B and C and below lane A, are the fullest: the
 tightest area of the global route, (950, 720) to (979, 749) um above lane
 C, reaches 95% of what detailed routing can fill.
 
+Release 3.1's 16-entry port FIFOs add 624 registers, so its netlist asks
+for more than the lower bound for the first time. The scan swap, which
+follows the floorplan, adds about 14 um2 a flop, and the hook counts each
+flop at its scan twin's size: 452,159 um2 of cells with scan, 53,213 um2 of
+it for scan, ask for a 1,547 um core (run signoff_r31_2). The cells fill
+46.3% of its 976,684 um2 of rows at the floorplan and 49.7% after placement
+(``make check-floorplan``). The SRAMs, channels and keep-out follow the
+core's edges as before, and the tightest area of the global route,
+(1670, 864) to (1699, 893) um in the east of the south strip,
+reaches 99% of what detailed routing can fill.
+
 The free area of the L is what the keep-out, the SRAMs and their halos
 leave. It includes the 47,020 um2 of the channel beside lane A, which has
 no rows (below).

@@ -234,10 +234,10 @@ delay at its minimum. The design allows 22 at most: 1.5 cycles to the FIFO
 write, 3 through the pointer synchroniser, 5 for the start margin and the
 wait for a frame boundary, 12 from the pop through the pipeline and 0.5 to
 the pin. The bench measures 21.53 cycles at most over the port phases, and
-with the pads and trees of release 3.0 the result reaches the ``OUT_CLK``
-pin at most 187.09 ns (22.50 cycles) after the port edge at the slow corner.
+with the pads and trees of release 3.1 the result reaches the ``OUT_CLK``
+pin at most 188.20 ns (22.63 cycles) after the port edge at the slow corner.
 A port whose clock has drifted earlier since its start adds that drift, so
-the 24 cycles (199.6 ns) hold for up to 12.5 ns of it.
+the 24 cycles (199.6 ns) hold for up to 11.4 ns of it.
 
 Register ring
 -------------
@@ -326,7 +326,7 @@ Address Name             Reset Fields
                                fail of alignment A, B, C and table A, B, C; [12:10]
                                pop schedule started, ports A, B, C; [13] lost
                                crossing, reset 0, new in release 1.3 (ro)
-0x607   ID               n/a   [31:8] 0x7CC200 from release 3.0 (0x7CC100 in
+0x607   ID               n/a   [31:8] 0x7CC200 in releases 3.0 and 3.1 (0x7CC100 in
                                release 2.0, 0x7CC002 in release 1.3, 0x7CC001
                                before), [7:0] NUM_GROUPS (ro)
 0x608   BIST_ADDR_A      0     [8:0] first failing address of alignment A (ro);

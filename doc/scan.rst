@@ -60,14 +60,14 @@ register named so that fails the second test is scanned, and the flow warns
 about it (FLW-912). Since no first stage is scanned, no chain can end on
 one. Latches are not scanned, and the swap warns if it finds any (FLW-914).
 
-The 64 clock gates of release 3.0 and their latches are on no chain. Each
+The 64 clock gates of release 3.1 and their latches are on no chain. Each
 gate's test enable (``SCE``) hangs on the ``SCAN_EN`` tree beside the scan
 flops, so that in shift every gate is open and every register shifts in
 each cycle. In capture, with ``SCAN_EN`` at 0, each gate follows its
 functional enable, as in the functional modes. The stitcher traces a gated
 register's clock through the gate's clock pin alone, since the enable is
 data. The shift test holds every gate's test pin to the enable: on release
-3.0's final netlist (run signoff_r3_2) the enable reaches the 2,995 scan
+3.1's final netlist (run signoff_r31_2) the enable reaches the 3,634 scan
 flops and the 64 gates, all 16 chains shift, and a copy with one gate's
 test pin on a tie net fails (``make check-scan-gate-case``).
 
@@ -215,12 +215,14 @@ their registers to its chains: the 23 flip-flops of ``GROUP_THRESHOLD`` in
 release 1.1, none in release 1.2, and the lost-crossing flag, a spare
 flip-flop stitched by metal, in release 1.3. Their chain lists stand at
 their release commits. Releases 2.0 and 3.0 are stitched anew from their
-RTL by the flow, with those registers among the rest. Release 3.0 has
-2,995 registers in 16 chains of 187 and 188, so a load takes 188 cycles;
-its SRAM capture registers are moved beside their SRAMs before the stitch,
-so the chains follow them there.
+RTL by the flow, with those registers among the rest. Release 3.0 had
+2,995 registers in 16 chains of 187 and 188. Release 3.1, with its 16-entry
+port FIFOs, has 3,634 in 16 chains of 227 and 228, so a load takes 228
+cycles (run signoff_r31_2, ``make check-scan``); its SRAM capture registers
+are moved beside their SRAMs before the stitch, so the chains follow them
+there.
 
-The flow's spare clusters hold 102 spare flip-flops in release 3.0 (*Spare
+The flow's spare clusters hold 110 spare flip-flops in release 3.1 (*Spare
 and decap cells*), which are on no chain: every input, the scan input and scan enable
 among them, is tied low, so a spare flip-flop stays in reset and never
 shifts. ``make check-scan`` runs the shift test with ``--spare 'spare_c*'``,

@@ -353,13 +353,38 @@ Latency under port drift
 The pop schedule is fixed when a port starts, so a port whose clock drifts
 earlier after its start adds that drift to the latency, while one that
 drifts later loses nothing until the 3-cycle start margin is used up. At
-the slow corner the latency of release 3.0 at the pins is at most
-187.09 ns on the longest paths (``make latency-ns``, run signoff_r3_2),
-so a port may drift up to 12.5 ns earlier after its start before the
+the slow corner the latency of release 3.1 at the pins is at most
+188.20 ns on the longest paths (``make latency-ns``, run signoff_r31_2),
+so a port may drift up to 11.4 ns earlier after its start before the
 result passes the specification's 24 cycles (199.6 ns). This is the
-release's drift allowance (release 2.0's was 12.1 ns). ``make
+release's drift allowance (release 3.0's was 12.5 ns, release 2.0's
+12.1 ns). ``make
 drift-latency`` drifts each port, and then all three, earlier by up to
 13.1 ns after a reset at the worst port phase, which covers the allowance,
 and shows that the latency grows by exactly the drift and that no crossing
 is lost. A board whose port clocks can drift further
 must reset the port, or the chip, to start the schedule again.
+
+Release 3.1
+-----------
+
+Release 3.1 mends three faults of release 3.0 against the interface and is
+laid out again from its RTL on release 3.0's floorplan, pads and grid.
+Each port FIFO has 16 entries, so that a pop with up to 8 words held
+always takes the oldest word, since the synchronised write pointer lags
+the port's own by up to one port-clock period and the port may write
+again in the pop cycle. The receivers' event flops take the core reset
+alone, and the ring bridge's core half takes ``RING_RST_N`` at ``CLK``
+edges (see Resets). Nothing else changes at the pins: ``ID[31:8]`` still
+reads 0x7CC200, and the pipeline, the latency in cycles and the gate
+phases are those of release 3.0.
+
+The 624 added FIFO registers and the scan flops that replace them make the
+netlist ask for more than the core's lower bound, so the core is sized
+from the cells as they stand after the scan swap: 1,547 um, with the SRAMs,
+channels and keep-out placed from its edges as before (the floorplan
+document). Release 3.0's margin of 0.832 ns is still the goal. Run
+signoff_r31_2 meets it on every endpoint but three in one group tree's
+first stage (+0.541 ns), whose registers were placed away from their
+logic in the larger core; the run record of release 3.1 gives the
+figures and what stays open.
