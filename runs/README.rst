@@ -155,6 +155,17 @@ signoff_r3_2    make signoff on a clean          final     +0.956    0.000    +0
 signoff_r3_3    signoff run --release on the     final     +0.956    0.000    +0.103    0    GRT 0        20,872  461,569
                 same layout at e30ef81: SIGNOFF
                 FAIL on the tool: item alone
+gds_r31_1       16-entry FIFOs (0c93768):        3_5       n/r       n/r      n/r       n/r  n/r          n/r     n/r
+                placement hung in the spare
+                planner
+route_r31_1     9a858cc, core 1,487 um           final     +0.959    0.000    +0.106    n/r  GRT 0        n/r     n/r
+signoff_r31_1   sign-off of route_r31_1, lock    final     n/r       n/r      n/r       n/r  GRT 0        n/r     n/r
+                to crossings, then stopped
+place_r31_1     core sized for the scan flops,   3_6       +0.941    0.000    +0.105    n/r  n/r          n/r     n/r
+                1,547 um (side build)
+signoff_r31_2   make signoff on a clean          final     +0.541    0.000    +0.081    4    GRT 0        23,885  533,956
+                checkout of a976ed5, --record:
+                SIGNOFF FAIL (goal, fill)
 =============== ================================ ========= ========= ======== ========= ==== ============ ======= =========
 
 The eco runs edit signoff_7's routed layout and route only the changed nets
@@ -183,7 +194,8 @@ signoff_metal_1, with release 1.3's mask comparison and release bars),
 spare_dev_3, route_r2_1, signoff_r2_1 and signoff_r2_2), ``margin_r2.rst``
 (release 2.0's endpoints under the 0.832 ns margin and the fix plan) and
 ``release_3_0.rst`` (route_r3_1 to route_r3_4, signoff_r3_1 to
-signoff_r3_3).
+signoff_r3_3) and ``release_3_1.rst`` (gds_r31_1 to signoff_r31_2, the
+receive FIFO and reset bench on release 3.0's RTL, and kit_drc_r31).
 ``grid_1.rst``, ``grid_2.rst`` and ``grid_3.rst`` hold the grid's current
 and drop on the tables of signoff_1, signoff_2 and signoff_6. ``signoff.csv`` holds the figures of the
 last full run made with the sign-off command's ``--record`` option; later

@@ -135,7 +135,8 @@ Power, core                         25.83 mW         27.35 mW
 Power, registers                    5.47 mW          6.18 mW
 Power, clock tree                   2.87 mW          3.41 mW
 Registers                           n/r              3,666
-Cells, sign-off's count             22,982           23,885
+Cells at synthesis (logic)          20,872           23,885
+Cells at synthesis (sign-off count) 22,982           26,414
 Cell area, final                    461,569 um2      533,956 um2
 Core                                1,470 um         1,547 um
 Wire length                         1,871,703 um     2,077,348 um
