@@ -42,7 +42,7 @@ miss hold on the extracted layout, and the repair after routing mends it.
 Clock gates
 -----------
 
-Release 3.0 clocks 2,062 of the core's registers through 64 clock gates,
+Release 3.1 clocks 2,062 of the core's registers through 64 clock gates,
 the kit's ``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``. The power
 document lists the groups and their enables. Each gate is a cell of the
 ``CLK`` tree: the tree builder drives its clock pin from the tree above and
@@ -63,32 +63,38 @@ the timing document lists them.
 each gate on the final layout, holds every net below a gate to 8 loads, and
 reports each gate's registers, their spread and arrivals, and the skew over
 all registers of ``CLK``. ``make check-clock-gates-case`` runs it with a
-limit of 4 loads, which must fail. On run signoff_r3_2's slow-corner
+limit of 4 loads, which must fail. On run signoff_r31_2's slow-corner
 extraction, in the functional mode:
 
 ================================== ==========================================
-Figure                             Slow corner, signoff_r3_2
+Figure                             Slow corner, signoff_r31_2
 ================================== ==========================================
 Gates, registers below them        64, 2,062
 Nets below a gate                  at most 8 loads each
-Clock arrival at the gates         1.501 to 2.175 ns
-Insertion below a gate             0.309 to 1.082 ns, to its first register
-Skew within one gate's registers   at most 0.265 ns (alignment B's staging)
-Farthest register from its gate    983 um (alignment B's staging), median
-                                   164 um
-Free-running registers             108, arrival 2.360 to 2.697 ns, mean 2.493
-Gated registers                    2,062, arrival 2.424 to 2.849 ns, mean
-                                   2.544
-All registers of ``CLK``           2,170, skew 0.488 ns
+Clock arrival at the gates         1.437 to 2.159 ns
+Insertion below a gate             0.325 to 1.133 ns, to its first register
+Skew within one gate's registers   at most 0.324 ns (alignment B's staging)
+Farthest register from its gate    1,028 um (alignment B's staging), median
+                                   242 um
+Free-running registers             121, arrival 2.363 to 2.577 ns, mean 2.482
+Gated registers                    2,062, arrival 2.450 to 2.894 ns, mean
+                                   2.546
+All registers of ``CLK``           2,183, skew 0.530 ns
 ================================== ==========================================
 
-The gated and free-running leaves arrive within 0.05 ns of each other on
-average, so the tree balances them together. The skew over all registers
-grew from release 2.0's 0.301 ns (signoff_r2_1), because the SRAM capture
-registers now stand in a row along each SRAM's pin edge, up to 416 um
-long, so each capture gate's subtree is wide. Alignment B's staging gate
-has one register, ``written_held``, that takes no SRAM bit and stays where
-placement put it, far from the others beside the SRAM.
+The mean arrivals of the gated and the free-running registers lie 0.064 ns
+apart, so the tree balances them together. The skew over all registers is
+0.530 ns, against 0.488 ns in release 3.0 (signoff_r3_2) and 0.301 ns in
+release 2.0 (signoff_r2_1), and alignment B's staging sets its late end.
+That gate has one register, ``written_held``, that takes no SRAM bit and
+stays where placement put it, at about (690, 1,340) um in the west strip,
+while the other 26 stand beside the SRAM in the south strip, from 1,470 to
+1,810 um in x at 580 um in y. The gate is placed between them, about 700 to
+1,028 um from its registers, and the latest of its registers, at 2.894 ns,
+is the latest of all. The other gated registers end by 2.714 ns, which would
+leave 0.351 ns of skew over all registers. The SRAM capture gates, whose
+farthest registers stand 282 to 368 um from them, keep their registers
+within 0.016 ns of each other.
 
 SRAM clocks
 -----------
@@ -112,29 +118,34 @@ wires, in ``func`` and ``bist`` at the slow, typical and fast corners. It
 fails when the two pins are on different nets or arrive more than 1 ps
 apart, or when a read bit reaches no capture register, and ``make
 sram-skew-cases`` shows it fail on a layout with one ``A_BIST_CLK`` moved
-to another leaf and on one with its wire made resistive. On release 3.0's
-layout (runs signoff_r3_1 and signoff_r3_2, which agree), both modes alike:
+to another leaf and on one with its wire made resistive. On release 3.1's
+layout (run signoff_r31_2), both modes alike:
 
 The last three columns give how far the macro's clock leads its capture
-registers' clocks, from the nearest register to the farthest, in ns.
+registers' clocks, from the nearest register to the farthest, in ns. The
+pins' distance is the largest of the three corners.
 
 ========= ============= ========== ========= ============= ============= =============
 SRAM      Leaf net      Pins apart Capture   Lead, slow    Lead, typical Lead, fast
                         (ps)       registers
 ========= ============= ========== ========= ============= ============= =============
-align A   leaf 37       0.18       58        0.146 - 0.228 0.099 - 0.148 0.062 - 0.099
-align B   leaf 40       0.18       58        0.272 - 0.395 0.169 - 0.221 0.093 - 0.127
-align C   leaf 36       0.01       58        0.220 - 0.292 0.131 - 0.184 0.080 - 0.121
-lane A    leaf 38       0.17       101       0.106 - 0.257 0.080 - 0.170 0.056 - 0.124
-lane B    leaf 39       0.18       101       0.090 - 0.137 0.061 - 0.090 0.044 - 0.068
-lane C    leaf 71       0.19       101       0.104 - 0.307 0.070 - 0.180 0.045 - 0.119
+align A   leaf 24       0.19       58        0.389 - 0.424 0.245 - 0.273 0.163 - 0.186
+align B   leaf 35       0.19       58        0.543 - 0.663 0.326 - 0.384 0.198 - 0.235
+align C   leaf 21       0.01       58        0.374 - 0.423 0.230 - 0.257 0.153 - 0.167
+lane A    leaf 33       0.17       101       0.293 - 0.445 0.177 - 0.273 0.119 - 0.175
+lane B    leaf 34       0.17       101       0.291 - 0.341 0.184 - 0.209 0.120 - 0.137
+lane C    leaf 36       0.19       101       0.221 - 0.362 0.140 - 0.221 0.089 - 0.146
 ========= ============= ========== ========= ============= ============= =============
 
 The flow joined no pin in this run, since the tree had already put both
-pins of every SRAM on one leaf. The SRAM's address and data inputs have a
-negative setup and a positive hold, so the advance costs them nothing, and
-the control inputs (``A_MEN``, ``A_WEN``, ``A_REN`` and their BIST
-versions) keep more than the margin at the slow corner with it.
+pins of every SRAM on one leaf. At the slow corner each lead is 0.05 to
+0.27 ns longer than in release 3.0 (signoff_r3_2), and alignment B's is
+the longest, 0.663 ns. The SRAM's address and data inputs have a negative
+setup and a positive hold, so the advance costs them nothing. The control
+inputs (``A_MEN``, ``A_WEN``, ``A_REN`` and their BIST versions) keep at
+least 2.413 ns of setup slack at the slow corner with it, in ``func`` and
+``bist`` alike (alignment B's ``A_WEN``), well above the setup goal of
+0.832 ns.
 
 Port registers on both edges
 ----------------------------

@@ -95,20 +95,21 @@ Ring bridge reply            ``reply_data``, ``reply_status``       33       req
 Total, 64 gates                                                     2,062                                 3,057 uW
 ============================ ====================================== ======== ====================== ===== ========
 
-The registers and counts are those of release 3.0's RTL. Release 3.0
-changed four groups for its timing margin: each lane registers cell 2
-beside its SRAM through a third gate in phase 0, so the crossbar register
-keeps cells 0 and 1 and one presence bit a cell; the tree's first stage
-keeps its sum in carry-save form; and the alignment staging registers the
-SRAM's bits before they are masked. That makes 64 gates over 2,062
-registers. The shares and savings are release 2.0's, from run activity_1
-on the release 1.3 RTL and the 61 gates over 1,993 registers of release
-2.0, and the measured power further down is release 2.0's unless a row
-names release 3.0. The counts were read by the script from the widths of the
-dumped registers. The memory BIST controller has 115 flip-flops. The window
-of activity_1 has 4,501 rising edges, so a phase condition holds at 1,500 or
-1,501 of them. No ring access, BIST run or counter event falls in the
-window, because the workload is a clean, saturated stream.
+The registers and counts are those of release 3.0's RTL. Release 3.0 changed
+four groups for its timing margin: each lane registers cell 2 beside its
+SRAM through a third gate in phase 0, so the crossbar register keeps cells 0
+and 1 and one presence bit a cell; the tree's first stage keeps its sum in
+carry-save form; and the alignment staging registers the SRAM's bits before
+they are masked. That makes 64 gates over 2,062 registers, which release 3.1
+keeps (``make check-clock-gates`` on run signoff_r31_2). The shares and
+savings are release 2.0's, from run activity_1 on the release 1.3 RTL and
+the 61 gates over 1,993 registers of release 2.0, and the measured power
+further down is release 2.0's unless its section names a later release. The
+counts were read by the script from the widths of the dumped registers. The
+memory BIST controller has 115 flip-flops. The window of activity_1 has
+4,501 rising edges, so a phase condition holds at 1,500 or 1,501 of them. No
+ring access, BIST run or counter event falls in the window, because the
+workload is a clean, saturated stream.
 
 In release 1.3 the top-two result loads in every cycle and changed at 1,496
 edges outside phase 1 in activity_1. At phase 0 it takes the new group sums
@@ -123,11 +124,11 @@ Registers left on the free-running clock
 Registers                       Flops    Reason
 =============================== ======== =============================================================
 Frame counter                   2        counts in every cycle, and its phase decodes the enables
-Synchronisers                   34       sample in every cycle (``BIST_MODE``, request toggle, the
+Synchronisers                   40       sample in every cycle (``BIST_MODE``, request toggle, the
                                          FIFO write pointers)
-Reset synchronisers             18       follow their reset pins in every cycle
+Reset synchronisers             20       follow their reset pins in every cycle
 ``OUT_CLK`` divider             2        toggles in every cycle to make ``OUT_CLK``
-Port receivers and FIFO storage 3 x 241  the storage is the DDR capture stage, and a gate would take
+Port receivers and FIFO storage 3 x 452  the storage is the DDR capture stage, and a gate would take
                                          0.09 to 0.14 ns of the +0.165 ns port hold slack at the fast
                                          corner. A register ahead of the FIFO would add a frame and
                                          take the latency to 24.53 cycles, over the limit of 24.
@@ -139,6 +140,13 @@ Registers under 8 bits          18       ``run``, ``PORT_RESET``, ``OUT_SHIFT``,
 Control state                   12       run and bridge sequences and their flags, each under 8 bits
 SRAM clocks                     6 pins   an SRAM accesses only in cycles with its memory enable high
 =============================== ======== =============================================================
+
+The synchronisers, the reset synchronisers and the port receivers are
+counted in release 3.1's final netlist (run signoff_r31_2), and the other
+rows were not counted again. Each receiver holds 416 storage registers (16
+words of 26 bits), 13 first-half registers, three 6-bit pointers and five
+event and margin registers. Its write pointer's two synchroniser stages
+are counted with the synchronisers.
 
 Measuring the load conditions
 -----------------------------
@@ -345,3 +353,33 @@ The clock tree and the registers grew with the 69 registers and their
 subtree. The combinational logic fell although the repair sized cells up,
 because the first stage no longer adds and the sum is made once, in the
 second stage.
+
+Release 3.1
+-----------
+
+Release 3.1 keeps the 64 gates and the 2,062 registers below them. Its port
+FIFOs hold 16 words in place of 8, which adds 624 storage registers (3 ports
+x 8 words x 26 bits). Like the rest of the port receivers and the FIFO
+storage (*Registers left on the free-running clock*), they are not gated, so
+their clock pins switch in every cycle of their port clock. Sign-off
+measured release 3.1 at 48.44 mW on the peak workload (run signoff_r31_2,
+slow corner), 1.53 mW above release 3.0 and 2.06 mW inside the goal of
+50.5 mW.
+
+======================= ============ ============ ========
+Part                    Release 3.0  Release 3.1  Change
+======================= ============ ============ ========
+Chip                    46.91 mW     48.44 mW     +1.53 mW
+Pads                    21.08 mW     21.09 mW     +0.01 mW
+Core                    25.83 mW     27.35 mW     +1.52 mW
+Clock tree              2.87 mW      3.41 mW      +0.54 mW
+Registers               5.47 mW      6.18 mW      +0.71 mW
+Combinational logic     2.76 mW      3.02 mW      +0.26 mW
+SRAMs                   14.73 mW     14.73 mW     0.00 mW
+======================= ============ ============ ========
+
+The registers and the clock tree take most of the rise. The 1,248 storage
+registers of the three FIFOs, half of them new in this release, draw
+1.55 mW in the instance table of signoff_r31_2. The table by group under
+*Result* is release 2.0's (signoff_r2_1) and was not measured again for
+release 3.1, because ``make power-groups`` was not run on signoff_r31_2.

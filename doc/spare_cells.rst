@@ -174,11 +174,40 @@ The clusters cost the global route nothing that shows in its timing, and
 its tightest area went from 97% to 98% of capacity in spare_dev_3. The
 decap cells fill 41 to 48% of the rows of each strip (``make
 decap-report``), against the 4.06 nF that the decoupling document derived
-then, so the shortfall stood as before. Release 3.0 places 51 clusters,
-663 spare and 255 tie cells (each kind within 146.6 um of every logic
-cell) and 28,959 decap cells of 0.913 nF (estimate), against the 3.35 nF
-that the decoupling document derives for its power (run signoff_r3_2,
-``make check-spares`` and ``make decap-report``).
+then, so the shortfall stood as before.
+
+Releases 3.0 and 3.1 give these figures (``make check-spares`` on the
+builds of runs signoff_r3_2 and signoff_r31_2, and ``make decap-report``
+on release 3.0's). The decap cells of release 3.0 stand against the
+3.35 nF that the decoupling document derives for its power. Neither the
+capacitance nor the need was estimated again for release 3.1's 48.44 mW.
+
+================================== ===================== =====================
+Figure                             Release 3.0           Release 3.1
+================================== ===================== =====================
+Clusters                           51                    55
+Spare cells, tie cells             663, 255              715, 275
+Spare inputs tied                  n/r                   1,870
+Worst distance to a kind           146.6 um              206.9 um (xor) to
+                                                         226.1 um (a22oi)
+Logic cells beyond 150 um          0                     2 of 33,337
+``sg13g2_decap_8``,                28,959 in all         29,883 and 4,554
+``sg13g2_decap_4``                                       (412,589 um2)
+Decap capacitance (model, slow)    0.913 nF (estimate)   n/r
+Tie nets on Metal1 and Metal2 only n/r                   275 of 275
+================================== ===================== =====================
+
+In release 3.1 every kind misses the 150 um reach at two cells on the
+core's east edge, just south of the keep-out. They are the repair buffers
+``rebuffer7410`` and ``rebuffer7411`` (``sg13g2_buf_2``, centred at
+(1,979.8, 1,049.0) and (1,982.2, 1,049.0) um), which drive the
+``OUT_DATA[14]`` and ``OUT_DATA[15]`` pads from their scan output
+multiplexers. The check names ``rebuffer7411``, the worst, at 206.9 to
+226.1 um from the nearest spare of each kind, all in cluster c19, and on
+the same DEF ``rebuffer7410`` lies 204.5 to 223.7 um from them. Because
+the planner stops the stage when a logic cell is left beyond 150 um, both
+buffers were placed there after it ran. The miss stays open in
+``tb/pending`` (rows ``spare_coverage_flop`` to ``spare_coverage_buf``).
 
 How the checks see the spare cells
 ----------------------------------

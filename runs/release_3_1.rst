@@ -185,9 +185,11 @@ and 24.9%. Commit 4f449b9 replaces the kit's fill in the keep-out, 49%,
 with denser tiles, 61%, which takes those windows to 26.0% to 26.9%.
 
 **Spare cells.** Two repair buffers added after the spare planner ran,
-``rebuffer7411`` at (1981.0, 1047.1) um beside the ``OUT_DATA[15]`` pad,
-lie 207 to 226 um from the nearest cluster of each kind, beyond the
-150 um of the spare check. It stays open (``tb/pending``).
+``rebuffer7410`` and ``rebuffer7411``, which drive the ``OUT_DATA[14]`` and
+``OUT_DATA[15]`` pads from the scan output muxes, stand at about (1981,
+1049) um just south of the keep-out, 204 to 226 um from the nearest
+cluster of each kind, beyond the 150 um of the spare check. It stays open
+(``tb/pending``).
 
 Kit DRC
 -------
