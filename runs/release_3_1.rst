@@ -112,6 +112,9 @@ ci_r31_2        CI on a976ed5: passed in 27 min, with the clean sign-off beside 
 signoff_r31_2   ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` on a clean checkout of
                 a976ed5: SIGNOFF FAIL in 109 min; the project's own checks then ran on its
                 build
+grt_r31_1       side build of a976ed5 with setup repaired to 1.2 ns in place of 0.9 ns before
+                the route: +0.765 ns at global route against +0.983 ns for signoff_r31_2's
+                flow (``make flow-grt-timing``), so the margin was left at 0.9 ns
 =============== ================================================================================
 
 Before and after
@@ -175,7 +178,9 @@ The same layout has 871 pins over 0.9 ns of slew at the slow corner, the
 worst of them (1.6 to 1.8 ns) at the first-stage registers of
 ``u_tree[2]`` and ``u_tree[0]``, so the cause is where those stages were
 placed in the larger L, which a routed repair of a few cells does not
-mend. It stays open (``tb/pending``).
+mend. The same paths read +0.983 ns at global route and lose about
+0.45 ns in detailed routing; repairing to 1.2 ns before the route made
+global route worse, not better (grt_r31_1). It stays open (``tb/pending``).
 
 **Metal fill.** Sign-off's deck marks ``M2Fil.h`` and ``M4Fil.h`` in the
 800 um windows at (400, 800) and (800, 400) um, which take in the elbow,
