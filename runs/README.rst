@@ -166,6 +166,9 @@ place_r31_1     core sized for the scan flops,   3_6       +0.941    0.000    +0
 signoff_r31_2   make signoff on a clean          final     +0.541    0.000    +0.081    4    GRT 0        23,885  533,956
                 checkout of a976ed5, --record:
                 SIGNOFF FAIL (goal, fill)
+drc_r31_3       sign-off's DRC alone on          final     n/r       n/r      n/r       0    n/r          23,885  n/r
+                signoff_r31_2's layout with
+                4f449b9's fill: passed
 grt_r31_1       setup repaired to 1.2 ns before  5_1       +0.765    0.000    +0.132    n/r  GRT 0        23,885  n/r
                 the route (side build); not
                 taken

@@ -112,6 +112,10 @@ ci_r31_2        CI on a976ed5: passed in 27 min, with the clean sign-off beside 
 signoff_r31_2   ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` on a clean checkout of
                 a976ed5: SIGNOFF FAIL in 109 min; the project's own checks then ran on its
                 build
+drc_r31_3       ``signoff run --only drc`` on signoff_r31_2's layout sealed by 4f449b9's fill:
+                DRC passed (3 of 3 items)
+ci_r31_3        CI on e5fab89: passed in 27 min; mutants 30 of 30 and 18 of 20 with the
+                receive FIFO bench among the extra benches
 grt_r31_1       side build of a976ed5 with setup repaired to 1.2 ns in place of 0.9 ns before
                 the route: +0.765 ns at global route against +0.983 ns for signoff_r31_2's
                 flow (``make flow-grt-timing``), so the margin was left at 0.9 ns
@@ -148,9 +152,12 @@ Current, worst share of 70% limit   19.1%            23.8%
 Latency on the bench                21.53 cycles     21.53 cycles
 Latency at the pins, slow           187.09 ns        188.20 ns
 Drift allowance, slow               12.5 ns          11.4 ns
-DRC markers, sign-off's deck        0                4 (MnFil.h)
+DRC markers, sign-off's deck        0                4 (MnFil.h), 0 after
+                                                     the fill change
 Mutants caught, all and control     30 of 30, 19 of  29 of 30, 18 of
-                                    20               20
+                                    20               20; 30 of 30 with
+                                                     the FIFO bench
+                                                     (CI on e5fab89)
 Coverage, lines and branches        98.8%, 98.4%     99.2%, 99.2%
 Scan chains                         16 of 187 and    16 of 227 and
                                     188              228
@@ -187,7 +194,10 @@ global route worse, not better (grt_r31_1). It stays open (``tb/pending``).
 lane A, lanes B and C and part of the keep-out. Measured on the GDS
 (SRAM metal included), Metal2 stood at 24.9% and 24.6% and Metal4 at 24.5%
 and 24.9%. Commit 4f449b9 replaces the kit's fill in the keep-out, 49%,
-with denser tiles, 61%, which takes those windows to 26.0% to 26.9%.
+with denser tiles, 61%, which takes those windows to 26.0% to 26.9%, and
+sign-off's DRC check on the GDS that it seals passed (drc_r31_3)::
+
+   PASS  drc          3 of 3 items passed, 1826 s
 
 **Spare cells.** Two repair buffers added after the spare planner ran,
 ``rebuffer7410`` and ``rebuffer7411``, which drive the ``OUT_DATA[14]`` and
@@ -216,6 +226,4 @@ What was not run
 
 The hand-off views were not written for release 3.1, the kit's maximal
 and antenna decks were not run, the decoupling need was not restated, and
-sign-off's deck had not judged the refilled GDS when this record was
-written. The sign-off's mutant check has not run with the receive FIFO
-bench among the extra benches.
+no full sign-off has run on the refilled GDS (its DRC check alone has).
