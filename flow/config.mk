@@ -79,6 +79,10 @@ export SPARE_AVOID = 878.4 806.4 964.8 892.8
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# Wire estimates
+# Signal layers' capacitance fitted to sign-off's extraction, at each corner
+export LAYER_PARASITICS_FILE = $(flow_dir)/wire_rc.tcl
+
 # Power analysis
 export PWR_NETS_VOLTAGES = VDD 1.08
 export GND_NETS_VOLTAGES = VSS 0.0

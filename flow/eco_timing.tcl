@@ -9,6 +9,7 @@ set margin $::env(ECO_MARGIN)
 # Read one corner, as sign-off does
 # With both corners in one session, hold repair at a margin of 0.05 ns
 # added 36 buffers where the fast corner alone needed 16.
+define_corners $corner
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
@@ -19,7 +20,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] wire_rc.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Annotate the extracted wires

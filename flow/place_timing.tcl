@@ -2,6 +2,7 @@
 
 set failures 0
 
+define_corners slow
 foreach lib [split [string trim $::env(TIMING_LIBS)]] {
   read_liberty $lib
 }
@@ -9,7 +10,7 @@ read_db $::env(TIMING_DB)
 read_sdc $::env(TIMING_SDC)
 
 # estimate wires from the placement
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] wire_rc.tcl]
 estimate_parasitics -placement
 
 puts "place timing: $::env(TIMING_SDC) on [file tail $::env(TIMING_DB)], ideal clocks"

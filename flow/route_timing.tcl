@@ -4,6 +4,7 @@ set stage $::env(TIMING_STAGE)
 set corner $::env(TIMING_CORNER)
 set failures 0
 
+define_corners $corner
 foreach lib [split [string trim $::env(TIMING_LIBS)]] {
   read_liberty $lib
 }
@@ -19,7 +20,7 @@ if { [info exists ::env(TIMING_DEF)] && $::env(TIMING_DEF) ne "" } {
 }
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] wire_rc.tcl]
 
 # Take wires as far as the stage has them
 switch $stage {
