@@ -64,8 +64,14 @@ export POST_GLOBAL_PLACE_TCL = $(flow_dir)/after_global_place.tcl
 export PLACE_DENSITY_LB_ADDON = 0.1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Scan stitching after the first placement needs timing-driven placement off here
+# Timing-driven global placement
+# Placed by wire length alone, the first-stage registers of the trees stood
+# 180 um from their drivers on average and up to 600 um, pulled towards the
+# second stage, and the longest of those nets missed the setup margin. The
+# option is passed by itself, because the stock switch also removes every
+# buffer of the netlist first.
 export GPL_TIMING_DRIVEN = 0
+export GLOBAL_PLACEMENT_ARGS = -timing_driven
 
 # Spare clusters go into the legal rows once the chains are stitched, so that
 # the tree, the repairs and their legalisation place round them. They stay
