@@ -215,6 +215,7 @@ def main():
     parser.add_argument("--avoid", type=float, nargs=4, default=[],
                         help="box (x0 y0 x1 y1, um) kept free of spare cells")
     parser.add_argument("--bin", type=float, default=10.0)
+    parser.add_argument("--sample", type=float, default=10.0, help="pitch of the row places to reach, um")
     parser.add_argument("--cluster-rows", type=int, default=3, help="rows of a cluster's block")
     args = parser.parse_args()
 
@@ -261,6 +262,23 @@ def main():
         sys.exit(f"spare plan: no cell of the control logic under {', '.join(missing)}")
 
     row_map = Rows(units, rows, components, cells)
+
+    # Sample every row at most 10 um apart
+    # The clusters must also reach the cells that the tree and the repairs
+    # add after this plan, and those can stand anywhere in the rows.
+    samples = []
+    for row_y in row_map.ys:
+        for start, end, _, _ in row_map.segments[row_y]:
+            count = max(1, math.ceil((end - start) / units / args.sample))
+            pitch = (end - start) / units / count
+            for index in range(count):
+                samples.append((start / units + (index + 0.5) * pitch, row_y / units + ROW_HEIGHT / 2))
+    samples = np.array(samples)
+    targets = np.vstack([logic, samples])
+    limits = np.concatenate([np.full(len(logic), args.reach - args.margin),
+                             np.full(len(samples), args.reach - args.margin - args.sample / 2)])
+    progress(f"{len(samples)} row places sampled every {args.sample:.0f} um, each within "
+             f"{args.sample / 2:.0f} um of every place in its row")
 
     # Find candidate places: free row space for one and a half clusters in
     # the 50 um square, so that the cells that a cluster covers find room
@@ -316,7 +334,7 @@ def main():
         for index, _ in chosen:
             uncovered &= ~reached[index]
         while uncovered.any():
-            gain = (reached & uncovered[None, :]).sum(axis=1)
+            gain = reached[:, uncovered].sum(axis=1)
             best = int(np.argmax(gain + candidates[:, 2] / 1e6))
             if gain[best] == 0:
                 break
@@ -329,7 +347,7 @@ def main():
     # Each lattice point moves to the nearest candidate, and a greedy pass
     # covers what the moves left out.
     reach = args.reach - args.spread
-    logic_reached = reach_table(logic, reach)
+    target_reached = reach_table(targets, reach)
     best = None
     steps = 4
     for offset_u in range(steps):
@@ -343,22 +361,23 @@ def main():
                     point_y = start_y + reach * (i - j)
                     if not (x0 - reach <= point_x <= x1 + reach and y0 - reach <= point_y <= y1 + reach):
                         continue
-                    if not (np.abs(logic[:, 0] - point_x) + np.abs(logic[:, 1] - point_y) <= reach).any():
+                    if not (np.abs(targets[:, 0] - point_x) + np.abs(targets[:, 1] - point_y) <= reach).any():
                         continue
                     nearest = int(np.argmin(np.abs(candidates[:, 0] - point_x) + np.abs(candidates[:, 1] - point_y)))
                     if all(index != nearest for index, _ in chosen):
                         chosen.append((nearest, "lattice"))
-            missed = cover(logic, chosen, "cover", logic_reached)
+            missed = cover(targets, chosen, "cover", target_reached)
             if not missed and (best is None or len(chosen) < len(best)):
                 best = chosen
     if best is None:
-        unreached = ~logic_reached.any(axis=0)
-        for x, y in logic[unreached][:10]:
-            progress(f"no candidate within {reach:.0f} um of the logic cell at ({x:.1f}, {y:.1f})")
-        sys.exit(f"spare plan: no lattice offset reaches every logic cell, {int(unreached.sum())} cells have no candidate")
+        unreached = ~target_reached.any(axis=0)
+        for x, y in targets[unreached][:10]:
+            progress(f"no candidate within {reach:.0f} um of the cell or row place at ({x:.1f}, {y:.1f})")
+        sys.exit(f"spare plan: no lattice offset reaches every logic cell and row place, "
+                 f"{int(unreached.sum())} have no candidate")
     chosen = best
     covering = len(chosen)
-    progress(f"{covering} clusters reach every logic cell within {reach:.0f} um")
+    progress(f"{covering} clusters reach every logic cell and row place within {reach:.0f} um")
     missed = cover(control, chosen, "control", reach_table(control, args.control_reach))
     progress(f"{len(chosen) - covering} more clusters reach every control register within "
              f"{args.control_reach:.0f} um, {missed} out of reach")
@@ -427,11 +446,11 @@ def main():
         nearest = {}
         for kind, centres in spare_centres.items():
             centres = np.array(centres)
-            distance = np.full(len(logic), np.inf)
+            distance = np.full(len(targets), np.inf)
             for chunk in range(0, len(centres), 64):
                 part = centres[chunk:chunk + 64]
-                distance = np.minimum(distance, (np.abs(logic[:, None, 0] - part[None, :, 0])
-                                                 + np.abs(logic[:, None, 1] - part[None, :, 1])).min(axis=1))
+                distance = np.minimum(distance, (np.abs(targets[:, None, 0] - part[None, :, 0])
+                                                 + np.abs(targets[:, None, 1] - part[None, :, 1])).min(axis=1))
             nearest[kind] = distance
         return nearest
 
@@ -441,21 +460,22 @@ def main():
 
     # Add a cluster where a cluster's spread left cells out of reach
     used = {index for index, _ in chosen}
-    for _ in range(20):
+    for _ in range(40):
         nearest = nearest_spares()
-        missed = np.zeros(len(logic), dtype=bool)
+        missed = np.zeros(len(targets), dtype=bool)
         for distance in nearest.values():
-            missed |= distance > args.reach - args.margin
+            missed |= distance > limits
         if not missed.any():
             break
-        gain = (logic_reached & missed[None, :]).sum(axis=1)
+        gain = target_reached[:, missed].sum(axis=1)
         gain[list(used)] = 0
         best = int(np.argmax(gain))
         used.add(best)
         if gain[best] == 0:
-            sys.exit(f"spare plan: {int(missed.sum())} logic cells are out of reach and no place reaches them")
+            sys.exit(f"spare plan: {int(missed.sum())} logic cells and row places are out of reach and no "
+                     f"place reaches them")
         places.append((candidates[best, 0], candidates[best, 1], "repair"))
-        progress(f"{int(missed.sum())} logic cells out of reach, a cluster added at "
+        progress(f"{int(missed.sum())} logic cells and row places out of reach, a cluster added at "
                  f"({candidates[best, 0]:.0f}, {candidates[best, 1]:.0f})")
         tie_count += place_cluster(len(places) - 1, candidates[best, 0], candidates[best, 1])
 
@@ -465,10 +485,14 @@ def main():
              f"{worst_spread:.1f} um of their cluster's place")
 
     # Measure the coverage for each kind
+    # A row place counts at its sample's distance plus half the pitch.
     worst_reach = 0.0
     for kind, distance in nearest_spares().items():
-        worst_reach = max(worst_reach, float(distance.max()))
-        progress(f"{kind}: every logic cell has one within {distance.max():.1f} um")
+        cell_reach = float(distance[:len(logic)].max())
+        row_reach = float(distance[len(logic):].max()) + args.sample / 2
+        worst_reach = max(worst_reach, cell_reach, row_reach)
+        progress(f"{kind}: every logic cell has one within {cell_reach:.1f} um, every row place "
+                 f"within {row_reach:.1f} um")
     if worst_reach > args.reach:
         sys.exit(f"spare plan: coverage {worst_reach:.1f} um is beyond {args.reach:.0f} um")
 
