@@ -20,15 +20,18 @@ if { [info exists ::env(TIMING_DEF)] && $::env(TIMING_DEF) ne "" } {
 }
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
-source [file join [file dirname [info script]] wire_rc.tcl]
 
 # Take wires as far as the stage has them
+# The routed stage runs in OpenROAD, whose timer has no sta::corners, and
+# reads extracted wires, so only the estimates source the fitted values.
 switch $stage {
   cts {
+    source [file join [file dirname [info script]] wire_rc.tcl]
     estimate_parasitics -placement
     set wires "placement estimate"
   }
   grt {
+    source [file join [file dirname [info script]] wire_rc.tcl]
     read_guides $::env(TIMING_GUIDES)
     estimate_parasitics -global_routing
     set wires "global routes"
