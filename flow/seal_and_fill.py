@@ -134,8 +134,9 @@ run_klayout("filler", ["-r", str(scripts / "filler.py"), "-rd", f"output_file={a
 # The kit's metal fill covers about half of the empty keep-out. Beside the
 # SRAMs of the L, two 800 um windows that take in part of the keep-out stayed
 # just under the 25% that MnFil.h asks of Metal2 and Metal4, so its tiles
-# there are replaced by 5 x 2 um tiles spaced 0.8 um (62%), inside MnFil.k's
-# 75%. The keep-out holds no other shape on these layers.
+# there are replaced by 5 x 4 um tiles spaced 0.8 um (72%), inside MnFil.k's
+# 75% for a window that lies in the keep-out alone. The keep-out holds no
+# other shape on these layers.
 if args.keepout_def:
     blockage = None
     units = None
@@ -156,7 +157,7 @@ if args.keepout_def:
     inner_box = db.DBox(*blockage).enlarged(-5.0, -5.0).to_itype(layout.dbu)
     inner = db.Region(inner_box)
     pitch_x = round(5.8 / layout.dbu)
-    pitch_y = round(2.8 / layout.dbu)
+    pitch_y = round(4.8 / layout.dbu)
     for level, number in ((2, 10), (3, 30), (4, 50)):
         filler = layout.layer(number, 22)
         drawn = layout.layer(number, 0)
@@ -181,7 +182,7 @@ if args.keepout_def:
         kept = db.Region(top.begin_shapes_rec(filler)) + db.Region(top.begin_shapes_rec(drawn))
         space = inner - kept.sized(round(0.8 / layout.dbu))
         tile = layout.create_cell(f"keepout_fill_{number}")
-        tile.shapes(filler).insert(db.DBox(0.4, 0.4, 5.4, 2.4))
+        tile.shapes(filler).insert(db.DBox(0.4, 0.4, 5.4, 4.4))
         top.fill_region(space, tile.cell_index(), db.Box(0, 0, pitch_x, pitch_y), db.Vector(pitch_x, 0),
                         db.Vector(0, pitch_y), db.Point(0, 0), None, db.Vector(), None)
         tiles = sum(instance.cell_inst.size() for instance in top.each_inst()
