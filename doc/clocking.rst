@@ -63,38 +63,32 @@ the timing document lists them.
 each gate on the final layout, holds every net below a gate to 8 loads, and
 reports each gate's registers, their spread and arrivals, and the skew over
 all registers of ``CLK``. ``make check-clock-gates-case`` runs it with a
-limit of 4 loads, which must fail. On run signoff_r31_2's slow-corner
+limit of 4 loads, which must fail. On run signoff_r31_4's slow-corner
 extraction, in the functional mode:
 
 ================================== ==========================================
-Figure                             Slow corner, signoff_r31_2
+Figure                             Slow corner, signoff_r31_4
 ================================== ==========================================
 Gates, registers below them        64, 2,062
 Nets below a gate                  at most 8 loads each
-Clock arrival at the gates         1.437 to 2.159 ns
-Insertion below a gate             0.325 to 1.133 ns, to its first register
-Skew within one gate's registers   at most 0.324 ns (alignment B's staging)
-Farthest register from its gate    1,028 um (alignment B's staging), median
-                                   242 um
-Free-running registers             121, arrival 2.363 to 2.577 ns, mean 2.482
-Gated registers                    2,062, arrival 2.450 to 2.894 ns, mean
-                                   2.546
-All registers of ``CLK``           2,183, skew 0.530 ns
+Clock arrival at the gates         1.295 to 2.053 ns
+Insertion below a gate             0.328 to 1.185 ns, to its first register
+Skew within one gate's registers   at most 0.418 ns (alignment B's staging)
+Farthest register from its gate    941 um (tree 2's second stage), median
+                                   313 um
+Free-running registers             121, arrival 2.243 to 2.456 ns, mean 2.399
+Gated registers                    2,062, arrival 2.325 to 2.752 ns, mean
+                                   2.427
+All registers of ``CLK``           2,183, skew 0.510 ns
 ================================== ==========================================
 
-The mean arrivals of the gated and the free-running registers lie 0.064 ns
+The mean arrivals of the gated and the free-running registers lie 0.028 ns
 apart, so the tree balances them together. The skew over all registers is
-0.530 ns, against 0.488 ns in release 3.0 (signoff_r3_2) and 0.301 ns in
-release 2.0 (signoff_r2_1), and alignment B's staging sets its late end.
-That gate has one register, ``written_held``, that takes no SRAM bit and
-stays where placement put it, at about (690, 1,340) um in the west strip,
-while the other 26 stand beside the SRAM in the south strip, from 1,470 to
-1,810 um in x at 580 um in y. The gate is placed between them, about 700 to
-1,028 um from its registers, and the latest of its registers, at 2.894 ns,
-is the latest of all. The other gated registers end by 2.714 ns, which would
-leave 0.351 ns of skew over all registers. The SRAM capture gates, whose
-farthest registers stand 282 to 368 um from them, keep their registers
-within 0.016 ns of each other.
+0.510 ns, against 0.488 ns in release 3.0 (signoff_r3_2) and 0.301 ns in
+release 2.0 (signoff_r2_1), and alignment B's staging sets its late end:
+that gate's registers stand up to 921 um from it, and the latest of them,
+at 2.752 ns, is the latest of all. The next latest gated register
+arrives at 2.621 ns.
 
 SRAM clocks
 -----------
@@ -119,7 +113,7 @@ fails when the two pins are on different nets or arrive more than 1 ps
 apart, or when a read bit reaches no capture register, and ``make
 sram-skew-cases`` shows it fail on a layout with one ``A_BIST_CLK`` moved
 to another leaf and on one with its wire made resistive. On release 3.1's
-layout (run signoff_r31_2), both modes alike:
+layout (run signoff_r31_4), both modes alike:
 
 The last three columns give how far the macro's clock leads its capture
 registers' clocks, from the nearest register to the farthest, in ns. The
@@ -129,22 +123,21 @@ pins' distance is the largest of the three corners.
 SRAM      Leaf net      Pins apart Capture   Lead, slow    Lead, typical Lead, fast
                         (ps)       registers
 ========= ============= ========== ========= ============= ============= =============
-align A   leaf 24       0.19       58        0.389 - 0.424 0.245 - 0.273 0.163 - 0.186
-align B   leaf 35       0.19       58        0.543 - 0.663 0.326 - 0.384 0.198 - 0.235
-align C   leaf 21       0.01       58        0.374 - 0.423 0.230 - 0.257 0.153 - 0.167
-lane A    leaf 33       0.17       101       0.293 - 0.445 0.177 - 0.273 0.119 - 0.175
-lane B    leaf 34       0.17       101       0.291 - 0.341 0.184 - 0.209 0.120 - 0.137
-lane C    leaf 36       0.19       101       0.221 - 0.362 0.140 - 0.221 0.089 - 0.146
+align A   leaf 35       0.17       58        0.317 - 0.368 0.199 - 0.232 0.130 - 0.156
+align B   leaf 37       0.18       58        0.208 - 0.318 0.122 - 0.199 0.072 - 0.131
+align C   leaf 36       0.17       58        0.356 - 0.425 0.242 - 0.282 0.174 - 0.196
+lane A    leaf 34       0.18       101       0.283 - 0.307 0.175 - 0.192 0.113 - 0.131
+lane B    leaf 24       0.18       101       0.424 - 0.483 0.262 - 0.303 0.172 - 0.203
+lane C    leaf 33       0.18       101       0.394 - 0.451 0.246 - 0.277 0.157 - 0.182
 ========= ============= ========== ========= ============= ============= =============
 
 The flow joined no pin in this run, since the tree had already put both
-pins of every SRAM on one leaf. At the slow corner each lead is 0.05 to
-0.27 ns longer than in release 3.0 (signoff_r3_2), and alignment B's is
-the longest, 0.663 ns. The SRAM's address and data inputs have a negative
+pins of every SRAM on one leaf. At the slow corner lane B's lead is the
+longest, 0.483 ns. The SRAM's address and data inputs have a negative
 setup and a positive hold, so the advance costs them nothing. The control
 inputs (``A_MEN``, ``A_WEN``, ``A_REN`` and their BIST versions) keep at
-least 2.413 ns of setup slack at the slow corner with it, in ``func`` and
-``bist`` alike (alignment B's ``A_WEN``), well above the setup goal of
+least 2.189 ns of setup slack at the slow corner with it, in ``func`` and
+``bist`` alike (alignment C's ``A_WEN``), well above the setup goal of
 0.832 ns.
 
 Port registers on both edges

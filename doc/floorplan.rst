@@ -103,11 +103,11 @@ Release 3.1's 16-entry port FIFOs add 624 registers, so its netlist asks
 for more than the lower bound for the first time. The scan swap, which
 follows the floorplan, adds about 14 um2 a flop, and the hook counts each
 flop at its scan twin's size: 452,159 um2 of cells with scan, 53,213 um2 of
-it for scan, ask for a 1,547 um core (run signoff_r31_2). The cells fill
-46.3% of its 976,684 um2 of rows at the floorplan and 49.7% after placement
+it for scan, ask for a 1,547 um core (run signoff_r31_4). The cells fill
+46.3% of its 976,684 um2 of rows at the floorplan and 49.6% after placement
 (``make check-floorplan``). The SRAMs, channels and keep-out follow the
 core's edges as before, and the tightest area of the global route,
-(1670, 864) to (1699, 893) um in the east of the south strip,
+(1210, 1022) to (1238, 1051) um at the keep-out's south-west corner,
 reaches 99% of what detailed routing can fill.
 
 The free area of the L is what the keep-out, the SRAMs and their halos
@@ -236,5 +236,12 @@ File                         Content
 through global placement, with a database for each stage in
 ``build/flow/results``. Global placement aims at a density 0.1 above the
 lowest feasible one (``PLACE_DENSITY_LB_ADDON``), so that it follows the
-netlist's size. ``make images`` draws the floorplan and the
+netlist's size. It is timing-driven, which keeps each group tree's
+first-stage registers near the logic that drives them: placed by wire
+length alone, they stood about 180 um from their drivers on average and
+up to 600 um, pulled towards the second stage. The estimates of the
+placement, the tree, the repairs and global route take each signal layer's
+capacitance at each corner from ``flow/wire_rc.tcl``, a fit of sign-off's
+extraction that gives Metal5 about twice the platform's value under this
+grid. ``make images`` draws the floorplan and the
 placement into ``runs/``.

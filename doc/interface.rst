@@ -235,9 +235,9 @@ write, 3 through the pointer synchroniser, 5 for the start margin and the
 wait for a frame boundary, 12 from the pop through the pipeline and 0.5 to
 the pin. The bench measures 21.53 cycles at most over the port phases, and
 with the pads and trees of release 3.1 the result reaches the ``OUT_CLK``
-pin at most 188.20 ns (22.63 cycles) after the port edge at the slow corner.
+pin at most 186.73 ns (22.45 cycles) after the port edge at the slow corner.
 A port whose clock has drifted earlier since its start adds that drift, so
-the 24 cycles (199.6 ns) hold for up to 11.4 ns of it.
+the 24 cycles (199.6 ns) hold for up to 12.8 ns of it.
 
 Register ring
 -------------

@@ -101,7 +101,7 @@ SRAM through a third gate in phase 0, so the crossbar register keeps cells 0
 and 1 and one presence bit a cell; the tree's first stage keeps its sum in
 carry-save form; and the alignment staging registers the SRAM's bits before
 they are masked. That makes 64 gates over 2,062 registers, which release 3.1
-keeps (``make check-clock-gates`` on run signoff_r31_2). The shares and
+keeps (``make check-clock-gates`` on run signoff_r31_4). The shares and
 savings are release 2.0's, from run activity_1 on the release 1.3 RTL and
 the 61 gates over 1,993 registers of release 2.0, and the measured power
 further down is release 2.0's unless its section names a later release. The
@@ -142,7 +142,7 @@ SRAM clocks                     6 pins   an SRAM accesses only in cycles with it
 =============================== ======== =============================================================
 
 The synchronisers, the reset synchronisers and the port receivers are
-counted in release 3.1's final netlist (run signoff_r31_2), and the other
+counted in release 3.1's final netlist (run signoff_r31_4), and the other
 rows were not counted again. Each receiver holds 416 storage registers (16
 words of 26 bits), 13 first-half registers, three 6-bit pointers and five
 event and margin registers. Its write pointer's two synchroniser stages
@@ -362,24 +362,24 @@ FIFOs hold 16 words in place of 8, which adds 624 storage registers (3 ports
 x 8 words x 26 bits). Like the rest of the port receivers and the FIFO
 storage (*Registers left on the free-running clock*), they are not gated, so
 their clock pins switch in every cycle of their port clock. Sign-off
-measured release 3.1 at 48.44 mW on the peak workload (run signoff_r31_2,
-slow corner), 1.53 mW above release 3.0 and 2.06 mW inside the goal of
+measured release 3.1 at 48.50 mW on the peak workload (run signoff_r31_4,
+slow corner), 1.59 mW above release 3.0 and 2.00 mW inside the goal of
 50.5 mW.
 
 ======================= ============ ============ ========
 Part                    Release 3.0  Release 3.1  Change
 ======================= ============ ============ ========
-Chip                    46.91 mW     48.44 mW     +1.53 mW
+Chip                    46.91 mW     48.50 mW     +1.59 mW
 Pads                    21.08 mW     21.09 mW     +0.01 mW
-Core                    25.83 mW     27.35 mW     +1.52 mW
-Clock tree              2.87 mW      3.41 mW      +0.54 mW
-Registers               5.47 mW      6.18 mW      +0.71 mW
-Combinational logic     2.76 mW      3.02 mW      +0.26 mW
-SRAMs                   14.73 mW     14.73 mW     0.00 mW
+Core                    25.83 mW     27.41 mW     +1.58 mW
+Clock tree              2.87 mW      3.66 mW      +0.79 mW
+Registers               5.47 mW      6.16 mW      +0.69 mW
+Combinational logic     2.76 mW      2.89 mW      +0.13 mW
+SRAMs                   14.73 mW     14.71 mW     -0.02 mW
 ======================= ============ ============ ========
 
 The registers and the clock tree take most of the rise. The 1,248 storage
 registers of the three FIFOs, half of them new in this release, draw
-1.55 mW in the instance table of signoff_r31_2. The table by group under
+1.55 mW in the instance table of signoff_r31_4. The table by group under
 *Result* is release 2.0's (signoff_r2_1) and was not measured again for
-release 3.1, because ``make power-groups`` was not run on signoff_r31_2.
+release 3.1, because ``make power-groups`` was not run on signoff_r31_4.

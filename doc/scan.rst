@@ -67,7 +67,7 @@ each cycle. In capture, with ``SCAN_EN`` at 0, each gate follows its
 functional enable, as in the functional modes. The stitcher traces a gated
 register's clock through the gate's clock pin alone, since the enable is
 data. The shift test holds every gate's test pin to the enable: on release
-3.1's final netlist (run signoff_r31_2) the enable reaches the 3,634 scan
+3.1's final netlist (run signoff_r31_4) the enable reaches the 3,634 scan
 flops and the 64 gates, all 16 chains shift, and a copy with one gate's
 test pin on a tie net fails (``make check-scan-gate-case``).
 
@@ -218,11 +218,11 @@ their release commits. Releases 2.0 and 3.0 are stitched anew from their
 RTL by the flow, with those registers among the rest. Release 3.0 had
 2,995 registers in 16 chains of 187 and 188. Release 3.1, with its 16-entry
 port FIFOs, has 3,634 in 16 chains of 227 and 228, so a load takes 228
-cycles (run signoff_r31_2, ``make check-scan``); its SRAM capture registers
+cycles (run signoff_r31_4, ``make check-scan``); its SRAM capture registers
 are moved beside their SRAMs before the stitch, so the chains follow them
 there.
 
-The flow's spare clusters hold 110 spare flip-flops in release 3.1 (*Spare
+The flow's spare clusters hold 120 spare flip-flops in release 3.1 (*Spare
 and decap cells*), which are on no chain: every input, the scan input and scan enable
 among them, is tied low, so a spare flip-flop stays in reset and never
 shifts. ``make check-scan`` runs the shift test with ``--spare 'spare_c*'``,

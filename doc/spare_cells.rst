@@ -19,25 +19,31 @@ cells. The hook ``flow/spares.tcl`` runs at the end of detailed placement
 (``POST_DETAIL_PLACE_TCL``). It writes the legal placement as DEF, and
 ``flow/spare_plan.py`` chooses the clusters' places on it:
 
-1. It lays a diamond lattice over the L, whose points reach the whole
+1. It takes the places to reach: every logic cell, and a sample of every
+   row at most 10 um apart. The clock tree and the repairs add cells after
+   the plan, and those can stand anywhere in the rows, so the plan covers
+   the rows and not only the cells placed so far.
+2. It lays a diamond lattice over the L, whose points reach the whole
    plane within 140 um in Manhattan distance, and moves each point that
-   reaches a logic cell to the nearest place whose 50 um square has free
+   reaches a place to the nearest candidate whose 50 um square has free
    row space for one and a half clusters. The lattice offset that needs the
-   fewest clusters is kept, and a greedy pass covers any cell that the
+   fewest clusters is kept, and a greedy pass covers any place that the
    moves left out. The 10 um between the plan's 140 um and the limit of
    150 um is left for the cluster's own size.
-2. It adds clusters until every register of the control logic (register
+3. It adds clusters until every register of the control logic (register
    bank with the group thresholds, ring link, BIST controller, output stage
    and frame counter) has one within 120 um, so that clusters stand denser
    where most fixes are expected.
-3. It lays each cluster out as a block of three rows. A row holds one or
+4. It lays each cluster out as a block of three rows. A row holds one or
    more groups, each a tie cell between the spare cells whose inputs it
    ties. The block goes where it covers the least cell area within 10 um
    of the cluster's place, or within 30 or 60 um where the rows there are
    cut.
-4. It measures the distance from every logic cell to the nearest spare of
-   each kind, and adds a cluster wherever a cell is left beyond 149 um.
-5. It keeps spare cells out of the elbow's crowded gcells, (878, 806) to
+5. It measures the distance from every logic cell and row sample to the
+   nearest spare of each kind, and adds a cluster wherever a cell is left
+   beyond 149 um or a sample beyond 144 um. A sample stands for the places
+   within 5 um of it, so every place in the rows is then within 149 um.
+6. It keeps spare cells out of the elbow's crowded gcells, (878, 806) to
    (965, 893) um, which ``SPARE_AVOID`` gives. That is release 1.0's
    tightest area of global route grown by one gcell. Release 2.0's
    tightest area lies near (1,700, 880) um and took no spare.
@@ -48,7 +54,7 @@ spare and tie cells are FIRM, so no later legalisation moves them. Every
 spare and tie cell is under dont_touch except the spare flip-flops, because
 the tree builder stops on a flip-flop under dont_touch (ODB-0370). The plan
 and the hook stop the stage if a master is missing, if any logic cell is
-left beyond 150 um of a kind, or if a tie cell would drive more than eight
+or row place is left beyond 150 um of a kind, or if a tie cell would drive more than eight
 inputs. You find the plan in ``spare_places.txt`` among the flow's reports.
 
 To change the mix, edit the recipe. The flow's settings stamp holds the
@@ -177,37 +183,30 @@ decap-report``), against the 4.06 nF that the decoupling document derived
 then, so the shortfall stood as before.
 
 Releases 3.0 and 3.1 give these figures (``make check-spares`` on the
-builds of runs signoff_r3_2 and signoff_r31_2, and ``make decap-report``
+builds of runs signoff_r3_2 and signoff_r31_4, and ``make decap-report``
 on release 3.0's). The decap cells of release 3.0 stand against the
 3.35 nF that the decoupling document derives for its power. Neither the
-capacitance nor the need was estimated again for release 3.1's 48.44 mW.
+capacitance nor the need was estimated again for release 3.1's 48.50 mW.
 
 ================================== ===================== =====================
 Figure                             Release 3.0           Release 3.1
 ================================== ===================== =====================
-Clusters                           51                    55
-Spare cells, tie cells             663, 255              715, 275
-Spare inputs tied                  n/r                   1,870
-Worst distance to a kind           146.6 um              206.9 um (xor) to
-                                                         226.1 um (a22oi)
-Logic cells beyond 150 um          0                     2 of 33,337
-``sg13g2_decap_8``,                28,959 in all         29,883 and 4,554
-``sg13g2_decap_4``                                       (412,589 um2)
+Clusters                           51                    60
+Spare cells, tie cells             663, 255              780, 300
+Spare inputs tied                  n/r                   2,040
+Worst distance to a kind           146.6 um              141.4 um (flop) to
+                                                         144.2 um (nor)
+Logic cells beyond 150 um          0                     0 of 33,143
+``sg13g2_decap_8``,                28,959 in all         29,182 and 5,234
+``sg13g2_decap_4``                                       (408,621 um2)
 Decap capacitance (model, slow)    0.913 nF (estimate)   n/r
-Tie nets on Metal1 and Metal2 only n/r                   275 of 275
+Tie nets on Metal1 and Metal2 only n/r                   300 of 300
 ================================== ===================== =====================
 
-In release 3.1 every kind misses the 150 um reach at two cells on the
-core's east edge, just south of the keep-out. They are the repair buffers
-``rebuffer7410`` and ``rebuffer7411`` (``sg13g2_buf_2``, centred at
-(1,979.8, 1,049.0) and (1,982.2, 1,049.0) um), which drive the
-``OUT_DATA[14]`` and ``OUT_DATA[15]`` pads from their scan output
-multiplexers. The check names ``rebuffer7411``, the worst, at 206.9 to
-226.1 um from the nearest spare of each kind, all in cluster c19, and on
-the same DEF ``rebuffer7410`` lies 204.5 to 223.7 um from them. Because
-the planner stops the stage when a logic cell is left beyond 150 um, both
-buffers were placed there after it ran. The miss stays open in
-``tb/pending`` (rows ``spare_coverage_flop`` to ``spare_coverage_buf``).
+Release 3.1's plan reaches every row as well as every cell, so the repair
+buffers that placement adds after it, such as those that drive the
+``OUT_DATA`` pads at the core's east edge, also stand within reach. The
+plan itself puts every row place within 148.9 um of each kind.
 
 How the checks see the spare cells
 ----------------------------------

@@ -354,8 +354,8 @@ The pop schedule is fixed when a port starts, so a port whose clock drifts
 earlier after its start adds that drift to the latency, while one that
 drifts later loses nothing until the 3-cycle start margin is used up. At
 the slow corner the latency of release 3.1 at the pins is at most
-188.20 ns on the longest paths (``make latency-ns``, run signoff_r31_2),
-so a port may drift up to 11.4 ns earlier after its start before the
+186.73 ns on the longest paths (``make latency-ns``, run signoff_r31_4),
+so a port may drift up to 12.8 ns earlier after its start before the
 result passes the specification's 24 cycles (199.6 ns). This is the
 release's drift allowance (release 3.0's was 12.5 ns, release 2.0's
 12.1 ns). ``make
@@ -383,8 +383,12 @@ The 624 added FIFO registers and the scan flops that replace them make the
 netlist ask for more than the core's lower bound, so the core is sized
 from the cells as they stand after the scan swap: 1,547 um, with the SRAMs,
 channels and keep-out placed from its edges as before (the floorplan
-document). Release 3.0's margin of 0.832 ns is still the goal. Run
-signoff_r31_2 meets it on every endpoint but three in one group tree's
-first stage (+0.541 ns), whose registers were placed away from their
-logic in the larger core; the run record of release 3.1 gives the
-figures and what stays open.
+document). Release 3.0's margin of 0.832 ns is still the goal, and run
+signoff_r31_4 keeps it on every endpoint in every mode and corner: setup
++1.027 ns at the slow corner, on a lane A read into its capture register,
+and +1.577 ns on the crossbar and group trees, and hold +0.104 ns at the
+fast corner. Global placement is timing-driven, which keeps each tree's
+first-stage registers near their logic in the larger core, and the
+flow's wire estimates take each layer's capacitance from a fit of
+sign-off's extraction (the floorplan document). The run records of
+release 3.1 give the figures before and after.
