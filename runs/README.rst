@@ -172,6 +172,27 @@ drc_r31_3       sign-off's DRC alone on          final     n/r       n/r      n/
 grt_r31_1       setup repaired to 1.2 ns before  5_1       +0.765    0.000    +0.132    n/r  GRT 0        23,885  n/r
                 the route (side build); not
                 taken
+route_r31_2     wire capacitance fitted to       5_route   +0.903    0.000    n/r       n/r  GRT 0        23,885  n/r
+                sign-off's extraction (side
+                build, flow's extraction)
+route_r31_4     timing-driven placement alone    5_route   +0.856    0.000    n/r       n/r  GRT 0        23,885  n/r
+                (side build, flow's extraction)
+route_r31_3     both (side build, flow's         5_route   +0.922    0.000    n/r       n/r  GRT 0        23,885  n/r
+                extraction)
+route_r31_5     make gds of 109c55c: both, and   final     +1.027    0.000    +0.120    n/r  GRT 0        23,885  n/r
+                the spare plan over every row
+signoff_r31_3a  make signoff on a clean          final     +1.027    0.000    +0.104    1    GRT 0        23,885  534,016
+                checkout of b5a2b6a: SIGNOFF
+                FAIL (M2Fil.h, 24.761%)
+ci_r31_4        CI on b5a2b6a: passed in 32 min  3_6       n/r       n/r      n/r       n/r  n/r          23,885  n/r
+                beside the sign-off
+ci_r31_5        CI on f4b05c5: passed in 30 min  3_6       n/r       n/r      n/r       n/r  n/r          23,885  n/r
+                beside the sign-off
+kit_density_r31 the kit's density deck on the     final     n/r       n/r      n/r       0    n/r          23,885  n/r
+                GDS of f4b05c5's fill: passed
+signoff_r31_4   make signoff on a clean          final     +1.027    0.000    +0.104    0    GRT 0        23,885  534,016
+                checkout of f4b05c5, --record:
+                SIGNOFF OPEN (tool: row)
 =============== ================================ ========= ========= ======== ========= ==== ============ ======= =========
 
 The eco runs edit signoff_7's routed layout and route only the changed nets
@@ -200,8 +221,10 @@ signoff_metal_1, with release 1.3's mask comparison and release bars),
 spare_dev_3, route_r2_1, signoff_r2_1 and signoff_r2_2), ``margin_r2.rst``
 (release 2.0's endpoints under the 0.832 ns margin and the fix plan) and
 ``release_3_0.rst`` (route_r3_1 to route_r3_4, signoff_r3_1 to
-signoff_r3_3) and ``release_3_1.rst`` (gds_r31_1 to signoff_r31_2, the
-receive FIFO and reset bench on release 3.0's RTL, and kit_drc_r31).
+signoff_r3_3), ``release_3_1.rst`` (gds_r31_1 to signoff_r31_2, the
+receive FIFO and reset bench on release 3.0's RTL, and kit_drc_r31) and
+``release_3_1_layout.rst`` (route_r31_2 to signoff_r31_4, release 3.1's
+second layout).
 ``grid_1.rst``, ``grid_2.rst`` and ``grid_3.rst`` hold the grid's current
 and drop on the tables of signoff_1, signoff_2 and signoff_6. ``signoff.csv`` holds the figures of the
 last full run made with the sign-off command's ``--record`` option; later

@@ -227,3 +227,6 @@ What was not run
 The hand-off views were not written for release 3.1, the kit's maximal
 and antenna decks were not run, the decoupling need was not restated, and
 no full sign-off has run on the refilled GDS (its DRC check alone has).
+
+The setup goal, the spare reach and the fill on the released GDS are
+mended by release 3.1's second layout (``release_3_1_layout.rst``).

@@ -3,19 +3,19 @@ tcc,bench_cycles_per_result,3
 tcc,bench_latency_cycles,21.53
 tcc,bench_workload_end_ns,1.2096e+06
 tcc,bench_workload_start_ns,1.17217e+06
-tcc,cell_area_um2,533956
+tcc,cell_area_um2,534016
 tcc,core_area_um2,2.3976e+06
 tcc,die_area_um2,5.8564e+06
-tcc,excepted_endpoints,1908
+tcc,excepted_endpoints,1808
 tcc,exceptions,23
-tcc,hold_slack_ns,0.081101
+tcc,hold_slack_ns,0.104491
 tcc,max_delays_ns,8
 tcc,period_ns,8.3167
-tcc,power_mw,48.4375
-tcc,setup_slack_ns,0.540835
+tcc,power_mw,48.501
+tcc,setup_slack_ns,1.02658
 tcc,synth_cells,26414
 tcc,timed_endpoints,40574
-tcc,wire_length_um,2.07735e+06
+tcc,wire_length_um,2.00333e+06
 tcc_eco,bench_cycles_per_result,3
 tcc_eco,bench_latency_cycles,21.53
 tcc_eco,bench_workload_end_ns,1.2096e+06
